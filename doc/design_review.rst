@@ -1,0 +1,164 @@
+.. ====================================================================
+.. design_review.rst
+.. Review of the architecture plan and its fixes
+.. ====================================================================
+
+==========================
+Cacique-DEMB Design Review
+==========================
+
+1. Scope
+========
+
+The architecture plan was read against the requirements by reviewers
+who had no part in it, working concrete cases through it. Each fault
+below was shown with a failing case. The table gives the case, its
+severity, the fix now in the specification and the test or run that
+covers it. Items R-1 to R-11 come from the first reading of the plan,
+items R-12 to R-17 from a second reading that covered the record and
+power paths.
+
+2. Findings
+===========
+
+The findings and their fixes are listed below.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 40 10 30 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - 257 bins need 1,028 complex products a frame; two multipliers
+       give 1,024 in 512 cycles, so a frame takes 514 cycles and
+       throughput falls to 747 per 1000 cycles.
+     - serious
+     - Bins 0 and 256 are real by specification; their eight real
+       products share one cycle, so a frame takes 511 cycles.
+     - Bench run ``workload`` (66 segments, samples_per_kcycle at least
+       750) and the separator bank assertions.
+   * - R-2
+     - A delay-feedback stage releases half of a frame only while the
+       next frame enters, so a record followed by idle input never
+       finishes; a stage that advances every cycle pairs samples of two
+       frames after an input gap.
+     - serious
+     - Every stage advances on valid samples only; the segmenter and
+       the repacker send one flush frame after a record; a record
+       starts with zero overlap.
+     - Bench runs ``idle_end``, ``gaps`` and ``power``.
+   * - R-3
+     - A configuration load right after a record header overwrites the
+       set that the previous record's last frames still read.
+     - serious
+     - Frames carry their set number; a configuration header for a set
+       in use by a record in flight waits with ``in_ready`` low.
+     - Bench run ``coef_race`` (with ``out_ready`` low for 2,000
+       cycles); read/write assertions in the coefficient store.
+   * - R-4
+     - With the FIFO full in bypass, the DSP clock gate is closed when
+       the DSP reset is released, so no flop sees the reset edge.
+     - serious
+     - The sequencer forces the DSP clock on for the 16-cycle reset.
+     - Bench run ``power``; the four-state power-off simulation on the
+       final netlist (not yet run).
+   * - R-5
+     - The clamps close two to three cycles after ``dsp_pgood`` falls,
+       while unknown DSP outputs reach the FIFO controls.
+     - serious
+     - Superseded by R-15: the clamp enable is a sequencer register fed
+       by the synchronized ``dsp_pgood``, and the rail must stay valid
+       for 10 ns after ``dsp_pgood`` falls.
+     - Bench run ``pgood_loss``; timing of the clamp enable register.
+   * - R-6
+     - A sideband status bit on the output breaks the 32-bit stream of
+       the requirements.
+     - moderate
+     - Status beats are marked by 0x8000 in bits 15:0; the differential
+       sample is limited to plus or minus 32767.
+     - Every bench run parses records from ``out_valid`` and
+       ``out_data`` alone.
+   * - R-7
+     - Macro clocks 70 ps early use up the 80 ps skew budget.
+     - serious
+     - All eleven macro clock pins hang on the register tree within
+       15 ps of their registers.
+     - Clock script on the tree database (not yet built).
+   * - R-8
+     - An RVT tree from the southwest corner reaches about 440 ps of
+       insertion at the slow corner, over the 350 ps limit.
+     - serious
+     - SLVT tree cells; the DSP root gate is the only gate on the trunk.
+     - Clock script on the tree database (not yet built).
+   * - R-9
+     - The rotated coefficient macros' M4 pins may have no access.
+     - serious
+     - A trial floorplan routes both macros' nets before the strip is
+       relied on; the plan's fallback is kept ready.
+     - Run record of the trial route.
+   * - R-10
+     - A 700 ps logic budget per stage ignores clock-to-output, setup,
+       skew and derates.
+     - moderate
+     - About 600 ps flop to flop, 470 ps after a macro read, 450 ps
+       into a clock-gate enable.
+     - Placed timing at the slow corner.
+   * - R-11
+     - Five gates counted on each half of the coefficient read allows
+       eight in all.
+     - moderate
+     - At most five gates out and back, clamp included.
+     - Gate count script on the final netlist (not yet written).
+   * - R-12
+     - A configuration packet for the open record's own set waits for
+       a record that cannot close, because its samples queue behind
+       the packet.
+     - serious
+     - The packet is discarded and ``cfg_rejected`` is set in that
+       record's status; a header waits only for closed records.
+     - Bench run ``packets`` (case ``malformed``).
+   * - R-13
+     - Keeping frame positions 128 to 511 wraps the result of a
+       correction that advances a leg, so 10 of 384 results are wrong.
+     - serious
+     - Positions 64 to 447 are kept, a record's first 64 results are
+       dropped, a zero-filled segment follows where needed, and
+       coefficient responses stay within plus or minus 64 samples.
+     - Reference model compared with linear filtering; bench runs on
+       the fixture correction, which advances leg B.
+   * - R-14
+     - A DSP stall during a coefficient read lets the free-running
+       macro read the next address, so bin 0 gets bin 1's
+       coefficients.
+     - serious
+     - Each coefficient macro is clocked through its own AO clock gate
+       enabled by the DSP clock enable or a write.
+     - Bench runs ``backpressure`` and ``coef_race`` (random stops of
+       the DSP clock).
+   * - R-15
+     - The raw ``dsp_pgood`` in the clamp enable changes SRAM and FIFO
+       controls asynchronously, inside their setup windows.
+     - serious
+     - The clamp enable is a clk_eng register driven from the
+       synchronized ``dsp_pgood``; the rail must stay valid 10 ns after
+       ``dsp_pgood`` falls.
+     - Timing of the clamp enable to every endpoint; bench run
+       ``pgood_loss``.
+   * - R-16
+     - A rail loss with three records in the DSP ends only one with a
+       status packet.
+     - serious
+     - The tracker gives every DSP record in flight a status with
+       ``power_lost``, in order.
+     - Bench run ``pgood_loss`` with two records in flight.
+   * - R-17
+     - The number of results for a partly filled last segment is not
+       defined, so a 500-pair record can return 768 results.
+     - moderate
+     - Every record returns exactly L results; frame descriptors carry
+       the count.
+     - Bench run ``packets`` (case ``short``, lengths 1 to 768).

@@ -1,0 +1,541 @@
+.. ====================================================================
+.. spec.rst
+.. Cacique-DEMB design specification
+.. ====================================================================
+
+=====================================
+Cacique-DEMB De-embedding Engine
+=====================================
+
+1. Design
+=========
+
+Cacique-DEMB is one de-embedding engine of the scope acquisition ASIC.
+It reads records of a differential channel pair back from acquisition
+memory, removes the fixture's skew and crosstalk by overlap-save
+filtering in the frequency domain, and returns differential and
+common-mode samples. The block is built in ASAP7 and runs at 1.125 GHz.
+
+The block is one flat level, ``demb`` (top module ``demb``). The DSP
+section is the instance ``u_dsp`` (module ``demb_dsp``) on the
+switchable supply VDD_DSP, placed in one fenced rectangular region.
+Everything else is always-on (AO) logic on VDD_AO in a strip along the
+south edge. VSS is common to both.
+
+The transform length is the parameter ``FFT_POINTS``, set to 512. The
+overlap is 128 samples, so a segment carries 384 new sample pairs and
+the sustained throughput is 384 samples per leg every 512 cycles
+(750 samples per 1000 clk_eng cycles).
+
+The ports, packet formats, status fields, resets and the power
+handshake are given in the interface specification (Cacique-DEMB
+Interface Specification). This document gives the data path, its
+arithmetic, the units, the clocks and the floorplan.
+
+2. Data path
+============
+
+2.1 Overview
+------------
+
+Samples flow through the units in the table below. Every DSP unit
+moves at most one complex sample per cycle with a valid qualifier.
+Inside ``u_dsp`` there is no backpressure. The whole DSP section stops
+together when the DSP root clock gate closes (section 5.2).
+
+.. table:: Units
+
+   ==================  ========================  ======  ============================================
+   Instance            Module                    Domain  Function
+   ==================  ========================  ======  ============================================
+   u_dec               demb_packet_decoder       AO      splits samples, headers and configuration
+   u_track             demb_record_tracker       AO      records in flight, status beats, FIFO writes
+   u_coef              demb_coef_store           AO      two coefficient sets, Nyquist registers
+   u_byp               demb_bypass               AO      differential and common mode from raw legs
+   u_fifo              demb_out_fifo             AO      asynchronous FIFO, clk_eng to clk_wfm
+   u_seq               demb_power_seq            AO      power handshake, clamps, DSP clock and reset
+   u_clamp             demb_clamp                AO      one AND2 per DSP output
+   u_dsp.u_seg         demb_segmenter            DSP     overlap, zero padding, frame descriptors
+   u_dsp.u_fwd         demb_fft (forward)        DSP     512-point radix-2^2 SDF, natural in
+   u_dsp.u_sep         demb_separator            DSP     each leg's spectrum from bins k and N-k
+   u_dsp.u_mm          demb_mode_matrix          DSP     2x2 complex matrix per bin
+   u_dsp.u_rep         demb_repacker             DSP     differential and common mode packed
+   u_dsp.u_inv         demb_fft (inverse)        DSP     512-point, bit-reversed in, natural out
+   u_dsp.u_out         demb_output_stage         DSP     trim, count, saturate
+   ==================  ========================  ======  ============================================
+
+2.2 Number formats
+------------------
+
+All data words are two's complement. A complex sample is 32 bits, the
+real part in bits 15:0 and the imaginary part in bits 31:16. The
+operators below are used throughout.
+
+.. table:: Arithmetic operators
+
+   ==============  ===========================================================
+   Operator        Definition
+   ==============  ===========================================================
+   sat16(v)        v limited to -32768 .. 32767
+   half(v)         floor((v + 1) / 2), exact in 17 bits, always fits 16 bits
+   neg16(v)        sat16(-v)
+   rnd14(v)        floor((v + 8192) / 16384)
+   rnd13(v)        floor((v + 4096) / 8192)
+   ==============  ===========================================================
+
+Twiddle factors are stored as W(e) = (wr, wi) with
+wr = floor(cos(2 pi e / 512) * 16384 + 0.5) and
+wi = floor(-sin(2 pi e / 512) * 16384 + 0.5), for e = 0 .. 511.
+For a block of M points, W_M^e is W(e * 512 / M). A product of a
+sample x and a twiddle w is
+
+   re = sat16(rnd14(xr * wr - xi * wi)),
+   im = sat16(rnd14(xr * wi + xi * wr)).
+
+A product by W(0) returns x unchanged, so it can be left out.
+
+2.3 Segmenter
+-------------
+
+A record of L sample pairs (leg A, leg B, each 12 bits signed) is cut
+into segments of 512 complex samples. Segment t holds input pairs
+384 t - 128 to 384 t + 383, with pairs before 0 or after L - 1 taken as
+zero. The sample is packed as re = A * 8 and im = B * 8.
+
+Segment t yields results y(384 t - 64) to y(384 t + 319), from frame
+positions 64 to 447. Results before 0 and from L onwards are dropped,
+so every record returns exactly L results. The segmenter issues
+segments t = 0 .. T - 1, where T = 1 for L <= 320 and
+T = ceil((L - 320) / 384) + 1 otherwise. The last segment can carry
+no input at all (a zero-filled segment) when L mod 384 is 0 or above
+320.
+
+After the last segment of a record the segmenter issues one flush
+frame of 512 zero samples, so that the delay-feedback stages release
+the record's last frame without waiting for the next record.
+
+Each frame has a descriptor of 13 bits that travels with it:
+
+.. table:: Frame descriptor
+
+   =======  =======  ========================================================
+   Bits     Name     Meaning
+   =======  =======  ========================================================
+   12       flush    1 for a flush frame, whose results are dropped
+   11       first    first segment of its record (t = 0)
+   10       last     last segment of its record (t = T - 1)
+   9        set      coefficient set of the record
+   8:0      count    results kept from this frame (1 .. 384)
+   =======  =======  ========================================================
+
+The first kept position is 128 when ``first`` is set and 64 otherwise.
+For segment t, count = min(384 t + 319, L - 1) - max(384 t - 64, 0) + 1.
+
+2.4 Forward FFT
+---------------
+
+The forward transform is a 512-point decimation-in-frequency FFT in
+radix-2^2 single-path delay feedback form, natural order in and
+bit-reversed order out. It is defined below on the array x(0..511) of
+one frame. Four stage pairs with M = 512, 128, 32 and 8 are followed
+by one radix-2 stage. In a pair, L = M / 4, and for every block of M
+positions and every n = 0 .. L - 1, with x0 .. x3 at positions n,
+n + L, n + 2L and n + 3L of the block:
+
+#. a0 = half(x0 + x2), a2 = half(x0 - x2), a1 = half(x1 + x3),
+   a3 = half(x1 - x3), each part separately (delay 2L).
+#. a3 is multiplied by -j: (re, im) becomes (a3.im, neg16(a3.re)).
+#. y0 = half(a0 + a1), y1 = half(a0 - a1), y2 = half(a2 + a3),
+   y3 = half(a2 - a3) (delay L).
+#. Position n keeps y0. Position n + L gets y1 times W_M^(2n),
+   position n + 2L gets y2 times W_M^n and position n + 3L gets y3
+   times W_M^(3n).
+
+The last stage forms half(x(2m) + x(2m + 1)) at position 2m and
+half(x(2m) - x(2m + 1)) at position 2m + 1. The result at position p
+is bin bitrev9(p) of the DFT, divided by 512.
+
+2.5 Separator
+-------------
+
+The forward FFT writes positions 2m and 2m + 1, which hold bins k and
+k + 256 with k = bitrev8(m), as one 64-bit word at address k of a
+separator bank (bin k in bits 31:0). Two word reads at k and 256 - k
+give the four bins needed for bins k and 256 - k. For bin k = 0 .. 256,
+with Zk = Z(k) and Zn = Z((512 - k) mod 512):
+
+   A = (half(Zk.re + Zn.re), half(Zk.im - Zn.im)),
+   B = (half(Zk.im + Zn.im), half(Zn.re - Zk.re)).
+
+The two banks form a ping-pong pair: the FFT writes one while the mode
+matrix reads the other. Flush frames are not written.
+
+2.6 Mode matrix
+---------------
+
+For bin k the coefficient set holds four complex coefficients m00,
+m01, m10 and m11 of 16 bits, with 8192 as 1.0. The differential and
+common-mode spectra are
+
+   D = (rnd13(Re(m00 A + m01 B)), rnd13(Im(m00 A + m01 B))),
+   C = (rnd13(Re(m10 A + m11 B)), rnd13(Im(m10 A + m11 B))),
+
+each part computed at full precision and then passed through sat16.
+For bins 0 and 256 the imaginary parts of the coefficients are taken
+as zero, so their eight real products share one cycle.
+
+The unit processes bins in pairs k and 256 - k (k = 1 .. 127), four
+cycles a pair, then bin 128 in two cycles and bins 0 and 256 together
+in one, 511 cycles a frame. The bin order within a frame is free.
+
+2.7 Repacker and inverse FFT
+----------------------------
+
+The repacker forms the packed spectrum P. For k = 0 .. 256:
+P(k) = (sat16(D.re - C.im), sat16(D.im + C.re)); for k = 1 .. 255 also
+P(512 - k) = (sat16(D.re + C.im), sat16(C.re - D.im)). It writes
+P(k) and P(k + 256) as one word at address k (P(k) in bits 31:0) of a
+repacker bank, and the inverse FFT reads the words in bit-reversed
+order, so that input position p carries P(bitrev9(p)). After the last
+frame of a record the repacker issues one flush frame of 512 zero
+samples to the inverse FFT.
+
+The inverse transform is the decimation-in-time mirror of section 2.4
+without scaling. It first forms sat16(x(2m) + x(2m + 1)) at position
+2m and sat16(x(2m) - x(2m + 1)) at position 2m + 1. Four stage pairs
+follow, with M = 8, 32, 128 and 512 and L = M / 4. In each block and
+for n = 0 .. L - 1:
+
+#. Positions n + L, n + 2L and n + 3L are multiplied by the conjugate
+   twiddles conj(W_M^(2n)), conj(W_M^n) and conj(W_M^(3n)), giving z0
+   .. z3.
+#. a0 = sat16(z0 + z1), a1 = sat16(z0 - z1), a2 = sat16(z2 + z3),
+   a3 = sat16(z2 - z3) (delay L).
+#. a3 is multiplied by +j: (re, im) becomes (neg16(a3.im), a3.re).
+#. Position n gets sat16(a0 + a2), n + L gets sat16(a1 + a3), n + 2L
+   gets sat16(a0 - a2) and n + 3L gets sat16(a1 - a3) (delay 2L).
+
+The output is in natural order. Its real part is the differential
+result and its imaginary part the common-mode result.
+
+2.8 Output stage
+----------------
+
+The output stage keeps ``count`` results of each data frame from
+position 64 (128 in a record's first frame), forms the output beat
+(differential sat16 limited to -32767 .. 32767 in bits 15:0, common mode
+in bits 31:16), and marks the record's last result. It drops flush
+frames.
+
+2.9 Bypass
+----------
+
+With the DSP off, the bypass forms each output beat from the raw legs
+A and B: differential (A - B) * 8 in bits 15:0 and common mode
+(A + B) * 4 in bits 31:16. With identity coefficients
+(m00 = 8192, m01 = -8192, m10 = m11 = 4096) the DSP path gives the
+same results within the rounding of the transforms.
+
+3. Memories
+===========
+
+The memories are the kit's macros, each behind a wrapper with the
+function's port names. Their Liberty views are typical only, so every
+figure that rests on them is an estimate.
+
+.. table:: Memories
+
+   ==========================  ======================  ======  ====================================
+   Wrapper instance            Kit macro               Domain  Use
+   ==========================  ======================  ======  ====================================
+   u_coef.u_set0, u_set1       fakeram_256x128         AO      coefficient sets, one bin a word
+   u_dsp.u_sep.u_bank0, 1      fakeram_256x64          DSP     separator ping-pong
+   u_dsp.u_rep.u_bank0, 1      fakeram_256x64          DSP     repacker ping-pong
+   u_dsp.u_fwd.u_delay256      fakeregfile_128x64      DSP     256-sample delay, two samples a word
+   u_dsp.u_fwd.u_delay128      fakeregfile_64x64       DSP     128-sample delay
+   u_dsp.u_inv.u_delay256      fakeregfile_128x64      DSP     256-sample delay
+   u_dsp.u_inv.u_delay128      fakeregfile_64x64       DSP     128-sample delay
+   u_dsp.u_seg.u_overlap       fakeregfile_128x64      DSP     overlap buffer, two pairs a word
+   ==========================  ======================  ======  ====================================
+
+The macro inside each wrapper is the instance ``u_macro``. A
+coefficient word holds the eight 16-bit parts of one bin, component i
+in bits 16 i + 15 to 16 i, in the order m00.re, m00.im, m01.re,
+m01.im, m10.re, m10.im, m11.re, m11.im. Bin 256 of each set is held in
+AO registers (the four real parts).
+
+The coefficient read takes one cycle. The mode matrix's address
+register drives, through one clamp and the set's address select, the
+macro of the set in use. The read data returns through one read-data
+select (set 0, set 1 or the Nyquist registers, one AO222 per bit) to a
+capture register in ``u_mm``. The read has at most five gates, out and
+back, clamp included. In the cycle that reads bins 0 and 256 the real
+parts come from the macro and the imaginary slots carry the Nyquist
+registers' real parts.
+
+Each coefficient macro is clocked through its own AO clock gate,
+enabled by the DSP clock enable or by a write to that macro, so a
+stopped DSP also freezes a read in progress.
+
+4. Power
+========
+
+VDD_DSP is switched by the package, so the block has no switch cell.
+Every signal from ``u_dsp`` into AO logic passes a clamp (an
+AND2x2_ASAP7_75t_R whose other input is the clamp enable), kept
+through synthesis and placed in the strip along the region boundary.
+A clamped signal reads 0. The clamp enable is one register of the
+power sequencer, clocked by clk_eng, that follows the synchronized
+``dsp_pgood``. Signals from AO into ``u_dsp`` need no clamp.
+
+Each clamped output that carries a valid is qualified by the DSP clock
+enable of the cycle that produced it, so a stopped DSP never repeats a
+result.
+
+5. Clocks and resets
+====================
+
+5.1 Clocks
+----------
+
+.. table:: Clocks
+
+   ========  =======  ===========================  ===============================================
+   Clock     Period   Uncertainty setup / hold     Sinks
+   ========  =======  ===========================  ===============================================
+   clk_eng   888 ps   27 / 8 ps                    AO logic but the FIFO read side, coefficient
+                                                   macros, all of ``u_dsp``
+   clk_wfm   1111 ps  33 / 8 ps                    FIFO read side and output registers
+   ========  =======  ===========================  ===============================================
+
+In scan shift both clocks run at 10 ns.
+
+5.2 Clock gates
+---------------
+
+The DSP root clock gate (``u_dsp_gate``, an ICGx1 behind the wrapper
+``demb_clock_gate``) is the only gate on the clk_eng trunk. Its enable
+is the sequencer's DSP clock enable, which is high when the DSP is on
+and the FIFO has room, during the DSP reset, and in test mode. Every
+clock gate takes ``scan_en`` on its test enable.
+
+5.3 Resets
+----------
+
+Each clock domain has its own reset, asserted asynchronously and
+released through a two-stage synchronizer of the kit's asynchronous
+flop. Every other flop has a synchronous reset or none. The FIFO's
+two sides share a reset handshake: each side's synchronizer is
+asserted by either reset pin, so a reset of one domain alone empties
+the FIFO on both sides. ``u_dsp`` has a second, synchronous reset from
+the sequencer, held for 16 cycles with the DSP clock forced on.
+
+6. Unit interfaces
+==================
+
+Every unit is clocked on the rising edge of ``clk`` and has an
+active-high synchronous reset ``rst``. In ``u_dsp`` both come from the
+DSP root clock gate and the sequencer. A valid/ready pair moves a beat
+at an edge where both are high.
+
+6.1 Always-on units
+-------------------
+
+The decoder's ports are listed below.
+
+.. table:: demb_packet_decoder
+
+   ==================  ===  =====  ===================================================
+   Port                Dir  Width  Meaning
+   ==================  ===  =====  ===================================================
+   in_valid, in_data   in   1, 32  input stream
+   in_ready            out  1      input stream
+   dsp_on              in   1      new records take the DSP path
+   dsp_lost            in   1      pulse: rail lost, discard the open DSP record's rest
+   seg_valid           out  1      sample pair to the segmenter
+   seg_pair            out  24     leg B in 23:12, leg A in 11:0
+   seg_first           out  1      first pair of a record
+   seg_last            out  1      last pair of a record
+   seg_set             out  1      coefficient set of the record
+   seg_ready           in   1      the segmenter takes the pair (already qualified)
+   byp_valid           out  1      sample pair to the bypass
+   byp_pair            out  24     as seg_pair
+   byp_last            out  1      last pair of a record
+   byp_ready           in   1      the bypass takes the pair
+   cfg_write           out  1      write one bin
+   cfg_set             out  1      set written
+   cfg_bin             out  9      bin 0 .. 256
+   cfg_word            out  128    eight parts, part i in 16 i + 15 .. 16 i
+   rec_start           out  1      pulse: a header was accepted
+   rec_number          out  7      with rec_start
+   rec_set             out  1      with rec_start
+   rec_dsp             out  1      with rec_start: DSP path
+   rec_empty           out  1      with rec_start: L = 0
+   flag_malformed      out  1      pulse: for the open record
+   flag_cfg_rejected   out  1      pulse: for the open record
+   flag_cfg_error      out  1      pulse: for the next status
+   trk_full            in   1      eight records in flight
+   trk_dsp_busy        in   1      a DSP record is in flight
+   trk_byp_busy        in   1      a bypass record is in flight
+   trk_set_busy        in   2      a DSP record in flight uses set i
+   ==================  ===  =====  ===================================================
+
+The tracker keeps the records in flight in order and writes the FIFO.
+DSP results arrive clamped and unregistered; the tracker captures them
+(section 4) with ``dsp_clock_enable`` registered once.
+
+.. table:: demb_record_tracker
+
+   ==========================  ===  =====  ===========================================
+   Port                        Dir  Width  Meaning
+   ==========================  ===  =====  ===========================================
+   rec_*, flag_*               in          from the decoder
+   trk_*                       out         to the decoder
+   byp_res_valid               in   1      bypass result beat
+   byp_res_data                in   32
+   byp_res_last                in   1      last result of the record
+   byp_res_ready               out  1
+   dsp_res_valid               in   1      clamped DSP result
+   dsp_res_data                in   32
+   dsp_res_last                in   1
+   dsp_clock_enable            in   1      from the sequencer
+   dsp_lost                    in   1      pulse from the sequencer
+   dsp_idle                    out  1      no DSP record in flight
+   fifo_write                  out  1      beat into the FIFO
+   fifo_data                   out  32
+   fifo_ready                  in   1      the FIFO takes a beat
+   ==========================  ===  =====  ===========================================
+
+.. table:: demb_bypass
+
+   ==================================  ===  =====  =================================
+   Port                                Dir  Width  Meaning
+   ==================================  ===  =====  =================================
+   in_valid, in_pair, in_last          in          from the decoder
+   in_ready                            out  1
+   out_valid, out_data, out_last       out         to the tracker
+   out_ready                           in   1
+   ==================================  ===  =====  =================================
+
+.. table:: demb_power_seq
+
+   ==================  ===  =====  ===================================================
+   Port                Dir  Width  Meaning
+   ==================  ===  =====  ===================================================
+   pwr_req, pwr_ack    in, out     power handshake
+   dsp_pgood           in   1      raw, synchronized inside
+   test_mode           in   1
+   dsp_idle            in   1      from the tracker
+   fifo_room           in   1      the FIFO has four free entries and is out of reset
+   clamp_enable        out  1      register: 1 opens the clamps
+   dsp_clock_enable    out  1      enable of the DSP root clock gate
+   dsp_reset           out  1      register: synchronous reset of u_dsp
+   dsp_on              out  1      new records take the DSP path
+   dsp_lost            out  1      pulse: the rail was lost while on or draining
+   ==================  ===  =====  ===================================================
+
+.. table:: demb_out_fifo
+
+   ==========================  ===  =====  ============================================
+   Port                        Dir  Width  Meaning
+   ==========================  ===  =====  ============================================
+   clk_eng, clk_wfm            in   1      write and read clocks
+   rst_eng_n, rst_wfm_n        in   1      raw reset pins, synchronized inside
+   wr_valid, wr_data           in   1, 32  write side
+   wr_ready                    out  1      not full and out of reset
+   wr_room                     out  1      four or more free entries, out of reset
+   out_valid, out_data         out  1, 32  read side, registered
+   out_ready                   in   1
+   ==========================  ===  =====  ============================================
+
+.. table:: demb_coef_store
+
+   ==================  ===  =====  ===================================================
+   Port                Dir  Width  Meaning
+   ==================  ===  =====  ===================================================
+   cfg_*               in          from the decoder
+   rd_enable           in   1      clamped: read request
+   rd_address          in   8      clamped
+   rd_set              in   1      clamped
+   rd_dc               in   1      clamped: the read of bins 0 and 256
+   dsp_clock_enable    in   1      from the sequencer
+   scan_en             in   1      clock gates' test enable
+   rd_word             out  128    read data, one cycle after the request
+   ==================  ===  =====  ===================================================
+
+6.2 DSP units
+-------------
+
+The segmenter takes the decoder's pairs (``in_*`` with the
+``seg_*`` meanings) and feeds the forward FFT. It pushes each frame's
+descriptor into a four-entry FIFO (``demb_desc_fifo``) no later than
+the frame's last sample.
+
+.. table:: demb_segmenter
+
+   ==========================================  ===  =====  ==============================
+   Port                                        Dir  Width  Meaning
+   ==========================================  ===  =====  ==============================
+   in_valid, in_pair, in_first, in_last,       in          from the decoder
+   in_set
+   in_ready                                    out  1      to the decoder, through a clamp
+   out_valid, out_data                         out  1, 32  to the forward FFT
+   desc_push, desc_data                        out  1, 13  to the separator's FIFO
+   ==========================================  ===  =====  ==============================
+
+.. table:: demb_fft
+
+   ==================  ===  =====  ===================================================
+   Port                Dir  Width  Meaning
+   ==================  ===  =====  ===================================================
+   INVERSE             par         0 forward (section 2.4), 1 inverse (section 2.7)
+   in_valid, in_data   in   1, 32  one frame position a valid cycle
+   out_valid           out  1      a result; none before the first frame is complete
+   out_data            out  32
+   out_index           out  9      frame position of the result, 0 .. 511 in order
+   ==================  ===  =====  ===================================================
+
+The FFT advances only on valid input, so it releases a frame's last
+results only as the next frame enters. Its latency in valid cycles is
+fixed.
+
+.. table:: Spectral units (separator, mode matrix, repacker)
+
+   ==========================  ===  =====  ============================================
+   Port                        Dir  Width  Meaning
+   ==========================  ===  =====  ============================================
+   fwd_valid, fwd_data,        in          from the forward FFT (u_sep)
+   fwd_index
+   desc_valid, desc_data       in   1, 13  head of the segmenter's descriptor FIFO
+   desc_pop                    out  1
+   coef_enable, coef_address,  out         read request (u_mm), through clamps
+   coef_set, coef_dc
+   coef_word                   in   128    from u_coef
+   inv_valid, inv_data         out  1, 32  to the inverse FFT (u_rep)
+   odesc_push, odesc_data      out  1, 13  to the output stage's descriptor FIFO
+   ==========================  ===  =====  ============================================
+
+.. table:: demb_output_stage
+
+   ==========================  ===  =====  ============================================
+   Port                        Dir  Width  Meaning
+   ==========================  ===  =====  ============================================
+   in_valid, in_data,          in          from the inverse FFT
+   in_index
+   desc_valid, desc_data       in   1, 13  head of the repacker's descriptor FIFO
+   desc_pop                    out  1
+   res_valid, res_data         out  1, 32  result beat, through clamps
+   res_last                    out  1      last result of the record
+   ==========================  ===  =====  ============================================
+
+The wrappers have these ports: ``demb_sram_256x128`` and
+``demb_sram_256x64`` (clk, enable, write, address, write_data,
+read_data; read data is valid in the cycle after an enabled read and
+undefined otherwise), ``demb_regfile_128x64`` and
+``demb_regfile_64x64`` (clk, write, write_address, write_data, read,
+read_address, read_data; a read returns the word before a write to the
+same address in the same cycle, and read_data holds until the next
+read), ``demb_clock_gate`` (clk, enable, test_enable, gated_clk),
+``demb_sync`` (clk, d, q; two stages, no reset) and
+``demb_reset_sync`` (clk, reset_n_in, reset_out; asserted at once,
+released after two edges, active high out).
