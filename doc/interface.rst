@@ -104,7 +104,11 @@ The packet ends at the next beat that is not configuration data.
    ==================================================  ================================================
 
 Flush frames do not count as use of a set. The ``cfg_error`` flag is
-reported in the next status packet that leaves. A read and a write
+reported in the next status beat written after the faulty beat. When an
+earlier record's status has not left yet, whether that record or a
+later one carries the flag depends on timing, so the order is free and
+the flag belongs to the stream rather than to a record. A rejected
+packet sets ``cfg_rejected`` only, however it ends. A read and a write
 never meet on one coefficient macro in one cycle.
 
 3. Output stream

@@ -236,6 +236,17 @@ A and B: differential (A - B) * 8 in bits 15:0 and common mode
 (m00 = 8192, m01 = -8192, m10 = m11 = 4096) the DSP path gives the
 same results within the rounding of the transforms.
 
+2.10 Precision
+--------------
+
+The forward transform scales by 1/2 in every stage to avoid overflow
+in its 16-bit datapath, and the inverse transform does not scale. On a
+wideband record this leaves a noise floor of about 2.5 input LSB rms
+(peaks near 12 input LSB), so the DSP path resolves about 9 of the 12
+input bits; the reference model's self-check measures it. The half-up
+rounding of the forward butterflies adds a small bias that collects at
+frame position 0, outside the kept positions.
+
 3. Memories
 ===========
 
