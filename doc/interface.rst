@@ -169,15 +169,16 @@ the rail be removed. The table gives every order of events.
    on, drain            dsp_pgood low                       to off at once: rail lost (section 4.1)
    drain                no DSP record in flight             to off: clamps close, clock stops, reset on,
                                                             pwr_ack low
-   drain                pwr_req high                        to on
+   drain                pwr_req high                        to on, also when no DSP record is in flight
    ===================  ==================================  ==============================================
 
 4.1 Loss of the rail
 --------------------
 
 VDD_DSP must stay valid for at least 10 ns after ``dsp_pgood`` falls.
-The sequencer closes the clamps within three clk_eng cycles (3.6 ns)
-from the registered, synchronized ``dsp_pgood``. Every record then in
+The sequencer closes the clamps at the third clk_eng edge after the
+synchronizer first samples ``dsp_pgood`` low, so within four clk_eng
+cycles (3.6 ns) of its fall. Every record then in
 flight on the DSP path, in order, gets a status beat with
 ``power_lost`` set, after whatever results had already left. The
 remaining samples of an open DSP record are consumed and discarded.
