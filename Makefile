@@ -1,0 +1,84 @@
+# ====================================================================
+# Makefile
+# Cacique-DEMB build from RTL to placed layout
+# ====================================================================
+
+include tools/tools.mk
+
+RESULTS := build/demb
+STAMPS  := $(RESULTS)/stamps
+
+.PHONY: all floorplan place trial-route check-floorplan check-floorplan-negative picture early content-force
+.DEFAULT_GOAL := all
+
+all: place check-floorplan signoff/demb.power.toml
+
+# --------------------------------------------------------------------
+# Content stamps
+# --------------------------------------------------------------------
+
+# A stage is redone when the content of an input changes, not its date.
+# Each stamp holds the inputs' hashes and is rewritten only on a change.
+define content_stamp
+$(STAMPS)/$(1).sha256: content-force $(2)
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FLOW_COMMON     := flow/config.tcl flow/supplies.tcl constraints/demb_func.sdc constraints/demb_common.tcl
+FLOORPLAN_FILES := $(RESULTS)/1_synth.v flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_COMMON)
+PLACE_FILES     := $(RESULTS)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
+
+$(eval $(call content_stamp,floorplan,$(FLOORPLAN_FILES)))
+$(eval $(call content_stamp,place,$(PLACE_FILES)))
+
+# --------------------------------------------------------------------
+# Floorplan and placement
+# --------------------------------------------------------------------
+
+$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.def &: $(STAMPS)/floorplan.sha256
+	$(PNR) -exit flow/floorplan.tcl > $(RESULTS)/2_floorplan.log 2>&1 \
+	    || { tail -20 $(RESULTS)/2_floorplan.log; exit 1; }
+	@grep -E "^(outline|fence|supplies|utilization|grid):" $(RESULTS)/2_floorplan.log
+
+$(RESULTS)/3_place.odb $(RESULTS)/3_place.def $(RESULTS)/3_place.v &: $(STAMPS)/place.sha256
+	$(PNR) -exit flow/place.tcl > $(RESULTS)/3_place.log 2>&1 \
+	    || { tail -20 $(RESULTS)/3_place.log; exit 1; }
+	@grep -E "^(wns|tns|supplies|fence)|overflow" $(RESULTS)/3_place.log
+
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb
+
+# --------------------------------------------------------------------
+# Feed points and trial route
+# --------------------------------------------------------------------
+
+signoff/demb.power.toml: flow/bumps.csv $(RESULTS)/2_floorplan.def scripts/gen_power_sources.py
+	python3 scripts/gen_power_sources.py flow/bumps.csv $(RESULTS)/2_floorplan.def $@
+
+$(RESULTS)/trial_route.log: $(RESULTS)/2_floorplan.odb flow/trial_route.tcl
+	$(PNR) -exit flow/trial_route.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
+
+trial-route: $(RESULTS)/trial_route.log
+	@grep -E "^trial route" $<
+
+# --------------------------------------------------------------------
+# Checks and pictures
+# --------------------------------------------------------------------
+
+check-floorplan: $(RESULTS)/3_place.def
+	LAYOUT_DEF=$(RESULTS)/3_place.def $(PNR) -exit scripts/check_floorplan.tcl
+
+# The check must fail on this copy, whose first DSP macro is mirrored
+check-floorplan-negative: $(RESULTS)/3_place.def
+	sed -E '0,/u_seg.u_overlap.u_macro fakeregfile_128x64 \+ (FIRM|FIXED|PLACED) \( ([0-9]+) ([0-9]+) \) N/s//u_seg.u_overlap.u_macro fakeregfile_128x64 + \1 ( \2 \3 ) FS/' \
+	    $< > $(RESULTS)/3_place_flipped.def
+	! LAYOUT_DEF=$(RESULTS)/3_place_flipped.def $(PNR) -exit scripts/check_floorplan.tcl
+
+picture: $(RESULTS)/3_place.def
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit -gui scripts/picture.tcl \
+	    $(RESULTS)/3_place.def $(RESULTS)/layout.png
+
+early: $(RESULTS)/3_place.def
+	signoff run signoff/demb.toml --early $(RESULTS)/3_place.def --out build/signoff-early

@@ -1,0 +1,102 @@
+# ====================================================================
+# config.tcl
+# Layout settings shared by every stage
+# ====================================================================
+
+set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
+set results_dir  [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "build/demb"}]
+set top_module   demb
+set thread_count 4
+
+# --------------------------------------------------------------------
+# Libraries
+# --------------------------------------------------------------------
+
+set tech_lef   [file join $platform_dir lef asap7_tech_1x_201209.lef]
+set cell_lefs  [list \
+    [file join $platform_dir lef asap7sc7p5t_28_R_1x_220121a.lef] \
+    [file join $platform_dir lef asap7sc7p5t_28_L_1x_220121a.lef] \
+    [file join $platform_dir lef asap7sc7p5t_28_SL_1x_220121a.lef]]
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
+
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+        lappend slow_libs {*}[glob [file join $platform_dir lib NLDM asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]]
+    }
+    lappend slow_libs [file join $platform_dir lib NLDM asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib]
+}
+foreach master $macro_masters {
+    lappend slow_libs [file join $platform_dir lib NLDM $master.lib]
+}
+
+# --------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------
+
+set site_name         asap7sc7p5t
+set target_utilization 0.54
+set utilization_tolerance 0.01
+set core_aspect       1.5
+set core_margin       2.16
+set strip_depth       47.0
+set scan_master       SDFHx1_ASAP7_75t_R
+set plain_flop_masters {DFFHQNx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R DFFHQNx3_ASAP7_75t_R}
+set sync_flop_pattern {*stage[12]*}
+
+set dsp_instance   u_dsp
+set dsp_region     DSP
+
+set macro_halo     2.0
+set pin_channel    9.0
+set coef_channel   6.0
+set tap_master     TAPCELL_ASAP7_75t_R
+set tap_distance   25
+
+# DSP macros along the north edge, west to east in data-flow order.
+# Orientation MY turns the pins east, so each pair shares one channel.
+set dsp_macros {
+    {fakeregfile_128x64 u_seg.u_overlap    R0}
+    {fakeregfile_128x64 u_fwd.u_delay256   MY}
+    {fakeregfile_64x64  u_fwd.u_delay128   R0}
+    {fakeram_256x64     u_sep.u_bank0      MY}
+    {fakeram_256x64     u_sep.u_bank1      R0}
+    {fakeram_256x64     u_rep.u_bank0      MY}
+    {fakeram_256x64     u_rep.u_bank1      R0}
+    {fakeregfile_128x64 u_inv.u_delay256   MY}
+    {fakeregfile_64x64  u_inv.u_delay128   R0}
+}
+
+# Coefficient sets on their side, pins north to the region boundary
+set coef_macros {
+    {fakeram_256x128 u_coef.u_set0 R270}
+    {fakeram_256x128 u_coef.u_set1 R270}
+}
+set coef_gap 8.0
+
+# --------------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------------
+
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+set corner_clock_pin     clk_eng
+set west_pins  {rst_eng_n in_valid in_data* in_ready}
+set east_pins  {clk_wfm rst_wfm_n out_valid out_data* out_ready}
+set south_pins {pwr_req pwr_ack dsp_pgood test_mode scan_en scan_in* scan_out*}
+
+# --------------------------------------------------------------------
+# Routing and scan
+# --------------------------------------------------------------------
+
+set signal_layer_bottom M2
+set signal_layer_top    M7
+set scan_chain_count    12
+set scan_chain_file     [file join $results_dir scan_chains.txt]
+
+# --------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------
+
+set place_density      0.62
+set slow_corner_wns_limit -44.4

@@ -1,0 +1,167 @@
+# ====================================================================
+# check_floorplan.tcl
+# Placed layout against floorplan and scan targets
+# ====================================================================
+
+source [file join flow config.tcl]
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+foreach master $macro_masters {
+    read_lef [file join $platform_dir lef $master.lef]
+}
+read_def $::env(LAYOUT_DEF)
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set misses 0
+
+proc miss {message} {
+    global misses
+    puts "MISS $message"
+    incr misses
+}
+
+# --------------------------------------------------------------------
+# Utilization
+# --------------------------------------------------------------------
+
+# Cells added by the layout itself (taps, port and repair buffers) are
+# left out, as in the definition of the target.
+set added_pattern {^(input|output|place|rebuffer|split|wire|max_cap|max_length|hold|clkbuf|gain)[0-9]+$}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_WELLTAP" || [regexp $added_pattern [$inst getName]]} {
+        continue
+    }
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+set utilization [expr {$used / $core_area}]
+puts [format "utilization: %.2f%% (target %.0f%%, tolerance %.0f points)" \
+    [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+if {abs($utilization - $target_utilization) > $utilization_tolerance} {
+    miss "utilization"
+}
+
+# --------------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------------
+
+set halo [expr {int(round($macro_halo * $dbu))}]
+set expected {}
+foreach entry [concat $dsp_macros $coef_macros] {
+    lassign $entry master path orient
+    dict set expected $path [list $master $orient]
+}
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+foreach inst $macros {
+    set name [$inst getName]
+    set found 0
+    dict for {path wanted} $expected {
+        if {[string match "*[string map {. ?} $path]?u_macro" $name]} {
+            set found 1
+            if {[$inst getOrient] ne [lindex $wanted 1]} {
+                miss "$name is [$inst getOrient], not [lindex $wanted 1]"
+            }
+        }
+    }
+    if {!$found} {
+        miss "$name is not in the macro plan"
+    }
+    set box [$inst getBBox]
+    foreach other [$block getInsts] {
+        if {$other eq $inst || [[$other getMaster] getType] eq "CORE_WELLTAP"} {
+            continue
+        }
+        set obox [$other getBBox]
+        if {[$obox xMax] > [$box xMin] - $halo && [$obox xMin] < [$box xMax] + $halo
+            && [$obox yMax] > [$box yMin] - $halo && [$obox yMin] < [$box yMax] + $halo} {
+            miss "[$other getName] inside the keep-out of $name"
+        }
+    }
+}
+if {[llength $macros] != [dict size $expected]} {
+    miss "[llength $macros] macros, [dict size $expected] planned"
+}
+
+# --------------------------------------------------------------------
+# Pin sides
+# --------------------------------------------------------------------
+
+set die [$block getDieArea]
+proc port_side {bterm die} {
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    if {[$box xMin] <= [$die xMin]} { return west }
+    if {[$box xMax] >= [$die xMax]} { return east }
+    if {[$box yMin] <= [$die yMin]} { return south }
+    return north
+}
+foreach {side patterns} [list west [concat $corner_clock_pin $west_pins] east $east_pins south $south_pins] {
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] isSpecial]} {
+            continue
+        }
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]] && [port_side $bterm $die] ne $side} {
+                miss "port [$bterm getName] is not on the $side edge"
+            }
+        }
+    }
+}
+
+# --------------------------------------------------------------------
+# Scan chains
+# --------------------------------------------------------------------
+
+if {![file exists $scan_chain_file]} {
+    miss "no chain file $scan_chain_file"
+} else {
+    set chains 0
+    set handle [open $scan_chain_file]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^chain\s+(\d+)} $line]} {
+            incr chains
+        }
+    }
+    close $handle
+    puts "scan: $chains chains"
+    if {$chains != $scan_chain_count} {
+        miss "$chains scan chains, $scan_chain_count planned"
+    }
+}
+
+# --------------------------------------------------------------------
+# Routing layers
+# --------------------------------------------------------------------
+
+set top_level [[[ord::get_db_tech] findLayer $signal_layer_top] getRoutingLevel]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    foreach shape [$wire getGeometry] {
+        if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
+            miss "net [$net getName] above $signal_layer_top"
+            break
+        }
+    }
+}
+
+puts "check_floorplan: $misses misses"
+if {$misses > 0} {
+    exit 1
+}
