@@ -1,0 +1,113 @@
+# ====================================================================
+# demb.toml
+# Sign-off configuration of the demb block
+# ====================================================================
+
+include = ["signoff/demb.limits.toml"]
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/demb/1_synth.v"
+def   = "build/demb/6_final.def"
+gds   = "build/demb/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/demb_func.sdc"]
+
+[[mode]]
+name = "bypass"
+sdc  = ["constraints/demb_bypass.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/demb_shift.sdc"]
+
+# Macros
+[[macro]]
+name  = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+# Port budgets beyond the specification's
+# Shift mode times the functional ports as func does, and the scan
+# ports get 4 ns of the 10 ns shift cycle on each side.
+[[timing.port]]
+name      = "in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = "out_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = "pwr_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func", "bypass"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name   = "clk_*"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "rst_*"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "dsp_pgood"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "test_mode"
+driver = "BUFx2_ASAP7_75t_R"
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and the scan-out clamps are inserted in the layout"
+
+# Power
+[power]
+workload = "test=workload"
