@@ -44,6 +44,14 @@ module demb #(
         .reset_out  (rst_eng)
     );
 
+    // Ports go quiet as soon as the reset pin falls. Their registers clear
+    // only at the next edge, and no transfer may be taken in reset.
+    wire dec_in_ready;
+    wire seq_pwr_ack;
+
+    assign in_ready = dec_in_ready & ~rst_eng;
+    assign pwr_ack  = seq_pwr_ack & ~rst_eng;
+
     // power sequencer
     wire clamp_enable;
     wire dsp_clock_enable;
@@ -57,7 +65,7 @@ module demb #(
         .clk              (clk_eng),
         .rst              (rst_eng),
         .pwr_req          (pwr_req),
-        .pwr_ack          (pwr_ack),
+        .pwr_ack          (seq_pwr_ack),
         .dsp_pgood        (dsp_pgood),
         .test_mode        (test_mode),
         .dsp_idle         (dsp_idle),
@@ -165,7 +173,7 @@ module demb #(
         .rst               (rst_eng),
         .in_valid          (in_valid),
         .in_data           (in_data),
-        .in_ready          (in_ready),
+        .in_ready          (dec_in_ready),
         .dsp_on            (dsp_on),
         .dsp_lost          (dsp_lost),
         .seg_valid         (seg_valid),

@@ -92,30 +92,71 @@ module demb_dsp #(
     );
 
     // spectral units
+    wire         sep_frame_ready;
+    wire         sep_frame_bank;
+    wire [12:0]  sep_frame_desc;
+    wire         sep_read;
+    wire         sep_read_bank;
+    wire [7:0]   sep_read_address;
+    wire         sep_read_second;
+    wire         sep_load;
+    wire [1:0]   sep_load_mode;
+    wire [63:0]  sep_spectra;
+    wire         mixed_valid;
+    wire         mixed_start;
+    wire [63:0]  mixed_data;
+
     demb_separator u_sep (
-        .clk         (clk),
-        .rst         (rst),
-        .fwd_valid   (fwd_out_valid),
-        .fwd_data    (fwd_out_data),
-        .fwd_index   (fwd_out_index),
-        .desc_valid  (sep_desc_valid),
-        .desc_data   (sep_desc_data),
-        .desc_pop    (sep_desc_pop)
+        .clk          (clk),
+        .rst          (rst),
+        .fwd_valid    (fwd_out_valid),
+        .fwd_data     (fwd_out_data),
+        .fwd_index    (fwd_out_index),
+        .desc_valid   (sep_desc_valid),
+        .desc_data    (sep_desc_data),
+        .desc_pop     (sep_desc_pop),
+        .frame_ready  (sep_frame_ready),
+        .frame_bank   (sep_frame_bank),
+        .frame_desc   (sep_frame_desc),
+        .read         (sep_read),
+        .read_bank    (sep_read_bank),
+        .read_address (sep_read_address),
+        .read_second  (sep_read_second),
+        .load         (sep_load),
+        .load_mode    (sep_load_mode),
+        .spectra      (sep_spectra)
     );
 
     demb_mode_matrix u_mm (
-        .clk          (clk),
-        .rst          (rst),
-        .coef_enable  (coef_enable),
-        .coef_address (coef_address),
-        .coef_set     (coef_set),
-        .coef_dc      (coef_dc),
-        .coef_word    (coef_word)
+        .clk              (clk),
+        .rst              (rst),
+        .frame_ready      (sep_frame_ready),
+        .frame_bank       (sep_frame_bank),
+        .frame_set        (sep_frame_desc[9]),
+        .sep_read         (sep_read),
+        .sep_read_bank    (sep_read_bank),
+        .sep_read_address (sep_read_address),
+        .sep_read_second  (sep_read_second),
+        .sep_load         (sep_load),
+        .sep_load_mode    (sep_load_mode),
+        .spectra          (sep_spectra),
+        .coef_enable      (coef_enable),
+        .coef_address     (coef_address),
+        .coef_set         (coef_set),
+        .coef_dc          (coef_dc),
+        .coef_word        (coef_word),
+        .mixed_valid      (mixed_valid),
+        .mixed_start      (mixed_start),
+        .mixed_data       (mixed_data)
     );
 
     demb_repacker u_rep (
         .clk          (clk),
         .rst          (rst),
+        .mixed_valid  (mixed_valid),
+        .mixed_start  (mixed_start),
+        .mixed_data   (mixed_data),
+        .frame_desc   (sep_frame_desc),
         .inv_valid    (inv_in_valid),
         .inv_data     (inv_in_data),
         .odesc_push   (rep_desc_push),

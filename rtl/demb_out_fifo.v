@@ -82,6 +82,9 @@ module demb_out_fifo (
     reg         ready_register;
     reg         room_register;
     reg  [31:0] storage [0:127];
+    reg         staged_valid;
+    reg  [6:0]  staged_address;
+    reg  [31:0] staged_data;
 
     wire       push = wr_valid & ready_register;
     wire [7:0] write_pointer_next = write_pointer + {7'd0, push};
@@ -111,17 +114,36 @@ module demb_out_fifo (
             room_register     <= 1'b0;
         end else begin
             write_pointer     <= write_pointer_next;
-            write_gray        <= write_pointer_next ^ {1'b0, write_pointer_next[7:1]};
+            write_gray        <= write_pointer ^ {1'b0, write_pointer[7:1]};
             read_pointer_seen <= read_pointer_decoded;
             ready_register    <= read_running_seen & ~level_next[7];
             room_register     <= read_running_seen & (level_next <= 8'd124);
         end
     end
 
-    // storage
+    // staging register and storage
+    //
+    // A taken beat is staged for one cycle, so the write data fans out to
+    // the 128 entries from a register. The Gray pointer follows the stored
+    // entries, one cycle behind the binary pointer that the flags count.
+    always @(posedge clk_eng) begin
+        if (write_reset) begin
+            staged_valid <= 1'b0;
+        end else begin
+            staged_valid <= push;
+        end
+    end
+
     always @(posedge clk_eng) begin
         if (push) begin
-            storage[write_pointer[6:0]] <= wr_data;
+            staged_address <= write_pointer[6:0];
+            staged_data    <= wr_data;
+        end
+    end
+
+    always @(posedge clk_eng) begin
+        if (staged_valid) begin
+            storage[staged_address] <= staged_data;
         end
     end
 
@@ -163,12 +185,15 @@ module demb_out_fifo (
     // write edge on, and fifo_has_data reports it only after the write
     // pointer has passed two clk_wfm stages.
     always @(posedge clk_wfm) begin
-        if (pop) begin
+        if (read_reset) begin
+            data_register <= 32'd0;
+        end else if (pop) begin
             data_register <= storage[read_pointer[6:0]];
         end
     end
 
-    assign out_valid = valid_register;
+    // out_valid falls with the reset pin, ahead of the register's clear
+    assign out_valid = valid_register & ~read_reset;
     assign out_data  = data_register;
 
 endmodule

@@ -1,0 +1,118 @@
+// ====================================================================
+// demb_fft_butterfly.v
+// Delay-feedback radix-2 butterfly of the FFT
+// ====================================================================
+
+module demb_fft_butterfly #(
+    parameter DEPTH   = 1,
+    parameter INVERSE = 0,
+    parameter ROTATE  = 0,
+    parameter START   = 0
+) (
+    input  wire        clk,
+    input  wire        rst,
+    input  wire        in_valid,
+    input  wire [31:0] in_data,
+    input  wire [31:0] delay_out,
+    output wire [31:0] delay_in,
+    output reg         out_valid,
+    output reg  [31:0] out_data
+);
+
+    localparam PHASE_BIT   = log2(DEPTH);
+    localparam QUARTER_BIT = INVERSE ? PHASE_BIT - 1 : PHASE_BIT;
+
+    function integer log2;
+        input integer value;
+        integer shifted;
+        begin
+            log2 = 0;
+            shifted = value;
+            while (shifted > 1) begin
+                shifted = shifted >> 1;
+                log2 = log2 + 1;
+            end
+        end
+    endfunction
+
+    // Forward stages halve with the half-up rounding. Only a difference
+    // of 32767 and -32768 can reach 32768, which is limited to 32767.
+    function [15:0] combine;
+        input [15:0] a;
+        input [15:0] b;
+        input        subtract;
+        reg   [17:0] total;
+        begin
+            if (subtract)
+                total = {{2{a[15]}}, a} - {{2{b[15]}}, b};
+            else
+                total = {{2{a[15]}}, a} + {{2{b[15]}}, b};
+            if (INVERSE == 0) begin
+                total = total + 18'd1;
+                if (total[17:16] == 2'b01)
+                    combine = 16'h7fff;
+                else
+                    combine = total[16:1];
+            end else if (total[16] != total[15]) begin
+                combine = total[16] ? 16'h8000 : 16'h7fff;
+            end else begin
+                combine = total[15:0];
+            end
+        end
+    endfunction
+
+    function [15:0] negate;
+        input [15:0] value;
+        begin
+            if (value == 16'h8000)
+                negate = 16'h7fff;
+            else
+                negate = -value;
+        end
+    endfunction
+
+    // frame position of in_data
+    reg [8:0] position;
+
+    always @(posedge clk) begin
+        if (rst)
+            position <= START[8:0];
+        else if (in_valid)
+            position <= position + 9'd1;
+    end
+
+    wire       rotating = (ROTATE != 0) && (((position >> QUARTER_BIT) & 9'd3) == 9'd3);
+    wire       pairing = position[PHASE_BIT];
+
+    // multiply by -j forward or +j inverse
+    reg [31:0] sample;
+
+    always @(*) begin
+        if (!rotating)
+            sample = in_data;
+        else if (INVERSE)
+            sample = {in_data[15:0], negate(in_data[31:16])};
+        else
+            sample = {negate(in_data[15:0]), in_data[31:16]};
+    end
+
+    wire [31:0] sum = {combine(delay_out[31:16], sample[31:16], 1'b0),
+                       combine(delay_out[15:0], sample[15:0], 1'b0)};
+    wire [31:0] difference = {combine(delay_out[31:16], sample[31:16], 1'b1),
+                              combine(delay_out[15:0], sample[15:0], 1'b1)};
+
+    assign delay_in = pairing ? difference : sample;
+
+    always @(posedge clk) begin
+        if (rst)
+            out_valid <= 1'b0;
+        else
+            out_valid <= in_valid;
+    end
+
+    always @(posedge clk) begin
+        if (in_valid)
+            out_data <= pairing ? sum : delay_out;
+    end
+
+endmodule

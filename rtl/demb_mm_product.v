@@ -1,0 +1,23 @@
+// ====================================================================
+// demb_mm_product.v
+// First stage of a 16 by 16 multiply
+// ====================================================================
+
+module demb_mm_product (
+    input  wire               clk,
+    input  wire signed [15:0] coefficient,
+    input  wire signed [15:0] sample,
+    output reg  signed [23:0] upper,
+    output reg  signed [23:0] lower
+);
+
+    // sample split into a signed upper byte and an unsigned lower byte
+    wire signed [7:0] sample_upper = sample[15:8];
+    wire signed [8:0] sample_lower = {1'b0, sample[7:0]};
+
+    always @(posedge clk) begin
+        upper <= coefficient * sample_upper;
+        lower <= coefficient * sample_lower;
+    end
+
+endmodule
