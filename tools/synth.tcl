@@ -66,6 +66,10 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 # Synthesis
 # --------------------------------------------------------------------
 
+# Enables of four bits or more become clock gates, so that storage and
+# delay lines need no hold multiplexers.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
+
 synthesize -stages $result_dir/1_synth_stages
 
 write_netlist -flat -paths $result_dir/1_synth.v
