@@ -69,3 +69,44 @@ foreach inst $plain_flops {
 
 puts [format "scan swap: %d flops in %s, %d always-on, %d synchronizer stages kept" \
     [dict get $swapped dsp] $dsp_instance [dict get $swapped ao] $synchronizer_count]
+
+# --------------------------------------------------------------------
+# Clock gates
+# --------------------------------------------------------------------
+
+# Synthesis ties the test enable of the gates that it infers. Shift
+# must open every gate, so each SE pin moves to scan_en, and a tie cell
+# left without a load goes with its net.
+set gate_count 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_pin [$inst findITerm SE]
+    set old_net  [$test_pin getNet]
+    if {$old_net eq $scan_enable} {
+        continue
+    }
+    $test_pin disconnect
+    $test_pin connect $scan_enable
+    incr gate_count
+    if {$old_net eq "NULL"} {
+        continue
+    }
+    set loads 0
+    set drivers {}
+    foreach pin [$old_net getITerms] {
+        if {[$pin isOutputSignal]} {
+            lappend drivers [$pin getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads == 0 && [llength [$old_net getBTerms]] == 0} {
+        foreach driver $drivers {
+            odb::dbInst_destroy $driver
+        }
+        odb::dbNet_destroy $old_net
+    }
+}
+puts [format "scan swap: %d clock gates moved to scan_en" $gate_count]
