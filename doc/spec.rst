@@ -77,7 +77,7 @@ operators below are used throughout.
    Operator        Definition
    ==============  ===========================================================
    sat16(v)        v limited to -32768 .. 32767
-   half(v)         floor((v + 1) / 2), exact in 17 bits, always fits 16 bits
+   half(v)         sat16(floor((v + 1) / 2)); only half(32767 - (-32768)) saturates
    neg16(v)        sat16(-v)
    rnd14(v)        floor((v + 8192) / 16384)
    rnd13(v)        floor((v + 4096) / 8192)

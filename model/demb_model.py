@@ -55,7 +55,7 @@ def sat16(v):
 
 
 def half(v):
-    return (v + 1) >> 1
+    return sat16((v + 1) >> 1)
 
 
 def neg16(v):

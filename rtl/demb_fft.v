@@ -101,19 +101,19 @@ module demb_fft #(
     wire [31:0] twiddle8_in   = INVERSE ? stage1_out     : stage2_out;
     wire [31:0] stage1_in     = INVERSE ? sample         : twiddle8_out;
 
-    wire        stage256_in_valid = INVERSE ? stage128_out_valid : sample_valid;
-    wire        stage128_in_valid = INVERSE ? twiddle512_out_valid : stage256_out_valid;
-    wire        twiddle512_in_valid = INVERSE ? stage64_out_valid : stage128_out_valid;
-    wire        stage64_in_valid = INVERSE ? stage32_out_valid : twiddle512_out_valid;
-    wire        stage32_in_valid = INVERSE ? twiddle128_out_valid : stage64_out_valid;
-    wire        twiddle128_in_valid = INVERSE ? stage16_out_valid : stage32_out_valid;
-    wire        stage16_in_valid = INVERSE ? stage8_out_valid : twiddle128_out_valid;
-    wire        stage8_in_valid = INVERSE ? twiddle32_out_valid : stage16_out_valid;
-    wire        twiddle32_in_valid = INVERSE ? stage4_out_valid : stage8_out_valid;
-    wire        stage4_in_valid = INVERSE ? stage2_out_valid : twiddle32_out_valid;
-    wire        stage2_in_valid = INVERSE ? twiddle8_out_valid : stage4_out_valid;
-    wire        twiddle8_in_valid = INVERSE ? stage1_out_valid : stage2_out_valid;
-    wire        stage1_in_valid = INVERSE ? sample_valid : twiddle8_out_valid;
+    wire        stage256_in_valid    = INVERSE ? stage128_out_valid   : sample_valid;
+    wire        stage128_in_valid    = INVERSE ? twiddle512_out_valid : stage256_out_valid;
+    wire        twiddle512_in_valid  = INVERSE ? stage64_out_valid    : stage128_out_valid;
+    wire        stage64_in_valid     = INVERSE ? stage32_out_valid    : twiddle512_out_valid;
+    wire        stage32_in_valid     = INVERSE ? twiddle128_out_valid : stage64_out_valid;
+    wire        twiddle128_in_valid  = INVERSE ? stage16_out_valid    : stage32_out_valid;
+    wire        stage16_in_valid     = INVERSE ? stage8_out_valid     : twiddle128_out_valid;
+    wire        stage8_in_valid      = INVERSE ? twiddle32_out_valid  : stage16_out_valid;
+    wire        twiddle32_in_valid   = INVERSE ? stage4_out_valid     : stage8_out_valid;
+    wire        stage4_in_valid      = INVERSE ? stage2_out_valid     : twiddle32_out_valid;
+    wire        stage2_in_valid      = INVERSE ? twiddle8_out_valid   : stage4_out_valid;
+    wire        twiddle8_in_valid    = INVERSE ? stage1_out_valid     : stage2_out_valid;
+    wire        stage1_in_valid      = INVERSE ? sample_valid         : twiddle8_out_valid;
 
     assign out_data = INVERSE ? stage256_out : stage1_out;
 
@@ -435,13 +435,15 @@ module demb_fft #(
     // Twiddle multipliers
     // ----------------------------------------------------------------
 
+    // The table lookup takes two samples, so the exponent counters start
+    // two positions ahead of the data.
     demb_fft_twiddle #(
         .POINTS  (512),
         .INVERSE (INVERSE),
         .START   ((514 - AHEAD_TWIDDLE512) % 512)
     ) u_twiddle512 (
-        .clk      (clk),
-        .rst      (rst),
+        .clk       (clk),
+        .rst       (rst),
         .in_valid  (twiddle512_in_valid),
         .in_data   (twiddle512_in),
         .out_valid (twiddle512_out_valid),
@@ -453,8 +455,8 @@ module demb_fft #(
         .INVERSE (INVERSE),
         .START   ((514 - AHEAD_TWIDDLE128) % 512)
     ) u_twiddle128 (
-        .clk      (clk),
-        .rst      (rst),
+        .clk       (clk),
+        .rst       (rst),
         .in_valid  (twiddle128_in_valid),
         .in_data   (twiddle128_in),
         .out_valid (twiddle128_out_valid),
@@ -466,8 +468,8 @@ module demb_fft #(
         .INVERSE (INVERSE),
         .START   ((514 - AHEAD_TWIDDLE32) % 512)
     ) u_twiddle32 (
-        .clk      (clk),
-        .rst      (rst),
+        .clk       (clk),
+        .rst       (rst),
         .in_valid  (twiddle32_in_valid),
         .in_data   (twiddle32_in),
         .out_valid (twiddle32_out_valid),
@@ -478,8 +480,8 @@ module demb_fft #(
         .INVERSE (INVERSE),
         .START   ((512 - AHEAD_TWIDDLE8) % 512)
     ) u_twiddle8 (
-        .clk      (clk),
-        .rst      (rst),
+        .clk       (clk),
+        .rst       (rst),
         .in_valid  (twiddle8_in_valid),
         .in_data   (twiddle8_in),
         .out_valid (twiddle8_out_valid),

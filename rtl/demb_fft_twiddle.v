@@ -83,7 +83,8 @@ module demb_fft_twiddle #(
     // re = wr (xr + xi) - xi (wr + wi), im = wr (xr + xi) + xr (wi - wr),
     // with wi negated in the inverse for the conjugate weight.
     wire signed [16:0] weight_re_wide = {weight_re[15], weight_re};
-    wire signed [16:0] weight_im_wide = INVERSE ? -{weight_im[15], weight_im} : {weight_im[15], weight_im};
+    wire signed [16:0] weight_im_sign = {weight_im[15], weight_im};
+    wire signed [16:0] weight_im_wide = INVERSE ? -weight_im_sign : weight_im_sign;
 
     reg signed [15:0] sample_re;
     reg signed [15:0] sample_im;

@@ -43,11 +43,9 @@ module demb_fft_twiddle8 #(
 
     wire signed [15:0] sample_re = in_data[15:0];
     wire signed [15:0] sample_im = in_data[31:16];
-    wire signed [16:0] sum = sample_re + sample_im;
-    wire signed [16:0] difference = sample_im - sample_re;
 
-    reg signed [32:0] sum_product;
-    reg signed [32:0] difference_product;
+    reg signed [30:0] scaled_re;
+    reg signed [30:0] scaled_im;
     reg        [31:0] held;
     reg        [1:0]  held_power;
     reg               product_valid;
@@ -64,12 +62,17 @@ module demb_fft_twiddle8 #(
 
     always @(posedge clk) begin
         if (in_valid) begin
-            sum_product <= sum * ROOT_HALF;
-            difference_product <= difference * ROOT_HALF;
+            scaled_re <= sample_re * ROOT_HALF;
+            scaled_im <= sample_im * ROOT_HALF;
             held <= in_data;
             held_power <= power;
         end
     end
+
+    wire signed [32:0] scaled_re_wide = {{2{scaled_re[30]}}, scaled_re};
+    wire signed [32:0] scaled_im_wide = {{2{scaled_im[30]}}, scaled_im};
+    wire signed [32:0] sum_product = scaled_im_wide + scaled_re_wide;
+    wire signed [32:0] difference_product = scaled_im_wide - scaled_re_wide;
 
     // round and limit, on the product or its negative
     function [15:0] round;
