@@ -8,6 +8,11 @@ include tools/tools.mk
 RESULTS := build/demb
 STAMPS  := $(RESULTS)/stamps
 
+export LAYOUT_THREADS := $(TOOL_THREADS)
+
+# A stage that fails leaves no result that a later call takes as current
+.DELETE_ON_ERROR:
+
 .PHONY: all floorplan place trial-route check-floorplan check-floorplan-negative picture early content-force
 .DEFAULT_GOAL := all
 
@@ -45,7 +50,7 @@ $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.def &: $(STAMPS)/floorplan.sha
 $(RESULTS)/3_place.odb $(RESULTS)/3_place.def $(RESULTS)/3_place.v &: $(STAMPS)/place.sha256
 	$(PNR) -exit flow/place.tcl > $(RESULTS)/3_place.log 2>&1 \
 	    || { tail -20 $(RESULTS)/3_place.log; exit 1; }
-	@grep -E "^(wns|tns|supplies|fence)|overflow" $(RESULTS)/3_place.log
+	@grep -E "^(wns|tns|utilization|overflow|supplies|fence):" $(RESULTS)/3_place.log
 
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
@@ -57,7 +62,7 @@ place: $(RESULTS)/3_place.odb
 signoff/demb.power.toml: flow/bumps.csv $(RESULTS)/2_floorplan.def scripts/gen_power_sources.py
 	python3 scripts/gen_power_sources.py flow/bumps.csv $(RESULTS)/2_floorplan.def $@
 
-$(RESULTS)/trial_route.log: $(RESULTS)/2_floorplan.odb flow/trial_route.tcl
+$(RESULTS)/trial_route.log: $(RESULTS)/3_place.odb flow/trial_route.tcl
 	$(PNR) -exit flow/trial_route.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
 
 trial-route: $(RESULTS)/trial_route.log
@@ -77,8 +82,8 @@ check-floorplan-negative: $(RESULTS)/3_place.def
 	! LAYOUT_DEF=$(RESULTS)/3_place_flipped.def $(PNR) -exit scripts/check_floorplan.tcl
 
 picture: $(RESULTS)/3_place.def
-	QT_QPA_PLATFORM=offscreen openroad -no_init -exit -gui scripts/picture.tcl \
-	    $(RESULTS)/3_place.def $(RESULTS)/layout.png
+	LAYOUT_DEF=$(RESULTS)/3_place.def PICTURE=$(RESULTS)/layout.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit scripts/picture.tcl
 
 early: $(RESULTS)/3_place.def
 	signoff run signoff/demb.toml --early $(RESULTS)/3_place.def --out build/signoff-early

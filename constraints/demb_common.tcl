@@ -64,6 +64,10 @@ set_input_delay  {*}$outside -min 0   [get_ports out_ready]
 # wires are bounded to one clk_eng period so that the release reaches
 # every first stage within one cycle, and hold is not checked because no
 # clock launches them.
+# dsp_pgood ends on a data pin, which check_setup counts as
+# unconstrained without a clocked arrival. The bound below still
+# replaces the period on that path.
+set_input_delay {*}[at_mean_arrival clk_eng] 0 [get_ports dsp_pgood]
 set_max_delay 888 -ignore_clock_latency -from [get_ports {rst_eng_n rst_wfm_n dsp_pgood}]
 set_false_path -hold -from [get_ports {rst_eng_n rst_wfm_n dsp_pgood}]
 

@@ -6,7 +6,7 @@
 set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
 set results_dir  [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "build/demb"}]
 set top_module   demb
-set thread_count 4
+set thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 4}]
 
 # --------------------------------------------------------------------
 # Libraries
@@ -39,7 +39,8 @@ set target_utilization 0.54
 set utilization_tolerance 0.01
 set core_aspect       1.5
 set core_margin       2.16
-set strip_depth       47.0
+set bump_pitch        40.0
+set ao_density        0.50
 set scan_master       SDFHx1_ASAP7_75t_R
 set plain_flop_masters {DFFHQNx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R DFFHQNx3_ASAP7_75t_R}
 set sync_flop_pattern {*stage[12]*}
@@ -49,7 +50,7 @@ set dsp_region     DSP
 
 set macro_halo     2.0
 set pin_channel    9.0
-set coef_channel   6.0
+set boundary_gap   0.54
 set tap_master     TAPCELL_ASAP7_75t_R
 set tap_distance   25
 
@@ -67,12 +68,12 @@ set dsp_macros {
     {fakeregfile_64x64  u_inv.u_delay128   R0}
 }
 
-# Coefficient sets on their side, pins north to the region boundary
+# Coefficient sets upright in the always-on column, pins east to the
+# region. On their side (R270) their pins had no router access.
 set coef_macros {
-    {fakeram_256x128 u_coef.u_set0 R270}
-    {fakeram_256x128 u_coef.u_set1 R270}
+    {fakeram_256x128 u_coef.u_set0 MY}
+    {fakeram_256x128 u_coef.u_set1 MY}
 }
-set coef_gap 8.0
 
 # --------------------------------------------------------------------
 # Pins
@@ -81,6 +82,7 @@ set coef_gap 8.0
 set pin_layer_horizontal M4
 set pin_layer_vertical   M5
 set corner_clock_pin     clk_eng
+set corner_reach         3.0
 set west_pins  {rst_eng_n in_valid in_data* in_ready}
 set east_pins  {clk_wfm rst_wfm_n out_valid out_data* out_ready}
 set south_pins {pwr_req pwr_ack dsp_pgood test_mode scan_en scan_in* scan_out*}
@@ -100,3 +102,32 @@ set scan_chain_file     [file join $results_dir scan_chains.txt]
 
 set place_density      0.62
 set slow_corner_wns_limit -44.4
+
+# --------------------------------------------------------------------
+# Clock tree, routing and finishing
+# --------------------------------------------------------------------
+
+set fast_libs {}
+foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+        lappend fast_libs {*}[glob [file join $platform_dir lib NLDM asap7sc7p5t_${group}_${vt}_FF_nldm_2*.lib.gz]]
+    }
+    lappend fast_libs [file join $platform_dir lib NLDM asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib]
+}
+foreach master $macro_masters {
+    lappend fast_libs [file join $platform_dir lib NLDM $master.lib]
+}
+
+set clock_buffers      {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set clock_root_buffer  BUFx12f_ASAP7_75t_SL
+set clock_wire_layer   M5
+set clock_tree_skew    40
+set macro_clock_offset 15
+set insertion_limit    350
+set skew_limit         80
+set setup_margin       5
+set hold_margin        10
+
+set route_adjustments  {M2 0.50 M3 0.40 M4 0.30 M5 0.20 M6 0.15 M7 0.15}
+set route_threads      8
+set filler_masters     {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -40,25 +40,29 @@ proc master_area {master} {
     return [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
 
-set scan_area   [master_area [[ord::get_db] findMaster $scan_master]]
-set cell_area   0.0
-set macro_area  0.0
+set scan_area [master_area [[ord::get_db] findMaster $scan_master]]
+set cell_area   {ao 0.0 dsp 0.0}
+set macro_area  {ao 0.0 dsp 0.0}
 set scan_growth 0.0
 set flop_count  0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area   [master_area $master]
+    set domain [expr {[string match "${dsp_instance}\[./\]*" [$inst getName]] ? "dsp" : "ao"}]
     if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
+        dict set macro_area $domain [expr {[dict get $macro_area $domain] + $area}]
         continue
     }
-    set cell_area [expr {$cell_area + $area}]
     if {[lsearch -exact $plain_flop_masters [$master getName]] >= 0
         && ![string match $sync_flop_pattern [$inst getName]]} {
-        set scan_growth [expr {$scan_growth + $scan_area - $area}]
+        set area [expr {$area + $scan_area - [master_area $master]}]
+        set scan_growth [expr {$scan_growth + $scan_area - [master_area $master]}]
         incr flop_count
     }
+    dict set cell_area $domain [expr {[dict get $cell_area $domain] + $area}]
 }
+set total_cells  [expr {[dict get $cell_area ao] + [dict get $cell_area dsp]}]
+set total_macros [expr {[dict get $macro_area ao] + [dict get $macro_area dsp]}]
 
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $site_name]
@@ -68,14 +72,16 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height  [expr {double([$site getHeight]) / $dbu}]
 set site_width  [expr {double([$site getWidth]) / $dbu}]
-set core_area   [expr {($cell_area + $scan_growth + $macro_area) / $target_utilization}]
+set core_area   [expr {($total_cells + $total_macros) / $target_utilization}]
 set core_rows   [expr {int(ceil(sqrt($core_area / $core_aspect) / $row_height))}]
 set core_height [expr {$core_rows * $row_height}]
 set core_sites  [expr {int(ceil($core_area / $core_height / $site_width))}]
 set core_width  [expr {$core_sites * $site_width}]
 
-puts [format "outline: cells %.1f um2, scan growth %.1f um2 (%d flops), macros %.1f um2" \
-    $cell_area $scan_growth $flop_count $macro_area]
+puts [format "outline: cells %.1f um2 after scan (%.1f um2 for %d flops), macros %.1f um2" \
+    $total_cells $scan_growth $flop_count $total_macros]
+puts [format "outline: always-on cells %.1f um2, DSP cells %.1f um2" \
+    [dict get $cell_area ao] [dict get $cell_area dsp]]
 puts [format "outline: core %.3f x %.3f um" $core_width $core_height]
 
 set core_lx $core_margin
@@ -88,13 +94,44 @@ initialize_floorplan -site $site_name \
 source [file join $platform_dir openRoad make_tracks.tcl]
 
 # --------------------------------------------------------------------
-# DSP fence
+# Always-on strip and column
 # --------------------------------------------------------------------
 
-# An even row count puts the boundary on a ground rail, so the rows on
-# each side keep their own supply rail.
-set strip_rows [expr {2 * int(round($strip_depth / $row_height / 2.0))}]
-set strip_top  [expr {$core_ly + $strip_rows * $row_height}]
+proc master_size {name} {
+    set master [[ord::get_db] findMaster $name]
+    set dbu [[ord::get_db_block] getDefUnits]
+    return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+# The column is at least as wide as the coefficient macros side by
+# side, each with its pin channel to the east. The strip takes the
+# always-on area that such a column leaves, but never less than one
+# bump row. An even row count puts the boundary on a ground rail.
+lassign [master_size [lindex $coef_macros 0 0]] coef_width coef_height
+set ao_target    [expr {([dict get $cell_area ao] + [dict get $macro_area ao]) / $ao_density}]
+set column_width [expr {[llength $coef_macros] * ($coef_width + $pin_channel) + $macro_halo}]
+set strip_depth  [expr {($ao_target - $column_width * $core_height) / ($core_width - $column_width)}]
+set strip_depth  [expr {max($strip_depth, $bump_pitch)}]
+set strip_rows   [expr {2 * int(ceil($strip_depth / $row_height / 2.0))}]
+set strip_depth  [expr {$strip_rows * $row_height}]
+set strip_top    [expr {$core_ly + $strip_depth}]
+
+set column_width [expr {max($column_width,
+    ($ao_target - $core_width * $strip_depth) / ($core_height - $strip_depth))}]
+set column_width [expr {ceil($column_width / $site_width) * $site_width}]
+set column_right [expr {$core_lx + $column_width}]
+
+set ao_area  [expr {$core_width * $strip_depth + $column_width * ($core_height - $strip_depth)}]
+set dsp_area [expr {$core_width * $core_height - $ao_area}]
+puts [format "fence: strip %.3f um deep (%d rows), column %.3f um wide" \
+    $strip_depth $strip_rows $column_width]
+puts [format "fence: always-on density %.1f%%, DSP density %.1f%%" \
+    [expr {100 * ([dict get $cell_area ao] + [dict get $macro_area ao]) / $ao_area}] \
+    [expr {100 * ([dict get $cell_area dsp] + [dict get $macro_area dsp]) / $dsp_area}]]
+
+# --------------------------------------------------------------------
+# DSP fence
+# --------------------------------------------------------------------
 
 proc um_to_dbu {value} {
     return [expr {int(round($value * [[ord::get_db_block] getDefUnits]))}]
@@ -102,7 +139,7 @@ proc um_to_dbu {value} {
 
 set region [odb::dbRegion_create $block $dsp_region]
 $region setRegionType EXCLUSIVE
-odb::dbBox_create $region [um_to_dbu $core_lx] [um_to_dbu $strip_top] \
+odb::dbBox_create $region [um_to_dbu $column_right] [um_to_dbu $strip_top] \
     [um_to_dbu $core_ux] [um_to_dbu $core_uy]
 set group [odb::dbGroup_create $region $dsp_region]
 
@@ -113,7 +150,29 @@ foreach inst [$block getInsts] {
         incr dsp_count
     }
 }
-puts [format "fence: %d instances, boundary at y = %.3f um" $dsp_count $strip_top]
+puts [format "fence: %d instances, boundary at x = %.3f um and y = %.3f um" \
+    $dsp_count $column_right $strip_top]
+
+# Rows above the strip are cut at the upright boundary, with a gap, so
+# that no rail joins VDD_AO and VDD_DSP and each grid owns its rows.
+set column_end [um_to_dbu [expr {$column_right - $boundary_gap}]]
+set fence_left [um_to_dbu $column_right]
+set core_right [um_to_dbu $core_ux]
+foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    if {$row_y < [um_to_dbu $strip_top]} {
+        continue
+    }
+    set row_name   [$row getName]
+    set row_site   [$row getSite]
+    set row_orient [$row getOrient]
+    set spacing    [$row getSpacing]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block ${row_name}_column $row_site $row_x $row_y $row_orient HORIZONTAL \
+        [expr {($column_end - $row_x) / $spacing}] $spacing
+    odb::dbRow_create $block ${row_name}_region $row_site $fence_left $row_y $row_orient HORIZONTAL \
+        [expr {($core_right - $fence_left) / $spacing}] $spacing
+}
 
 # --------------------------------------------------------------------
 # Macros
@@ -133,12 +192,6 @@ proc find_macro {master path} {
     return [lindex $found 0]
 }
 
-proc master_size {name} {
-    set master [[ord::get_db] findMaster $name]
-    set dbu [[ord::get_db_block] getDefUnits]
-    return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
-}
-
 # Gaps between DSP macros: a pin channel where pins face each other or
 # the core edge, a halo pair elsewhere; the slack is shared out evenly.
 set gaps {}
@@ -153,12 +206,12 @@ foreach entry $dsp_macros {
 }
 lappend gaps [expr {$previous eq "MY" ? $pin_channel : $macro_halo}]
 set used  [expr {$used + [lindex $gaps end]}]
-set extra [expr {($core_width - $used) / [llength $gaps]}]
+set extra [expr {($core_ux - $column_right - $used) / [llength $gaps]}]
 if {$extra < 0} {
-    error "DSP macros need [format %.1f $used] um of [format %.1f $core_width]"
+    error "DSP macros need [format %.1f $used] um of [format %.1f [expr {$core_ux - $column_right}]]"
 }
 
-set x $core_lx
+set x $column_right
 set index 0
 foreach entry $dsp_macros {
     lassign $entry master path orient
@@ -171,15 +224,19 @@ foreach entry $dsp_macros {
     incr index
 }
 
-set coef_width [lindex [master_size fakeram_256x128] 1]
-set coef_depth [lindex [master_size fakeram_256x128] 0]
-set x [expr {$core_lx + ($core_width - 2 * $coef_width - $coef_gap) / 2.0}]
-set y [expr {$strip_top - $coef_channel - $coef_depth}]
+# Coefficient macros side by side against the north edge, since two
+# of them stacked are taller than the core. The rows below them and
+# the strip hold the coefficient logic, the decoder and the input pins.
+set x $core_lx
+set coef_bottom [expr {$core_uy - $coef_height}]
 foreach entry $coef_macros {
     lassign $entry master path orient
     set inst [find_macro $master $path]
-    place_macro -macro_name [$inst getName] -orientation $orient -location [list $x $y]
-    set x [expr {$x + $coef_width + $coef_gap}]
+    place_macro -macro_name [$inst getName] -orientation $orient -location [list $x $coef_bottom]
+    set x [expr {$x + $coef_width + $pin_channel}]
+}
+if {$coef_bottom < $strip_top} {
+    error "coefficient macros reach [format %.1f [expr {$strip_top - $coef_bottom}]] um into the strip"
 }
 
 # Soft blockages keep the pin channels mostly free of logic, because
@@ -229,9 +286,10 @@ proc port_names {patterns} {
 }
 
 set strip_span "[format %.3f $core_ly]-[format %.3f $strip_top]"
-set corner_span "0-[format %.3f [expr {$core_ly + 3.0}]]"
+set west_span  "[format %.3f [expr {$core_ly + $corner_reach}]]-[format %.3f $strip_top]"
+set corner_span "0-[format %.3f [expr {$core_ly + $corner_reach}]]"
 set_io_pin_constraint -pin_names $corner_clock_pin -region left:$corner_span
-set_io_pin_constraint -pin_names [port_names $west_pins] -region left:$strip_span
+set_io_pin_constraint -pin_names [port_names $west_pins] -region left:$west_span
 set_io_pin_constraint -pin_names [port_names $east_pins] -region right:$strip_span
 set_io_pin_constraint -pin_names [port_names $south_pins] -region bottom:*
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
@@ -251,8 +309,8 @@ foreach inst [$block getInsts] {
     }
 }
 puts [format "utilization: %.2f%% (cells %.1f um2, macros %.1f um2, core %.1f um2)" \
-    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
-    $cell_area $macro_area [expr {$core_width * $core_height}]]
+    [expr {100.0 * ($cell_area + $total_macros) / ($core_width * $core_height)}] \
+    $cell_area $total_macros [expr {$core_width * $core_height}]]
 
 write_db  [file join $results_dir 2_floorplan.odb]
 write_def [file join $results_dir 2_floorplan.def]

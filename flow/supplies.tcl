@@ -3,10 +3,11 @@
 # Cell supply connections by power domain
 # ====================================================================
 
-# A cell is on VDD_DSP when it belongs to the fence's group or, like
-# taps and new buffers, sits inside the fence. Connections are made
-# here because a region rule of the global connector leaves cells on
-# the wrong supply.
+# A cell is on VDD_DSP when it belongs to the fence's group, or when it
+# is a tap or endcap inside the fence. Connections are made here
+# because a region rule of the global connector leaves cells on the
+# wrong supply. A logic cell on the wrong side of the fence is counted
+# as misplaced.
 proc connect_supplies {region_name} {
     set block  [ord::get_db_block]
     set region [$block findRegion $region_name]
@@ -16,17 +17,24 @@ proc connect_supplies {region_name} {
     set vss_net [$block findNet VSS]
     set dsp_count 0
     set ao_count 0
+    set misplaced 0
     foreach inst [$block getInsts] {
-        set on_dsp 0
-        set group [$inst getGroup]
-        if {$group ne "NULL" && [$group getName] eq $region_name} {
-            set on_dsp 1
-        } elseif {[$inst isPlaced]} {
+        set master  [$inst getMaster]
+        set group   [$inst getGroup]
+        set member  [expr {$group ne "NULL" && [$group getName] eq $region_name}]
+        set inside  0
+        if {[$inst isPlaced]} {
             set box [$inst getBBox]
             set x [expr {([$box xMin] + [$box xMax]) / 2}]
             set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            if {$x > [$fence xMin] && $x < [$fence xMax] && $y > [$fence yMin] && $y < [$fence yMax]} {
-                set on_dsp 1
+            set inside [expr {$x > [$fence xMin] && $x < [$fence xMax] && $y > [$fence yMin] && $y < [$fence yMax]}]
+        }
+        if {[$master getType] eq "CORE_WELLTAP"} {
+            set on_dsp $inside
+        } else {
+            set on_dsp $member
+            if {[$inst isPlaced] && ![$master isBlock] && $member != $inside} {
+                incr misplaced
             }
         }
         set power_net [expr {$on_dsp ? $dsp_net : $ao_net}]
@@ -44,47 +52,90 @@ proc connect_supplies {region_name} {
             incr ao_count
         }
     }
-    puts "supplies: $dsp_count instances on VDD_DSP, $ao_count on VDD_AO"
-    return [list $dsp_count $ao_count]
+    puts "supplies: $dsp_count instances on VDD_DSP, $ao_count on VDD_AO, $misplaced on the wrong side of the fence"
+    return [list $dsp_count $ao_count $misplaced]
 }
 
-# New buffers join no group. One whose every neighbour is in the DSP
-# group is added to it, so that legalization keeps it inside the fence.
-proc adopt_dsp_buffers {region_name} {
+# --------------------------------------------------------------------
+# Cells added by the layout
+# --------------------------------------------------------------------
+
+# A new cell joins the DSP group when every load it drives is in the
+# group, or when a DSP cell drives it and its loads are only clamps,
+# since ahead of a clamp the signal is unpowered with the DSP off.
+# Buffer chains need several passes. Other new cells left inside the
+# fence are moved to its nearest edge, so that legalization puts them
+# on VDD_AO rows and not deep inside the region.
+proc fence_new_cells {region_name original_cells} {
     set block  [ord::get_db_block]
     set group  [$block findGroup $region_name]
+    set fence  [lindex [[$block findRegion $region_name] getBoundaries] 0]
     set adopted 0
-    foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
-            continue
-        }
-        set inside 0
-        set outside 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} {
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [dict exists $original_cells [$inst getName]]} {
                 continue
             }
-            foreach other [$net getITerms] {
-                set neighbour [$other getInst]
-                if {$neighbour eq $inst} {
+            set driver_in_dsp 0
+            set dsp_loads 0
+            set clamp_loads 0
+            set other_loads 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} {
                     continue
                 }
-                set other_group [$neighbour getGroup]
-                if {$other_group ne "NULL" && [$other_group getName] eq $region_name} {
-                    incr inside
-                } else {
-                    incr outside
+                if {[$iterm isInputSignal]} {
+                    foreach other [$net getITerms] {
+                        if {[$other isOutputSignal] && [[$other getInst] getGroup] ne "NULL"} {
+                            set driver_in_dsp 1
+                        }
+                    }
+                    continue
+                }
+                incr other_loads [llength [$net getBTerms]]
+                foreach other [$net getITerms] {
+                    set load [$other getInst]
+                    if {$load eq $inst || ![$other isInputSignal]} {
+                        continue
+                    }
+                    if {[$load getGroup] ne "NULL"} {
+                        incr dsp_loads
+                    } elseif {[string match u_clamp.* [$load getName]]} {
+                        incr clamp_loads
+                    } else {
+                        incr other_loads
+                    }
                 }
             }
-            if {[llength [$net getBTerms]] > 0} {
-                incr outside
+            if {$other_loads == 0 && ($clamp_loads == 0 ? $dsp_loads > 0 : $driver_in_dsp)} {
+                $group addInst $inst
+                incr adopted
+                set changed 1
             }
         }
-        if {$inside > 0 && $outside == 0} {
-            $group addInst $inst
-            incr adopted
-        }
     }
-    puts "fence: $adopted new buffers joined $region_name"
+
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || ![$inst isPlaced] || [$inst isFixed]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box xMax] <= [$fence xMin] || [$box yMax] <= [$fence yMin]
+            || [$box xMin] >= [$fence xMax] || [$box yMin] >= [$fence yMax]} {
+            continue
+        }
+        set to_west  [expr {[$box xMax] - [$fence xMin]}]
+        set to_south [expr {[$box yMax] - [$fence yMin]}]
+        if {$to_west < $to_south} {
+            $inst setLocation [expr {[$fence xMin] - [$box dx]}] [$box yMin]
+        } else {
+            $inst setLocation [$box xMin] [expr {[$fence yMin] - [$box dy]}]
+        }
+        incr moved
+    }
+    puts "fence: $adopted new cells joined $region_name, $moved always-on cells moved out of it"
 }

@@ -14,15 +14,39 @@ foreach lef $cell_lefs {
 foreach master $macro_masters {
     read_lef [file join $platform_dir lef $master.lef]
 }
-read_db [file join $results_dir 2_floorplan.odb]
+read_db [file join $results_dir 3_place.odb]
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 
 # --------------------------------------------------------------------
-# Placement of the logic
+# Nets of the coefficient macros
 # --------------------------------------------------------------------
 
-global_placement -density $place_density
-detailed_placement
+# Every other signal net is dropped from this session's copy, so the
+# router works on the macros' nets alone. The database is not written.
+set block [ord::get_db_block]
+set coef_master [lindex $coef_macros 0 0]
+set coef_nets {}
+set coef_pins 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $coef_master} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set coef_nets [$net getName] 1
+            incr coef_pins
+        }
+    }
+}
+set dropped 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $coef_nets [$net getName]]} {
+        odb::dbNet_destroy $net
+        incr dropped
+    }
+}
+puts "trial route: [dict size $coef_nets] nets on $coef_pins macro pins, $dropped other nets dropped"
 
 # --------------------------------------------------------------------
 # Route
@@ -30,41 +54,27 @@ detailed_placement
 
 set report_dir [file join $results_dir trial_route]
 file mkdir $report_dir
-global_route -guide_file [file join $report_dir route.guide] -allow_congestion
+global_route -guide_file [file join $report_dir route.guide] -allow_congestion -verbose
 detailed_route -output_drc [file join $report_dir markers.rpt] -verbose 1
 
 # --------------------------------------------------------------------
-# Markers at the coefficient macros
+# Markers
 # --------------------------------------------------------------------
 
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
-set boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-        lappend boxes [$inst getBBox]
-    }
-}
-
-# Markers within one pin channel of either macro count against it
-set reach [expr {int($coef_channel * $dbu)}]
-set total 0
-set at_coef 0
-set handle [open [file join $report_dir markers.rpt]]
-while {[gets $handle line] >= 0} {
-    if {![regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x y]} {
-        continue
-    }
-    incr total
-    set x [expr {int($x * $dbu)}]
-    set y [expr {int($y * $dbu)}]
-    foreach box $boxes {
-        if {$x >= [$box xMin] - $reach && $x <= [$box xMax] + $reach
-            && $y >= [$box yMin] - $reach && $y <= [$box yMax] + $reach} {
-            incr at_coef
-            break
+set markers 0
+if {[file exists [file join $report_dir markers.rpt]]} {
+    set handle [open [file join $report_dir markers.rpt]]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {bbox = } $line]} {
+            incr markers
         }
     }
+    close $handle
 }
-close $handle
-puts "trial route: $total markers, $at_coef at the coefficient macros"
+set unrouted 0
+dict for {name unused} $coef_nets {
+    if {[[$block findNet $name] getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+puts "trial route: $markers markers, $unrouted of [dict size $coef_nets] nets without wires"

@@ -106,35 +106,97 @@ proc port_side {bterm die} {
     if {[$box yMin] <= [$die yMin]} { return south }
     return north
 }
+set fence [lindex [[$block findRegion $dsp_region] getBoundaries] 0]
 foreach {side patterns} [list west [concat $corner_clock_pin $west_pins] east $east_pins south $south_pins] {
     foreach bterm [$block getBTerms] {
         if {[[$bterm getNet] isSpecial]} {
             continue
         }
         foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]] && [port_side $bterm $die] ne $side} {
+            if {![string match $pattern [$bterm getName]]} {
+                continue
+            }
+            if {[port_side $bterm $die] ne $side} {
                 miss "port [$bterm getName] is not on the $side edge"
+            }
+            set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+            if {$side ne "south" && [$box yMax] > [$fence yMin]} {
+                miss "port [$bterm getName] is above the strip"
             }
         }
     }
+}
+set clock_box [lindex [[lindex [[$block findBTerm $corner_clock_pin] getBPins] 0] getBoxes] 0]
+if {[$clock_box yMax] > [[$block getCoreArea] yMin] + $corner_reach * $dbu} {
+    miss "$corner_clock_pin is not at the southwest corner"
 }
 
 # --------------------------------------------------------------------
 # Scan chains
 # --------------------------------------------------------------------
 
+# Walks from a clock pin back to its port, through clock gates and
+# through buffers and inverters.
+proc clock_port {net} {
+    global clock_port_of
+    set name [$net getName]
+    if {[info exists clock_port_of($name)]} {
+        return $clock_port_of($name)
+    }
+    set port ""
+    if {[llength [$net getBTerms]]} {
+        set port [[lindex [$net getBTerms] 0] getName]
+    } else {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set driver [$iterm getInst]
+            set inputs [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : ""}]
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal] && ($inputs eq "" || [[$input getMTerm] getName] eq $inputs)} {
+                    set port [clock_port [$input getNet]]
+                }
+            }
+        }
+    }
+    set clock_port_of($name) $port
+    return $port
+}
+
 if {![file exists $scan_chain_file]} {
     miss "no chain file $scan_chain_file"
 } else {
     set chains 0
+    set chained_flops 0
+    set chain ""
     set handle [open $scan_chain_file]
     while {[gets $handle line] >= 0} {
-        if {[regexp {^chain\s+(\d+)} $line]} {
+        if {[regexp {^chain\s+(\d+)\s+domain\s+(\S+)\s+clock\s+(\S+)} $line -> chain domain clock]} {
             incr chains
+            continue
+        }
+        set flop_name [string trim $line]
+        if {$chain eq "" || $flop_name eq "" || [string match #* $flop_name]} {
+            continue
+        }
+        incr chained_flops
+        set inst [$block findInst $flop_name]
+        if {$inst eq "NULL"} {
+            miss "chain $chain: no flop $flop_name"
+            continue
+        }
+        set in_dsp [expr {[$inst getGroup] ne "NULL"}]
+        if {$in_dsp != ($domain eq "dsp")} {
+            miss "chain $chain ($domain): $flop_name lies in the other domain"
+        }
+        set flop_clock [clock_port [[$inst findITerm CLK] getNet]]
+        if {$flop_clock ne $clock} {
+            miss "chain $chain ($clock): $flop_name is clocked from '$flop_clock'"
         }
     }
     close $handle
-    puts "scan: $chains chains"
+    puts "scan: $chains chains, $chained_flops flops"
     if {$chains != $scan_chain_count} {
         miss "$chains scan chains, $scan_chain_count planned"
     }
@@ -145,6 +207,9 @@ if {![file exists $scan_chain_file]} {
 # --------------------------------------------------------------------
 
 set top_level [[[ord::get_db_tech] findLayer $signal_layer_top] getRoutingLevel]
+if {$top_level > [[[ord::get_db_tech] findLayer M7] getRoutingLevel]} {
+    miss "signal layers reach $signal_layer_top"
+}
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue

@@ -4,8 +4,8 @@
 # ====================================================================
 
 set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
-set layout_def   [lindex $argv 0]
-set picture      [lindex $argv 1]
+set layout_def   $::env(LAYOUT_DEF)
+set picture      $::env(PICTURE)
 
 read_lef [file join $platform_dir lef asap7_tech_1x_201209.lef]
 foreach vt {R L SL} {
@@ -16,11 +16,14 @@ foreach master {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64
 }
 read_def $layout_def
 
-# Grid layers above M7 hide the cells, so only the lower metals are drawn
-gui::set_display_controls "Layers/*" visible false
-foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-    gui::set_display_controls "Layers/$layer" visible true
+# The grid's straps hide the cells, and display controls need the GUI,
+# which cannot write a file here. The session's copy loses its supply
+# wires instead.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+    }
 }
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
 save_image -resolution 0.25 $picture
