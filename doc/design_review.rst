@@ -16,7 +16,7 @@ below was shown with a failing case. The table gives the case, its
 severity, the fix now in the specification and the test or run that
 covers it. Items R-1 to R-11 come from the first reading of the plan,
 items R-12 to R-17 from a second reading that covered the record and
-power paths.
+power paths, and R-18 from the review of the floorplan fallback.
 
 2. Findings
 ===========
@@ -97,9 +97,10 @@ The findings and their fixes are listed below.
    * - R-9
      - The rotated coefficient macros' M4 pins may have no access.
      - serious
-     - A trial floorplan routes both macros' nets before the strip is
-       relied on; the plan's fallback is kept ready.
-     - Run record of the trial route.
+     - A trial floorplan routed both macros' nets first. On their side
+       no pin had router access, so the plan's fallback is taken: both
+       macros stand upright (MY) in an always-on column at the west end.
+     - Run record of the trial route (both attempts).
    * - R-10
      - A 700 ps logic budget per stage ignores clock-to-output, setup,
        skew and derates.
@@ -162,3 +163,13 @@ The findings and their fixes are listed below.
      - Every record returns exactly L results; frame descriptors carry
        the count.
      - Bench run ``packets`` (case ``short``, lengths 1 to 768).
+   * - R-18
+     - The fallback column cannot stack the two 84 um coefficient macros,
+       since the core is 166 um tall, and the strip cannot be shallower
+       than one bump row, so the always-on area is larger than its logic
+       needs.
+     - moderate
+     - The macros stand side by side in a 53.5 um column; the always-on
+       region is placed at about 35% density and the DSP region at about
+       67%, against 50% and 55% in the plan.
+     - Placement run (timing met at SS) and the trial route record.
