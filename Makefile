@@ -13,7 +13,7 @@ export LAYOUT_THREADS := $(TOOL_THREADS)
 # A stage that fails leaves no result that a later call takes as current
 .DELETE_ON_ERROR:
 
-.PHONY: all floorplan place trial-route check-floorplan check-floorplan-negative picture early content-force
+.PHONY: all ci floorplan place trial-route check-floorplan check-floorplan-negative picture early content-force
 .DEFAULT_GOAL := all
 
 all: place check-floorplan signoff/demb.power.toml
@@ -87,3 +87,20 @@ picture: $(RESULTS)/3_place.def
 
 early: $(RESULTS)/3_place.def
 	signoff run signoff/demb.toml --early $(RESULTS)/3_place.def --out build/signoff-early
+
+# --------------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------------
+
+# The model and its cases, the bench on the RTL with coverage and
+# mutants, the flow through placement with its own fault checks,
+# equivalence of the placed netlist, early sign-off on the placed
+# layout, and the floorplan rules.
+ci:
+	python3 model/selfcheck.py
+	python3 model/gen_cases.py --check
+	signoff run signoff/demb.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	$(MAKE) place
+	$(MAKE) check-floorplan check-floorplan-negative
+	$(MAKE) eqcheck
+	$(MAKE) early

@@ -30,20 +30,20 @@ source [file join [file dirname [info script]] demb_common.tcl]
 # Scan ports
 # --------------------------------------------------------------------
 
-# With scan_en low the chains carry nothing, so the scan ports get no
-# outside share and only keep their paths constrained.
+# With scan_en low the chains carry nothing. The scan ports still get
+# a small outside share, since their last and first flops are timed.
 set outside [at_mean_arrival clk_eng]
 set engine_scan_in  [lmap i {0 1 2 3 4 5 6 7 8 9 10} {format {scan_in[%d]} $i}]
 set engine_scan_out [lmap i {0 1 2 3 4 5 6 7 8 9 10} {format {scan_out[%d]} $i}]
 
-set_input_delay  {*}$outside -max 0 [get_ports $engine_scan_in]
+set_input_delay  {*}$outside -max 200 [get_ports $engine_scan_in]
 set_input_delay  {*}$outside -min 0 [get_ports $engine_scan_in]
-set_output_delay {*}$outside -max 0 [get_ports $engine_scan_out]
+set_output_delay {*}$outside -max 200 [get_ports $engine_scan_out]
 set_output_delay {*}$outside -min 0 [get_ports $engine_scan_out]
 
 set outside [at_mean_arrival clk_wfm]
 
-set_input_delay  {*}$outside -max 0 [get_ports {scan_in[11]}]
+set_input_delay  {*}$outside -max 200 [get_ports {scan_in[11]}]
 set_input_delay  {*}$outside -min 0 [get_ports {scan_in[11]}]
-set_output_delay {*}$outside -max 0 [get_ports {scan_out[11]}]
+set_output_delay {*}$outside -max 200 [get_ports {scan_out[11]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[11]}]

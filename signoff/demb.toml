@@ -44,7 +44,8 @@ model = ["macros/fakeregfile_64x64.v"]
 
 # Port budgets beyond the specification's
 # Shift mode times the functional ports as func does, and the scan
-# ports get 4 ns of the 10 ns shift cycle on each side.
+# ports get 4 ns of the 10 ns shift cycle on each side, and 200 ps in
+# the functional modes, where only their end flops are timed.
 [[timing.port]]
 name      = "in_*"
 modes     = ["shift"]
@@ -80,8 +81,8 @@ load_ff   = 10.0
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func", "bypass"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.2]
+output_ns = [0.0, 0.2]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10.0
 
@@ -107,6 +108,27 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and the scan-out clamps are inserted in the layout"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_eng_n", "rst_wfm_n"]
+reason = "reset pins, each released through a two-stage synchronizer in every domain that it clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["dsp_pgood"]
+reason = "the package's power-good, asynchronous to both clocks"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo.write_gray*", "u_fifo.read_gray*", "u_fifo.read_running*"]
+reason = "Gray-coded FIFO pointers and the read side's running flag"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fifo.storage*"]
+reason = "FIFO entries, read only once the synchronized write pointer has passed them"
 
 # Power
 [power]
