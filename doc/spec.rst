@@ -275,9 +275,11 @@ in bits 16 i + 15 to 16 i, in the order m00.re, m00.im, m01.re,
 m01.im, m10.re, m10.im, m11.re, m11.im. Bin 256 of each set is held in
 AO registers (the four real parts).
 
-The coefficient read takes one cycle. The mode matrix's address
-register drives, through one clamp and the set's address select, the
-macro of the set in use. The read data returns through one read-data
+The coefficient read takes one cycle. The mode matrix's address and
+per-set enable registers drive, through one clamp and the set's address
+or enable select, the macro of the set in use. These registers hold the
+complement of the request, because the kit's flops have only an
+inverted output, so no inverter lies on the read. The read data returns through one read-data
 select (set 0, set 1 or the Nyquist registers, one AO222 per bit) to a
 capture register in ``u_mm``. The read has at most five gates, out and
 back, clamp included. In the cycle that reads bins 0 and 256 the real
@@ -465,9 +467,8 @@ DSP results arrive clamped and unregistered; the tracker captures them
    Port                Dir  Width  Meaning
    ==================  ===  =====  ===================================================
    cfg_*               in          from the decoder
-   rd_enable           in   1      clamped: read request
+   rd_enable           in   2      clamped: read request of set 1 and set 0
    rd_address          in   8      clamped
-   rd_set              in   1      clamped
    rd_dc               in   1      clamped: the read of bins 0 and 256
    dsp_clock_enable    in   1      from the sequencer
    scan_en             in   1      clock gates' test enable
@@ -519,8 +520,8 @@ fixed.
    fwd_index
    desc_valid, desc_data       in   1, 13  head of the segmenter's descriptor FIFO
    desc_pop                    out  1
-   coef_enable, coef_address,  out         read request (u_mm), through clamps
-   coef_set, coef_dc
+   coef_enable, coef_address,  out         read request (u_mm), one enable per set,
+   coef_dc                                 through clamps
    coef_word                   in   128    from u_coef
    inv_valid, inv_data         out  1, 32  to the inverse FFT (u_rep)
    odesc_push, odesc_data      out  1, 13  to the output stage's descriptor FIFO

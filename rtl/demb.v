@@ -94,9 +94,8 @@ module demb #(
     wire         seg_last;
     wire         seg_set;
     wire         dsp_seg_ready;
-    wire         dsp_coef_enable;
+    wire [1:0]   dsp_coef_enable;
     wire [7:0]   dsp_coef_address;
-    wire         dsp_coef_set;
     wire         dsp_coef_dc;
     wire [127:0] coef_word;
     wire         dsp_res_valid;
@@ -116,7 +115,6 @@ module demb #(
         .seg_ready    (dsp_seg_ready),
         .coef_enable  (dsp_coef_enable),
         .coef_address (dsp_coef_address),
-        .coef_set     (dsp_coef_set),
         .coef_dc      (dsp_coef_dc),
         .coef_word    (coef_word),
         .res_valid    (dsp_res_valid),
@@ -125,9 +123,8 @@ module demb #(
     );
 
     wire         seg_ready_clamped;
-    wire         coef_enable;
+    wire [1:0]   coef_enable;
     wire [7:0]   coef_address;
-    wire         coef_set;
     wire         coef_dc;
     wire         res_valid;
     wire [31:0]  res_data;
@@ -137,9 +134,9 @@ module demb #(
         .WIDTH (46)
     ) u_clamp (
         .enable   (clamp_enable),
-        .from_dsp ({dsp_seg_ready, dsp_coef_enable, dsp_coef_address, dsp_coef_set,
+        .from_dsp ({dsp_seg_ready, dsp_coef_enable, dsp_coef_address,
                     dsp_coef_dc, dsp_res_valid, dsp_res_data, dsp_res_last}),
-        .to_ao    ({seg_ready_clamped, coef_enable, coef_address, coef_set,
+        .to_ao    ({seg_ready_clamped, coef_enable, coef_address,
                     coef_dc, res_valid, res_data, res_last})
     );
 
@@ -214,7 +211,6 @@ module demb #(
         .cfg_word         (cfg_word),
         .rd_enable        (coef_enable),
         .rd_address       (coef_address),
-        .rd_set           (coef_set),
         .rd_dc            (coef_dc),
         .dsp_clock_enable (dsp_clock_enable),
         .scan_en          (scan_en),

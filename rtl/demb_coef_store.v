@@ -12,9 +12,8 @@ module demb_coef_store (
     input  wire [8:0]   cfg_bin,
     input  wire [127:0] cfg_word,
 
-    input  wire         rd_enable,
+    input  wire [1:0]   rd_enable,
     input  wire [7:0]   rd_address,
-    input  wire         rd_set,
     input  wire         rd_dc,
 
     input  wire         dsp_clock_enable,
@@ -26,8 +25,8 @@ module demb_coef_store (
     wire write_nyquist = cfg_write & cfg_bin[8];
     wire write0        = cfg_write & ~cfg_bin[8] & ~cfg_set;
     wire write1        = cfg_write & ~cfg_bin[8] & cfg_set;
-    wire read0         = rd_enable & ~rd_set;
-    wire read1         = rd_enable & rd_set;
+    wire read0         = rd_enable[0];
+    wire read1         = rd_enable[1];
 
     // set 0
     wire         clk_set0;
@@ -106,8 +105,8 @@ module demb_coef_store (
             real_select1   <= read1;
             imag_select0   <= read0 & ~rd_dc;
             imag_select1   <= read1 & ~rd_dc;
-            nyquist_select <= rd_enable & rd_dc;
-            nyquist_set    <= rd_set;
+            nyquist_select <= (read0 | read1) & rd_dc;
+            nyquist_set    <= read1;
         end
     end
 

@@ -18,9 +18,8 @@ module demb_dsp #(
     output wire         seg_ready,
 
     // coefficient read
-    output wire         coef_enable,
+    output wire [1:0]   coef_enable,
     output wire [7:0]   coef_address,
-    output wire         coef_set,
     output wire         coef_dc,
     input  wire [127:0] coef_word,
 
@@ -142,7 +141,6 @@ module demb_dsp #(
         .spectra          (sep_spectra),
         .coef_enable      (coef_enable),
         .coef_address     (coef_address),
-        .coef_set         (coef_set),
         .coef_dc          (coef_dc),
         .coef_word        (coef_word),
         .mixed_valid      (mixed_valid),

@@ -19,9 +19,8 @@ module demb_mode_matrix (
     output reg  [1:0]   sep_load_mode,
     input  wire [63:0]  spectra,
 
-    output reg          coef_enable,
-    output reg  [7:0]   coef_address,
-    output reg          coef_set,
+    output wire [1:0]   coef_enable,
+    output wire [7:0]   coef_address,
     output reg          coef_dc,
     input  wire [127:0] coef_word,
 
@@ -162,24 +161,31 @@ module demb_mode_matrix (
 
     wire coef_read = valid2 & ~slot2[0];
 
+    // The request registers hold the complement, because the kit's flops
+    // have only an inverted output. The request then leaves without an
+    // inverter, which keeps the read within five gates out and back.
+    reg [1:0] coef_enable_n;
+    reg [7:0] coef_address_n;
+
     always @(posedge clk) begin
         if (rst) begin
-            coef_enable  <= 1'b0;
-            coef_address <= 8'd0;
-            coef_set     <= 1'b0;
-            coef_dc      <= 1'b0;
+            coef_enable_n  <= 2'b11;
+            coef_address_n <= 8'hff;
+            coef_dc        <= 1'b0;
         end else begin
-            coef_enable <= coef_read;
-            coef_dc     <= coef_read & ~pair2 & slot2[1];
+            coef_enable_n <= ~({2{coef_read}} & {set2, ~set2});
+            coef_dc       <= coef_read & ~pair2 & slot2[1];
             if (coef_read) begin
-                coef_set <= set2;
                 if (pair2)
-                    coef_address <= slot2[1] ? mirror2 : bin2;
+                    coef_address_n <= ~(slot2[1] ? mirror2 : bin2);
                 else
-                    coef_address <= slot2[1] ? 8'd0 : 8'd128;
+                    coef_address_n <= ~(slot2[1] ? 8'd0 : 8'd128);
             end
         end
     end
+
+    assign coef_enable  = ~coef_enable_n;
+    assign coef_address = ~coef_address_n;
 
     reg         capture_due;
     reg [127:0] coefficients;
@@ -188,7 +194,7 @@ module demb_mode_matrix (
         if (rst)
             capture_due <= 1'b0;
         else
-            capture_due <= coef_enable;
+            capture_due <= |coef_enable;
     end
 
     always @(posedge clk) begin
