@@ -1,0 +1,327 @@
+# ====================================================================
+# check_clocks.tcl
+# Clock insertion delay, skew and clock-path slew
+# ====================================================================
+
+source [file join flow config.tcl]
+
+set layout_def   $::env(LAYOUT_DEF)
+set netlist      [expr {[info exists ::env(LAYOUT_NETLIST)] ? $::env(LAYOUT_NETLIST) : ""}]
+set spef         [expr {[info exists ::env(LAYOUT_SPEF)] ? $::env(LAYOUT_SPEF) : ""}]
+set sdc          [expr {[info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : "constraints/demb_func.sdc"}]
+set mode         [expr {[info exists ::env(CLOCK_MODE)] ? $::env(CLOCK_MODE) : "func"}]
+set work_dir     [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : "build/checks"}]
+file mkdir $work_dir
+
+# --------------------------------------------------------------------
+# Limits
+# --------------------------------------------------------------------
+
+# Insertion and skew are the specification's targets for clk_eng at
+# the slow corner in functional mode. Every other clock, corner and
+# mode is measured and reported only.
+set limited_clock    clk_eng
+set limited_corner   ss
+set limited_mode     func
+set insertion_limit  350.0
+set skew_limit       80.0
+
+# A net of a built tree drives a few tens of loads. One that drives
+# more than this has not been through the tree builder.
+set leaf_fanout_limit 150
+
+set misses 0
+proc miss {message} {
+    global misses
+    puts "MISS $message"
+    incr misses
+}
+
+# --------------------------------------------------------------------
+# Libraries and layout
+# --------------------------------------------------------------------
+
+# Slow and fast corners
+set corners {ss SS ff FF}
+define_corners {*}[dict keys $corners]
+foreach {corner kit_corner} $corners {
+    foreach vt {RVT LVT SLVT} {
+        foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+            read_liberty -corner $corner [file join $platform_dir lib NLDM asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_${release}.lib.gz]
+        }
+        read_liberty -corner $corner [file join $platform_dir lib NLDM asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib]
+    }
+    foreach master $macro_masters {
+        read_liberty -corner $corner [file join $platform_dir lib NLDM $master.lib]
+    }
+}
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+foreach master $macro_masters {
+    read_lef [file join $platform_dir lef $master.lef]
+}
+if {$netlist ne ""} {
+    read_verilog $netlist
+    link_design $top_module
+    read_def -incremental $layout_def
+} else {
+    read_def $layout_def
+}
+
+read_sdc $sdc
+
+# --------------------------------------------------------------------
+# Clock networks
+# --------------------------------------------------------------------
+
+set sink_pins {}
+foreach pin [all_registers -clock_pins] {
+    dict set sink_pins [get_full_name $pin] 1
+}
+
+# Walks a clock from its source through every cell whose output the
+# timer counts as a clock. Returns the tree's pins, its sinks and the
+# largest number of loads on one of its nets.
+proc clock_network {clock} {
+    global sink_pins
+    set tree_pins {}
+    set sinks {}
+    set widest 0
+    set widest_net ""
+    set queue {}
+    foreach source [get_property $clock sources] {
+        set bterm [[ord::get_db_block] findBTerm [get_full_name $source]]
+        lappend queue [get_nets [[$bterm getNet] getName]]
+    }
+    set seen {}
+    while {[llength $queue] > 0} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        if {[llength $loads] > $widest} {
+            set widest [llength $loads]
+            set widest_net [get_full_name $net]
+        }
+        foreach load $loads {
+            lappend tree_pins $load
+            if {[dict exists $sink_pins [get_full_name $load]]} {
+                lappend sinks $load
+                continue
+            }
+            foreach output [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction == output"] {
+                if {![sta::is_clock $output]} {
+                    continue
+                }
+                lappend tree_pins $output
+                set next [get_nets -quiet -of_objects $output]
+                if {$next ne "" && ![dict exists $seen [get_full_name $next]]} {
+                    dict set seen [get_full_name $next] 1
+                    lappend queue $next
+                }
+            }
+        }
+    }
+    return [list $tree_pins $sinks $widest $widest_net]
+}
+
+set tree_built 1
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    lassign [clock_network $clock] tree_pins sinks widest widest_net
+    dict set networks $name [list $tree_pins $sinks]
+    puts [format "clock %s: %d sinks, %d tree pins, widest net %s with %d loads" \
+        $name [llength $sinks] [llength $tree_pins] $widest_net $widest]
+    if {$widest > $leaf_fanout_limit} {
+        miss "clock tree of $name is not built ($widest_net drives $widest loads)"
+        set tree_built 0
+    }
+}
+
+# --------------------------------------------------------------------
+# Parasitics and constraints on the tree
+# --------------------------------------------------------------------
+
+if {$spef ne ""} {
+    read_spef $spef
+} else {
+    source [file join $platform_dir setRC.tcl]
+    set_wire_rc -clock -layer $clock_wire_layer
+    estimate_parasitics -placement
+}
+
+if {$tree_built} {
+    set ::clock_tree_built 1
+    read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+
+# --------------------------------------------------------------------
+# Insertion delay and skew
+# --------------------------------------------------------------------
+
+# Arrivals are taken midway between early and late, which removes the
+# 5% derate that the timing budget counts apart from skew.
+proc sink_arrival {pin corner clock_name} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    foreach line [split $text "\n"] {
+        if {![string match "($clock_name ^)*" $line]} {
+            continue
+        }
+        if {[regexp {(-?[0-9.]+):(-?[0-9.]+)} $line -> early late]} {
+            return [expr {($early + $late) / 2.0}]
+        }
+    }
+    return ""
+}
+
+if {$mode eq $limited_mode} {
+
+    # A macro clock pin left off the tree would drop out of the sinks
+    # unseen, so every macro must be a sink of the limited clock.
+    set macro_count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            incr macro_count
+        }
+    }
+    set macro_sinks 0
+    foreach pin [lindex [dict get $networks $limited_clock] 1] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
+            incr macro_sinks
+        }
+    }
+    puts "clock $limited_clock: $macro_sinks of $macro_count macro clock pins on the tree"
+    if {$macro_sinks != $macro_count || $macro_sinks == 0} {
+        miss "$limited_clock reaches $macro_sinks of $macro_count macro clock pins"
+    }
+
+    dict for {clock_name network} $networks {
+        lassign $network tree_pins sinks
+        if {[llength $sinks] == 0} {
+            miss "clock $clock_name reaches no sink"
+            continue
+        }
+        foreach corner [dict keys $corners] {
+            set latest ""
+            set earliest ""
+            set unreached 0
+            foreach pin $sinks {
+                set arrival [sink_arrival $pin $corner $clock_name]
+                if {$arrival eq ""} {
+                    incr unreached
+                    continue
+                }
+                if {$latest eq "" || $arrival > [lindex $latest 0]} {
+                    set latest [list $arrival [get_full_name $pin]]
+                }
+                if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
+                    set earliest [list $arrival [get_full_name $pin]]
+                }
+                if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
+                    puts [format "macro clock %s %s: %.1f ps" $corner [get_full_name $pin] $arrival]
+                }
+            }
+            if {$unreached > 0 || $latest eq ""} {
+                miss "$clock_name at $corner: $unreached sinks without an arrival"
+                continue
+            }
+            set insertion [lindex $latest 0]
+            set skew [expr {$insertion - [lindex $earliest 0]}]
+            puts [format "latest   %s %s: %.1f ps at %s" $clock_name $corner $insertion [lindex $latest 1]]
+            puts [format "earliest %s %s: %.1f ps at %s" $clock_name $corner [lindex $earliest 0] [lindex $earliest 1]]
+            puts [format "FIGURE %s_insertion_ps_%s %.1f" $clock_name $corner $insertion]
+            puts [format "FIGURE %s_skew_ps_%s %.1f" $clock_name $corner $skew]
+            if {$clock_name eq $limited_clock && $corner eq $limited_corner} {
+                if {$insertion > $insertion_limit} {
+                    miss [format "%s insertion %.1f ps at %s, limit %.0f ps" $clock_name $insertion $corner $insertion_limit]
+                }
+                if {$skew > $skew_limit} {
+                    miss [format "%s skew %.1f ps at %s, limit %.0f ps" $clock_name $skew $corner $skew_limit]
+                }
+            }
+        }
+    }
+}
+
+# --------------------------------------------------------------------
+# Clock-path slew
+# --------------------------------------------------------------------
+
+# The limits are read back from the timer, so that a limit set in any
+# file that the SDC sources is found.
+set written_sdc [file join $work_dir clocks_$mode.sdc]
+write_sdc $written_sdc
+set handle [open $written_sdc]
+set slew_limits {}
+foreach line [split [read $handle] "\n"] {
+    if {![regexp {^set_max_transition\s+(.*-clock_path.*)\s+\[get_clocks\s+\{?([^\]\}]+)\}?\]} $line -> options clock_names]} {
+        continue
+    }
+    regexp {(-?[0-9.]+)\s*$} $options -> value
+    set edges [expr {[string match *-rise* $options] ? "rise" : [string match *-fall* $options] ? "fall" : "rise fall"}]
+    foreach clock_name $clock_names {
+        foreach edge $edges {
+            dict set slew_limits $clock_name $edge $value
+        }
+    }
+}
+close $handle
+
+if {[dict size $slew_limits] == 0} {
+    puts "no clock-path slew limit is set in $mode"
+}
+
+proc pin_slews {pin corner} {
+    with_output_to_variable text [list report_slews -scenes $corner -digits 3 $pin]
+    if {[regexp {\^\s+(-?[0-9.]+):(-?[0-9.]+)\s+v\s+(-?[0-9.]+):(-?[0-9.]+)} $text -> rise_early rise_late fall_early fall_late]} {
+        return [list rise $rise_late fall $fall_late]
+    }
+    return ""
+}
+
+dict for {clock_name limits} $slew_limits {
+    if {![dict exists $networks $clock_name]} {
+        miss "slew limit on $clock_name, which is not a clock here"
+        continue
+    }
+    lassign [dict get $networks $clock_name] tree_pins sinks
+    foreach corner [dict keys $corners] {
+        set worst ""
+        set over 0
+        foreach pin $tree_pins {
+            set slews [pin_slews $pin $corner]
+            if {$slews eq ""} {
+                miss "$clock_name at $corner: no slew at [get_full_name $pin]"
+                continue
+            }
+            set pin_over 0
+            dict for {edge limit} $limits {
+                set slew [dict get $slews $edge]
+                if {$worst eq "" || $slew - $limit > [lindex $worst 0] - [lindex $worst 1]} {
+                    set worst [list $slew $limit [get_full_name $pin] $edge]
+                }
+                if {$slew > $limit} {
+                    set pin_over 1
+                }
+            }
+            incr over $pin_over
+        }
+        if {$worst eq ""} {
+            continue
+        }
+        lassign $worst slew limit pin_name edge
+        puts [format "worst slew %s %s %s: %.1f ps (%s) at %s" $clock_name $mode $corner $slew $edge $pin_name]
+        puts [format "FIGURE %s_slew_ps_%s_%s %.1f" $clock_name $mode $corner $slew]
+        if {$over > 0} {
+            miss [format "%s %s %s: %d clock pins over the %.0f ps slew limit" $clock_name $mode $corner $over $limit]
+        }
+    }
+}
+
+puts "check_clocks $mode: $misses misses"
+if {$misses > 0} {
+    exit 1
+}
