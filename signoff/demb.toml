@@ -3,7 +3,7 @@
 # Sign-off configuration of the demb block
 # ====================================================================
 
-include = ["signoff/demb.limits.toml"]
+include = ["signoff/demb.limits.toml", "signoff/demb.power.toml"]
 design  = "design.json"
 patience = 3
 
