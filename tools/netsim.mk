@@ -1,0 +1,104 @@
+# ====================================================================
+# netsim.mk
+# Netlist simulations: scan shift, reset and power cycle
+# ====================================================================
+
+# --------------------------------------------------------------------
+# Inputs
+# --------------------------------------------------------------------
+
+NETSIM_STAGE  ?= 3_place
+NETSIM_SEED   ?= 1
+NETSIM_DIR    ?= build/netsim/$(NETSIM_STAGE)
+NETSIM_SOURCE := $(TOOL_RESULTS)/$(NETSIM_STAGE).v
+NETSIM_LAYOUT := $(TOOL_RESULTS)/$(NETSIM_STAGE).def
+NETSIM_CHAINS := $(TOOL_RESULTS)/scan_chains.txt
+NETSIM_TOOL   := tests/netsim/netlist_domains.py
+
+NETSIM_RUN = $(SIM) -f tests/netsim/cells.f -nospecify --seed $(NETSIM_SEED)
+
+# Faults that each bench must find on a copy of the netlist
+NETSIM_CUT_LINK   ?= $(shell awk '/^chain 9 /{found = 1; next} found && /^  /{count++; if (count == 800) {print $$1; exit}}' $(NETSIM_CHAINS) 2>/dev/null)
+NETSIM_CUT_RESET  ?= u_seq.ack_register$$_SDFF_PP0_
+NETSIM_OPEN_CLAMP ?= u_clamp.g_bit[44].u_and
+
+.PHONY: netsim netsim-scan netsim-reset netsim-power netsim-loss netsim-faults \
+        netsim-fault-scan netsim-fault-reset netsim-fault-power
+
+netsim: netsim-scan netsim-reset netsim-power netsim-loss netsim-faults
+
+# --------------------------------------------------------------------
+# Netlist for the kit's models
+# --------------------------------------------------------------------
+
+# The kit ships models of its RVT cells only. LVT and SLVT cells have
+# the same function, so the copy names the RVT model for each.
+$(NETSIM_DIR)/demb.v: $(NETSIM_SOURCE)
+	@mkdir -p $(@D)
+	sed -E 's/^( [A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' $< > $@
+
+$(NETSIM_DIR)/domains.svh: $(NETSIM_SOURCE) $(NETSIM_LAYOUT) $(NETSIM_TOOL)
+	@mkdir -p $(@D)
+	python3 $(NETSIM_TOOL) nets $(NETSIM_SOURCE) $(NETSIM_LAYOUT) $@
+
+# --------------------------------------------------------------------
+# Benches
+# --------------------------------------------------------------------
+
+# $(1) log name, $(2) netlist, $(3) bench, $(4) top, $(5) plusargs
+define netsim_bench
+	@start=$$(date +%s); \
+	$(NETSIM_RUN) +incdir+$(NETSIM_DIR) $(2) $(3) --top $(4) $(5) > $(NETSIM_DIR)/$(1).log 2>&1; \
+	status=$$?; \
+	grep -E "^(NETSIM|reset |chain |power |rail |record |always-on flops|pwr_ack)" $(NETSIM_DIR)/$(1).log | head -40; \
+	echo "$(1): exit $$status, $$(( $$(date +%s) - start )) s"; \
+	test $$status -eq 0 && grep -q "^NETSIM PASS" $(NETSIM_DIR)/$(1).log
+endef
+
+# A fault counts as found only by the failure named in $(6)
+# $(1) log name, $(2) netlist, $(3) bench, $(4) top, $(5) plusargs, $(6) failure
+define netsim_fault
+	@start=$$(date +%s); \
+	$(NETSIM_RUN) +incdir+$(NETSIM_DIR) $(2) $(3) --top $(4) $(5) > $(NETSIM_DIR)/$(1).log 2>&1; \
+	status=$$?; \
+	grep -m 4 "^NETSIM FAIL" $(NETSIM_DIR)/$(1).log; \
+	echo "$(1): exit $$status, $$(( $$(date +%s) - start )) s"; \
+	test $$status -ne 0 && grep -q "^NETSIM FAIL.*$(6)" $(NETSIM_DIR)/$(1).log \
+	    || { echo "$(1): the fault was not found"; exit 1; }
+endef
+
+netsim-scan: $(NETSIM_DIR)/demb.v
+	$(call netsim_bench,scan,$<,tests/netsim/scan_tb.sv,scan_tb,+chains=$(NETSIM_CHAINS))
+
+netsim-reset: $(NETSIM_DIR)/demb.v
+	$(call netsim_bench,reset,$<,tests/netsim/reset_tb.sv,reset_tb,)
+
+netsim-power: $(NETSIM_DIR)/demb.v $(NETSIM_DIR)/domains.svh
+	$(call netsim_bench,power_cycle,$<,tests/netsim/power_tb.sv,power_tb,+test=cycle)
+
+netsim-loss: $(NETSIM_DIR)/demb.v $(NETSIM_DIR)/domains.svh
+	$(call netsim_bench,power_loss,$<,tests/netsim/power_tb.sv,power_tb,+test=loss)
+
+# --------------------------------------------------------------------
+# Fault copies
+# --------------------------------------------------------------------
+
+$(NETSIM_DIR)/cut_link.v: $(NETSIM_DIR)/demb.v
+	python3 $(NETSIM_TOOL) fault $< $@ '$(NETSIM_CUT_LINK)' SI
+
+$(NETSIM_DIR)/cut_reset.v: $(NETSIM_DIR)/demb.v
+	python3 $(NETSIM_TOOL) fault $< $@ '$(NETSIM_CUT_RESET)' D
+
+$(NETSIM_DIR)/open_clamp.v: $(NETSIM_DIR)/demb.v
+	python3 $(NETSIM_TOOL) fault $< $@ '$(NETSIM_OPEN_CLAMP)' B --short-to A
+
+netsim-fault-scan: $(NETSIM_DIR)/cut_link.v
+	$(call netsim_fault,fault_scan,$<,tests/netsim/scan_tb.sv,scan_tb,+chains=$(NETSIM_CHAINS),chain 9 )
+
+netsim-fault-reset: $(NETSIM_DIR)/cut_reset.v
+	$(call netsim_fault,fault_reset,$<,tests/netsim/reset_tb.sv,reset_tb,,pwr_ack unknown)
+
+netsim-fault-power: $(NETSIM_DIR)/open_clamp.v $(NETSIM_DIR)/domains.svh
+	$(call netsim_fault,fault_power,$<,tests/netsim/power_tb.sv,power_tb,+test=cycle +first_fault,always-on flop)
+
+netsim-faults: netsim-fault-scan netsim-fault-reset netsim-fault-power
