@@ -4,6 +4,7 @@
 # ====================================================================
 
 include tools/tools.mk
+include tools/netsim.mk
 include scripts/checks.mk
 
 RESULTS := build/demb

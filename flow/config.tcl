@@ -42,7 +42,9 @@ set core_margin       2.16
 set bump_pitch        40.0
 set ao_density        0.50
 set scan_master       SDFHx1_ASAP7_75t_R
-set plain_flop_masters {DFFHQNx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R DFFHQNx3_ASAP7_75t_R}
+set plain_flop_masters {DFFHQNx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R DFFHQNx3_ASAP7_75t_R
+                        DFFHQNx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L}
+set scan_masters      {R SDFHx1_ASAP7_75t_R L SDFHx1_ASAP7_75t_L}
 set sync_flop_pattern {*stage[12]*}
 
 set dsp_instance   u_dsp
@@ -107,10 +109,12 @@ set slow_corner_wns_limit -44.4
 # Clock tree, routing and finishing
 # --------------------------------------------------------------------
 
+# The kit holds a second, later FF view of the simple RVT cells with
+# arcs that the SS view lacks. Only the views of the SS release are read.
 set fast_libs {}
 foreach vt {RVT LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE} {
-        lappend fast_libs {*}[glob [file join $platform_dir lib NLDM asap7sc7p5t_${group}_${vt}_FF_nldm_2*.lib.gz]]
+        lappend fast_libs {*}[glob [file join $platform_dir lib NLDM asap7sc7p5t_${group}_${vt}_FF_nldm_2\[12\]*.lib.gz]]
     }
     lappend fast_libs [file join $platform_dir lib NLDM asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib]
 }
@@ -120,7 +124,10 @@ foreach master $macro_masters {
 
 set clock_buffers      {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set clock_root_buffer  BUFx12f_ASAP7_75t_SL
+set macro_clock_buffer BUFx4f_ASAP7_75t_SL
+set macro_clock_buffer_cells {*.u_macro.*clk_clock_buffer}
 set clock_wire_layer   M5
+set clock_trunk_layers M6-M7
 set clock_tree_skew    40
 set macro_clock_offset 15
 set insertion_limit    350
@@ -130,4 +137,4 @@ set hold_margin        10
 
 set route_adjustments  {M2 0.50 M3 0.40 M4 0.30 M5 0.20 M6 0.15 M7 0.15}
 set route_threads      8
-set filler_masters     {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set filler_masters     {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -61,6 +61,14 @@ foreach inst [$block getInsts] {
 global_placement -timing_driven -density $place_density
 source [file join $flow_dir scan_stitch.tcl]
 
+# Clamps stay as drawn, with nothing between a DSP output and its
+# clamp: repair may neither merge a clamp into the logic behind it nor
+# put an always-on buffer on a net that the DSP drives.
+set clamp_cells [get_cells -quiet {u_clamp.* scan_out_gate*}]
+set_dont_touch $clamp_cells
+set_dont_touch [get_nets -quiet -of_objects [get_pins -quiet u_clamp.*/A]]
+puts "clamps: [llength $clamp_cells] cells held as drawn"
+
 with_output_to_variable setup_messages {
     check_setup -verbose -unconstrained_endpoints -no_clock -loops
 }

@@ -48,7 +48,7 @@ proc clock_port {net} {
 
 set scan_members {dsp {} engine {} waveform {}}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $scan_master} {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
         continue
     }
     set flop_port [clock_port [[$inst findITerm CLK] getNet]]
@@ -116,6 +116,7 @@ foreach inst [$block getInsts] {
     }
 }
 set clamp_cell [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set scan_enable [$block findNet scan_en]
 
 # --------------------------------------------------------------------
 # Stitch
@@ -177,6 +178,15 @@ dict for {chain chain_flops} $scan_chains {
         [$chain_clamp findITerm Y] connect $chain_clamped
         set chain_link $chain_clamped
     }
+
+    # Chains end on flops without reset, so scan_out is held low outside
+    # shift; it would otherwise be unknown after reset in functional use.
+    set out_gate [odb::dbInst_create $block $clamp_cell "scan_out_gate$chain"]
+    set out_gated [odb::dbNet_create $block "scan_out_gate$chain"]
+    [$out_gate findITerm A] connect $chain_link
+    [$out_gate findITerm B] connect $scan_enable
+    [$out_gate findITerm Y] connect $out_gated
+    set chain_link $out_gated
 
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     release_port $block $scan_out

@@ -4,7 +4,6 @@
 # ====================================================================
 
 set block [ord::get_db_block]
-set scan_cell [[ord::get_db] findMaster $scan_master]
 set scan_enable [$block findNet scan_en]
 
 # --------------------------------------------------------------------
@@ -40,6 +39,9 @@ foreach inst [$block getInsts] {
 # which keeps the input driven without a tie net across the block.
 set swapped {dsp 0 ao 0}
 foreach inst $plain_flops {
+    # the scan twin keeps the flop's threshold flavour
+    set flavour    [lindex [split [[$inst getMaster] getName] _] end]
+    set scan_cell  [[ord::get_db] findMaster [dict get $scan_masters $flavour]]
     set flop_name  [$inst getName]
     set flop_group [$inst getGroup]
     set flop_clock [[$inst findITerm CLK] getNet]

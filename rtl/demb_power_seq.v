@@ -134,7 +134,9 @@ module demb_power_seq (
     // reset assertion away from the clock gate enable.
     assign dsp_clock_enable = (serving & fifo_room) | (state == STATE_RESET) | clock_override;
 
-    assign clamp_enable = clamp_register;
+    // The register is a scan flop and carries the pattern in shift, so
+    // test mode opens the clamps after it, not only through it.
+    assign clamp_enable = clamp_register | test_mode;
     assign dsp_reset    = reset_register;
     assign pwr_ack      = ack_register;
     assign dsp_lost     = lost_register;
