@@ -109,6 +109,11 @@ if {[catch {check_placement -verbose} message]} {
     fault "placement: $message"
 }
 
+# The supply pins of held clamps cannot be connected, so the hold ends
+# with the last repair; each later stage holds them again while it repairs.
+unset_dont_touch $clamp_cells
+unset_dont_touch [get_nets -quiet -of_objects [get_pins -quiet u_clamp.*/A]]
+
 lassign [connect_supplies $dsp_region] dsp_supplied ao_supplied misplaced
 if {$misplaced > 0} {
     fault "supplies: $misplaced cells on the wrong side of the fence"
