@@ -244,6 +244,13 @@ module demb_packet_decoder (
     end
 
     // bin assembly and write
+    //
+    // Parts are written through a decode rather than a part-select with a
+    // variable base. Yosys lowers that form to a select at a negative
+    // offset, which Verilator evaluates wrongly, and every part but the
+    // first is then lost.
+    integer part;
+
     always @(posedge clk) begin
         if (rst) begin
             cfg_write         <= 1'b0;
@@ -256,8 +263,10 @@ module demb_packet_decoder (
             cfg_write         <= bin_complete;
             flag_cfg_rejected <= packet_start && cfg_reject;
             flag_cfg_error    <= stray_data || partial_bin;
-            if (data_stored)
-                cfg_word[{packet_part, 4'd0} +: 16] <= head_beat[15:0];
+            for (part = 0; part < 8; part = part + 1) begin
+                if (data_stored && (packet_part == part[2:0]))
+                    cfg_word[16*part +: 16] <= head_beat[15:0];
+            end
             if (bin_complete) begin
                 cfg_set <= packet_set;
                 cfg_bin <= packet_bin;

@@ -142,6 +142,7 @@ module demb_tb;
     // expected output queue
     bit [31:0] expect_word [0:QUEUE_DEPTH-1];
     bit        expect_dsp  [0:QUEUE_DEPTH-1];
+    bit        expect_any  [0:QUEUE_DEPTH-1];
     int        expect_head;
     int        expect_tail;
 
@@ -388,6 +389,7 @@ module demb_tb;
         for (int i = 0; i < expect_count; i++) begin
             expect_word[expect_tail] = case_expect[i];
             expect_dsp[expect_tail] = dsp;
+            expect_any[expect_tail] = 1'b0;
             expect_tail++;
         end
     endtask
@@ -396,6 +398,307 @@ module demb_tb;
         int first_input;
         int first_expect;
         append_case(name, dsp, first_input, first_expect);
+    endtask
+
+    // ----------------------------------------------------------------
+    // Periodic records
+    // ----------------------------------------------------------------
+
+    // Legs that repeat every 8 pairs leave only bins 0, 64, 128, 192 and
+    // 256 and their mirrors in a frame that lies wholly inside the record,
+    // and every stage beyond the 8-point ones passes such a frame through
+    // exactly. Its results therefore follow from 8-point transforms in the
+    // arithmetic of the specification, and only the first frame and the
+    // zero-padded last one are left unchecked.
+    localparam int  PERIODIC_LENGTH      = 1152;
+    localparam int  PERIODIC_FIRST_EXACT = 320;
+    localparam int  PERIODIC_LAST_EXACT  = 1087;
+    localparam real PI                   = 3.141592653589793;
+
+    // bins 0, 64, 128, 192 and 256, and the frame positions that carry them
+    localparam int PERIODIC_BINS = 5;
+    localparam int BIN_NUMBER      [0:4] = '{0, 64, 128, 192, 256};
+    localparam int BIN_POSITION    [0:4] = '{0, 4, 2, 6, 1};
+    localparam int MIRROR_POSITION [0:4] = '{0, 7, 3, 5, 1};
+
+    // leg A at bin 64, leg B at bin 256
+    localparam int PERIODIC_LEG_A [0:7] = '{2047, 1447, 0, -1447, -2047, -1447, 0, 1447};
+    localparam int PERIODIC_LEG_B [0:7] = '{2000, -2000, 2000, -2000, 2000, -2000, 2000, -2000};
+
+    int periodic_coefficient [0:4][0:7];
+    int spectrum_re [0:7];
+    int spectrum_im [0:7];
+    int periodic_beat [0:7];
+
+    function automatic int sat16(input longint value);
+        if (value > 32767)
+            return 32767;
+        if (value < -32768)
+            return -32768;
+        return int'(value);
+    endfunction
+
+    function automatic int half(input longint value);
+        return sat16((value + 1) >>> 1);
+    endfunction
+
+    function automatic int rnd13(input longint value);
+        return sat16((value + 4096) >>> 13);
+    endfunction
+
+    function automatic longint twiddle_re(input int exponent);
+        return longint'($floor($cos(2.0 * PI * exponent / 512.0) * 16384.0 + 0.5));
+    endfunction
+
+    function automatic longint twiddle_im(input int exponent);
+        return longint'($floor(-$sin(2.0 * PI * exponent / 512.0) * 16384.0 + 0.5));
+    endfunction
+
+    // product with W(exponent), or with its conjugate
+    task automatic rotate(inout int re, inout int im, input int exponent, input bit conjugate);
+        longint wr;
+        longint wi;
+        longint product_re;
+        longint product_im;
+        wr = twiddle_re(exponent);
+        wi = conjugate ? -twiddle_im(exponent) : twiddle_im(exponent);
+        product_re = longint'(re) * wr - longint'(im) * wi;
+        product_im = longint'(re) * wi + longint'(im) * wr;
+        re = sat16((product_re + 8192) >>> 14);
+        im = sat16((product_im + 8192) >>> 14);
+    endtask
+
+    // forward 8-point transform, result in bit-reversed positions
+    task automatic periodic_forward();
+        int x_re [0:7];
+        int x_im [0:7];
+        int z_re [0:7];
+        int z_im [0:7];
+        int a_re [0:3];
+        int a_im [0:3];
+        int swap;
+
+        for (int n = 0; n < 8; n++) begin
+            x_re[n] = PERIODIC_LEG_A[n] * 8;
+            x_im[n] = PERIODIC_LEG_B[n] * 8;
+        end
+
+        for (int n = 0; n < 2; n++) begin
+            a_re[0] = half(x_re[n] + x_re[n+4]);
+            a_im[0] = half(x_im[n] + x_im[n+4]);
+            a_re[2] = half(x_re[n] - x_re[n+4]);
+            a_im[2] = half(x_im[n] - x_im[n+4]);
+            a_re[1] = half(x_re[n+2] + x_re[n+6]);
+            a_im[1] = half(x_im[n+2] + x_im[n+6]);
+            a_re[3] = half(x_re[n+2] - x_re[n+6]);
+            a_im[3] = half(x_im[n+2] - x_im[n+6]);
+
+            swap = a_re[3];
+            a_re[3] = a_im[3];
+            a_im[3] = sat16(-longint'(swap));
+
+            z_re[n]   = half(a_re[0] + a_re[1]);
+            z_im[n]   = half(a_im[0] + a_im[1]);
+            z_re[n+2] = half(a_re[0] - a_re[1]);
+            z_im[n+2] = half(a_im[0] - a_im[1]);
+            z_re[n+4] = half(a_re[2] + a_re[3]);
+            z_im[n+4] = half(a_im[2] + a_im[3]);
+            z_re[n+6] = half(a_re[2] - a_re[3]);
+            z_im[n+6] = half(a_im[2] - a_im[3]);
+
+            rotate(z_re[n+2], z_im[n+2], 128 * n, 1'b0);
+            rotate(z_re[n+4], z_im[n+4], 64 * n, 1'b0);
+            rotate(z_re[n+6], z_im[n+6], 192 * n, 1'b0);
+        end
+
+        for (int m = 0; m < 4; m++) begin
+            spectrum_re[2*m]   = half(z_re[2*m] + z_re[2*m+1]);
+            spectrum_im[2*m]   = half(z_im[2*m] + z_im[2*m+1]);
+            spectrum_re[2*m+1] = half(z_re[2*m] - z_re[2*m+1]);
+            spectrum_im[2*m+1] = half(z_im[2*m] - z_im[2*m+1]);
+        end
+    endtask
+
+    // separator, mode matrix and repacker, in place on the spectrum
+    task automatic periodic_matrix();
+        int     packed_re [0:7];
+        int     packed_im [0:7];
+        int     k;
+        int     mirror;
+        longint a_re;
+        longint a_im;
+        longint b_re;
+        longint b_im;
+        longint weight [0:7];
+        int     d_re;
+        int     d_im;
+        int     c_re;
+        int     c_im;
+
+        for (int i = 0; i < PERIODIC_BINS; i++) begin
+            k = BIN_POSITION[i];
+            mirror = MIRROR_POSITION[i];
+            a_re = half(spectrum_re[k] + spectrum_re[mirror]);
+            a_im = half(spectrum_im[k] - spectrum_im[mirror]);
+            b_re = half(spectrum_im[k] + spectrum_im[mirror]);
+            b_im = half(spectrum_re[mirror] - spectrum_re[k]);
+
+            for (int part = 0; part < 8; part++)
+                weight[part] = periodic_coefficient[i][part];
+            if (BIN_NUMBER[i] == 0 || BIN_NUMBER[i] == 256) begin
+                weight[1] = 0;
+                weight[3] = 0;
+                weight[5] = 0;
+                weight[7] = 0;
+            end
+
+            d_re = rnd13(weight[0] * a_re - weight[1] * a_im + weight[2] * b_re - weight[3] * b_im);
+            d_im = rnd13(weight[0] * a_im + weight[1] * a_re + weight[2] * b_im + weight[3] * b_re);
+            c_re = rnd13(weight[4] * a_re - weight[5] * a_im + weight[6] * b_re - weight[7] * b_im);
+            c_im = rnd13(weight[4] * a_im + weight[5] * a_re + weight[6] * b_im + weight[7] * b_re);
+
+            packed_re[k] = sat16(d_re - c_im);
+            packed_im[k] = sat16(d_im + c_re);
+            if (k != mirror) begin
+                packed_re[mirror] = sat16(d_re + c_im);
+                packed_im[mirror] = sat16(c_re - d_im);
+            end
+        end
+
+        for (int p = 0; p < 8; p++) begin
+            spectrum_re[p] = packed_re[p];
+            spectrum_im[p] = packed_im[p];
+        end
+    endtask
+
+    // inverse 8-point transform into output beats
+    task automatic periodic_inverse();
+        int u_re [0:7];
+        int u_im [0:7];
+        int z_re [0:3];
+        int z_im [0:3];
+        int a_re [0:3];
+        int a_im [0:3];
+        int swap;
+        int out_re;
+        int out_im;
+
+        for (int m = 0; m < 4; m++) begin
+            u_re[2*m]   = sat16(spectrum_re[2*m] + spectrum_re[2*m+1]);
+            u_im[2*m]   = sat16(spectrum_im[2*m] + spectrum_im[2*m+1]);
+            u_re[2*m+1] = sat16(spectrum_re[2*m] - spectrum_re[2*m+1]);
+            u_im[2*m+1] = sat16(spectrum_im[2*m] - spectrum_im[2*m+1]);
+        end
+
+        for (int n = 0; n < 2; n++) begin
+            for (int j = 0; j < 4; j++) begin
+                z_re[j] = u_re[n + 2*j];
+                z_im[j] = u_im[n + 2*j];
+            end
+            rotate(z_re[1], z_im[1], 128 * n, 1'b1);
+            rotate(z_re[2], z_im[2], 64 * n, 1'b1);
+            rotate(z_re[3], z_im[3], 192 * n, 1'b1);
+
+            a_re[0] = sat16(z_re[0] + z_re[1]);
+            a_im[0] = sat16(z_im[0] + z_im[1]);
+            a_re[1] = sat16(z_re[0] - z_re[1]);
+            a_im[1] = sat16(z_im[0] - z_im[1]);
+            a_re[2] = sat16(z_re[2] + z_re[3]);
+            a_im[2] = sat16(z_im[2] + z_im[3]);
+            a_re[3] = sat16(z_re[2] - z_re[3]);
+            a_im[3] = sat16(z_im[2] - z_im[3]);
+
+            swap = a_re[3];
+            a_re[3] = sat16(-longint'(a_im[3]));
+            a_im[3] = swap;
+
+            for (int j = 0; j < 4; j++) begin
+                out_re = (j < 2) ? sat16(a_re[j] + a_re[j+2]) : sat16(a_re[j-2] - a_re[j]);
+                out_im = (j < 2) ? sat16(a_im[j] + a_im[j+2]) : sat16(a_im[j-2] - a_im[j]);
+                if (out_re < -32767)
+                    out_re = -32767;
+                periodic_beat[n + 2*j] = {out_im[15:0], out_re[15:0]};
+            end
+        end
+    endtask
+
+    // Loads the five bins into set 0 and then set 1, so that a write to
+    // one set's Nyquist registers is seen to leave the other's alone, and
+    // adds one record of periodic legs on the given set. Variant 0 gives
+    // bin 64 only common mode and variant 1 only differential, each large
+    // enough to drive the inverse transform's 45 degree products into
+    // saturation.
+    task automatic add_periodic(input int variant, input bit coef_set, input int number);
+        int identity [0:7];
+        int nyquist  [0:7];
+        int first_result;
+
+        // Bin 256 sees leg B alone, and its m01 and m11 have many low bits
+        // set, so that every bit of those Nyquist register parts moves the
+        // results.
+        identity = '{8192, 0, -8192, 0, 4096, 0, 4096, 0};
+        nyquist  = '{8192, 0, 5463, 0, 4096, 0, 2730, 0};
+        for (int i = 0; i < PERIODIC_BINS; i++)
+            periodic_coefficient[i] = identity;
+        periodic_coefficient[4] = nyquist;
+        if (variant == 0)
+            periodic_coefficient[1] = '{0, 0, 0, 0, 24000, -24000, 0, 0};
+        else
+            periodic_coefficient[1] = '{24000, -24000, 0, 0, 0, 0, 0, 0};
+
+        periodic_forward();
+        periodic_matrix();
+        periodic_inverse();
+
+        if (stimulus_head == stimulus_tail) begin
+            stimulus_head = 0;
+            stimulus_tail = 0;
+            stimulus_limit = QUEUE_DEPTH;
+        end
+        if (expect_head == expect_tail) begin
+            expect_head = 0;
+            expect_tail = 0;
+        end
+        if (stimulus_tail + 18 * PERIODIC_BINS + 1 + PERIODIC_LENGTH > QUEUE_DEPTH
+            || expect_tail + PERIODIC_LENGTH + 1 > QUEUE_DEPTH)
+            fail("queue overflow appending a periodic record");
+
+        // configuration packets
+        for (int target = 0; target < 2; target++) begin
+            for (int i = 0; i < PERIODIC_BINS; i++) begin
+                stimulus_word[stimulus_tail] = {8'h02, 11'd0, target[0], 3'd0, BIN_NUMBER[i][8:0]};
+                stimulus_dsp[stimulus_tail] = 1'b1;
+                stimulus_tail++;
+                for (int part = 0; part < 8; part++) begin
+                    stimulus_word[stimulus_tail] = {8'h03, 8'd0, periodic_coefficient[i][part][15:0]};
+                    stimulus_dsp[stimulus_tail] = 1'b1;
+                    stimulus_tail++;
+                end
+            end
+        end
+
+        // record
+        stimulus_word[stimulus_tail] = {8'h01, number[6:0], coef_set, PERIODIC_LENGTH[15:0]};
+        stimulus_dsp[stimulus_tail] = 1'b1;
+        stimulus_tail++;
+        first_result = expect_tail;
+        for (int i = 0; i < PERIODIC_LENGTH; i++) begin
+            stimulus_word[stimulus_tail] = {8'h00, PERIODIC_LEG_B[i % 8][11:0], PERIODIC_LEG_A[i % 8][11:0]};
+            stimulus_dsp[stimulus_tail] = 1'b1;
+            stimulus_tail++;
+            expect_word[expect_tail] = periodic_beat[i % 8];
+            expect_dsp[expect_tail] = 1'b1;
+            expect_any[expect_tail] = i < PERIODIC_FIRST_EXACT || i > PERIODIC_LAST_EXACT;
+            if (expect_any[expect_tail])
+                expect_word[expect_tail] = 32'd0;
+            expect_tail++;
+        end
+        expect_word[expect_tail] = {1'b0, number[6:0], 8'h10, 16'h8000};
+        expect_dsp[expect_tail] = 1'b1;
+        expect_any[expect_tail] = 1'b0;
+        expect_tail++;
+        $display("periodic record %0d: results %0d to %0d checked, first expected %08h", number,
+                 PERIODIC_FIRST_EXACT, PERIODIC_LAST_EXACT, expect_word[first_result + PERIODIC_FIRST_EXACT]);
     endtask
 
     // ----------------------------------------------------------------
@@ -579,9 +882,14 @@ module demb_tb;
                 fail($sformatf("result %08h where status %08h was expected", beat, expected));
         end
 
-        if (beat != expected)
+        if (expect_any[expect_head]) begin
+            if (is_status(beat))
+                fail($sformatf("status %08h where result %0d of record %0d of the stream was expected",
+                               beat, record_results, statuses_received + 1));
+        end else if (beat != expected) begin
             fail($sformatf("output beat %0d is %08h, expected %08h (record %0d of the stream, result %0d)",
                            expect_head, beat, expected, statuses_received + 1, record_results));
+        end
         if (is_status(beat)) begin
             check_status_fields(beat, dsp);
             check_latency(beat);
@@ -936,6 +1244,8 @@ module demb_tb;
         power_up();
         add_case("short", 1'b1);
         add_case("malformed", 1'b1);
+        add_periodic(0, 1'b0, 40);
+        add_periodic(1, 1'b1, 41);
         wait_done();
     endtask
 
