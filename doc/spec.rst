@@ -551,3 +551,114 @@ read), ``demb_clock_gate`` (clk, enable, test_enable, gated_clk),
 ``demb_sync`` (clk, d, q; two stages, no reset) and
 ``demb_reset_sync`` (clk, reset_n_in, reset_out; asserted at once,
 released after two edges, active high out).
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The outline is a 3:2 rectangle, wide east-west, sized for a
+utilization of 54%: standard-cell area after scan insertion plus macro
+area, over the core area. The floorplan script derives it from the
+synthesized netlist, counting the growth of every flop into its scan
+twin. The table gives the derivation for the netlist of the placement
+record.
+
+.. table:: Outline derivation
+
+   ==================================  ===========
+   Quantity                            Value
+   ==================================  ===========
+   standard cells after scan           12,335 um2
+   of which scan growth (17,480 flops) 1,274 um2
+   macros (eleven)                     6,929 um2
+   core area at 54%                    35,677 um2
+   core, 3:2, whole rows and sites     231.01 x 154.44 um
+   die (2.16 um margin)                235.33 x 158.76 um
+   ==================================  ===========
+
+The outline follows the netlist until RTL freeze, after which it is
+fixed.
+
+7.2 Regions
+-----------
+
+The always-on region is an L: a strip 40.5 um deep (150 rows) along the
+south edge, one bump row, and a column 53.46 um wide at the west end
+that holds the two coefficient macros upright (MY), side by side, with
+their pins facing east to the DSP region. Laid on their side (R270) in
+the strip, as first planned, the macros' M4 pins had no router access.
+Stacked in the column they would need 168 um, more than the core's
+height. The DSP region is the fenced rectangle east of the column and
+north of the strip. Its boundaries lie on VSS rails, with a 0.54 um gap
+between the rows of the two domains, so each keeps its own supply rail.
+The always-on region is placed at about a third of its area and the DSP
+region near 69%.
+
+The nine DSP macros stand upright along the north edge in data-flow
+order (overlap buffer, forward 256 and 128 delays, separator banks,
+repacker banks, inverse 256 and 128 delays), in mirrored pairs so that
+two macros share each 9 um pin channel. Soft blockages keep the
+channels mostly free of logic.
+
+7.3 Pins
+--------
+
+Pins are placed by side: clk_eng on the west edge at the southwest
+corner, the input stream and rst_eng_n on the west edge within the
+strip, the output stream, clk_wfm and rst_wfm_n on the east edge within
+the strip, and the power handshake, dsp_pgood, test_mode and the scan
+ports on the south edge. Signals route on M2 to M7; M1 carries the
+cells' pins and M8 and M9 carry power only.
+
+8. Clock tree
+=============
+
+clk_eng enters at the southwest corner and reaches sinks up to about
+370 um of Manhattan distance away. The limits at the slow corner are
+350 ps of insertion and 80 ps of skew over all sinks, macro clock pins
+included. The tree is built from SLVT buffers with clock wires on M5
+and bounded skew. The DSP root clock gate is the only gate on the
+trunk. The eleven macro clock pins are taken off the tree builder's
+macro tree and hung on the register tree near their registers. clk_wfm
+has a small local tree at the east end.
+
+9. Power grid and IR drop
+=========================
+
+Each domain has its own M1/M2 rails and straps up to M7, and M8 and M9
+carry power from a 40 um bump array (the bump map of the flow, six
+columns by four rows over this outline). Every bump over the always-on
+region is VDD_AO or VSS, and the rest form a checkerboard of VDD_DSP and
+VSS. VSS is joined in metal across both region boundaries. Sign-off
+feeds each supply at the M9 straps under its bumps.
+
+Static IR must stay within 3% on each supply at 1.25 times the power of
+sustained de-embedding of a wideband noise record. Static drop is
+linear in current, so the limit is 2.4% at the workload's own power,
+with the macros counted at 3, 2 and 1.5 mW each as estimates.
+
+10. Timing budget
+=================
+
+At the slow corner a flop-to-flop stage has about 600 ps for logic
+after the SDFHx1 clock-to-output (up to 93 ps), 33 ps of setup, 27 ps
+of uncertainty, 80 ps of skew, 10 ps of clock derate and 5% on the data
+path. A stage after a macro read has about 470 ps beyond its derated
+access, and a path into a clock-gate enable about 450 ps. A 16 by 16
+multiplier takes two stages. Placed timing at the slow corner, with
+scan flops, clock gates, derates and uncertainty, must be within 5% of
+the period (44 ps) before routing starts.
+
+11. Test
+========
+
+Every flop is a scan flop except the synchronizers. Flops are swapped
+for their scan twins after the floorplan (keeping their threshold
+flavour) and stitched by location after global placement into twelve
+chains: eight over u_dsp, three over the always-on flops on clk_eng and
+one over the clk_wfm flops. No chain crosses a domain or a clock or ends
+on a synchronizer's first stage. A DSP chain leaves its region through
+a clamp of its own, and every scan_out is gated by scan_en, so it reads
+0 outside shift. Every clock gate takes scan_en on its test enable.
