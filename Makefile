@@ -15,10 +15,10 @@ export LAYOUT_THREADS := $(TOOL_THREADS)
 # A stage that fails leaves no result that a later call takes as current
 .DELETE_ON_ERROR:
 
-.PHONY: all ci floorplan place trial-route check-floorplan check-floorplan-negative picture early content-force
+.PHONY: all ci signoff floorplan place trial-route check-floorplan check-floorplan-negative picture early content-force
 .DEFAULT_GOAL := all
 
-all: place check-floorplan signoff/demb.power.toml
+all: gds check-floorplan signoff/demb.power.toml
 
 # --------------------------------------------------------------------
 # Content stamps
@@ -39,6 +39,8 @@ PLACE_FILES     := $(RESULTS)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tc
 
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_FILES)))
 $(eval $(call content_stamp,place,$(PLACE_FILES)))
+
+include flow/back_end.mk
 
 # --------------------------------------------------------------------
 # Floorplan and placement
@@ -106,3 +108,18 @@ ci:
 	$(MAKE) check-floorplan check-floorplan-negative
 	$(MAKE) eqcheck
 	$(MAKE) early
+
+# --------------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------------
+
+# The whole level from the checkout to GDS, the sign-off command on it,
+# then the project's own checks of what the command does not measure.
+# Every step runs, and the target fails if any of them failed.
+OWN_CHECKS := check-floorplan check-clocks check-slvt check-coef-read netsim
+
+signoff: $(RESULTS)/6_final.gds signoff/demb.power.toml
+	@status=0; \
+	signoff run signoff/demb.toml --out build/signoff/demb || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check NETSIM_STAGE=6_final || status=1; done; \
+	exit $$status

@@ -122,19 +122,19 @@ foreach master $macro_masters {
     lappend fast_libs [file join $platform_dir lib NLDM $master.lib]
 }
 
-set clock_buffers      {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
-set clock_root_buffer  BUFx12f_ASAP7_75t_SL
-set macro_clock_buffer BUFx4f_ASAP7_75t_SL
+set clock_buffers            {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set clock_root_buffer        BUFx12f_ASAP7_75t_SL
+set macro_clock_buffer       BUFx4f_ASAP7_75t_SL
 set macro_clock_buffer_cells {*.u_macro.*clk_clock_buffer}
-set clock_wire_layer   M5
-set clock_trunk_layers M6-M7
-set clock_tree_skew    40
-set macro_clock_offset 15
-set insertion_limit    350
-set skew_limit         80
-set setup_margin       5
-set hold_margin        10
+set clock_wire_layer         M5
+set clock_trunk_layers       M6-M7
+set clock_tree_skew          40
+set macro_clock_offset       15
+set insertion_limit          350
+set skew_limit               80
+set setup_margin             5
+set hold_margin              10
 
-set route_adjustments  {M2 0.50 M3 0.40 M4 0.30 M5 0.20 M6 0.15 M7 0.15}
-set route_threads      8
-set filler_masters     {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set route_adjustments        {M2 0.50 M3 0.40 M4 0.30 M5 0.20 M6 0.15 M7 0.15}
+set route_threads            8
+set filler_masters           {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

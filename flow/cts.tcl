@@ -46,7 +46,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 set_dont_use $repair_dont_use
-set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
+# Trunk and upper tree levels run on M6 and M7, and the leaf nets on the
+# signal layers
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_trunk_layers
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
@@ -90,6 +92,18 @@ puts "clock: [llength $detached] macro clock pins taken off the tree"
 # Clock trees
 # --------------------------------------------------------------------
 
+# Every gated register sees one clock gate on its path, so the gates
+# take the tree's SLVT flavour to keep insertion under its limit
+set gate_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match ICG*_ASAP7_75t_R [$master getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster [string map {_75t_R _75t_SL} [$master getName]]]
+        incr gate_count
+    }
+}
+puts "clock: $gate_count clock gates on SLVT"
+
 unset_dont_use $clock_buffers
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_tree_skew -no_inverters
@@ -105,22 +119,12 @@ estimate_parasitics -placement
 # Macro clock pins onto the register tree
 # --------------------------------------------------------------------
 
-proc pin_arrival {pin} {
-    return [get_property [get_pins $pin] arrival_max_rise]
-}
-
 proc iterm_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 proc iterm_location {iterm} {
-    set box [[$iterm getInst] getBBox]
-    if {[[$iterm getMTerm] getBBox] ne ""} {
-        lassign [$iterm getAvgXY] found x y
-        if {$found} {
-            return [list $x $y]
-        }
-    }
+    set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
@@ -149,97 +153,215 @@ proc tree_nets {root_name} {
     return $found
 }
 
+# Registers behind a clock gate count in place of the gate
 proc register_sinks {net} {
     set sinks {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            lappend sinks $iterm
+        set inst   [$iterm getInst]
+        set master [$inst getMaster]
+        if {![$iterm isInputSignal] || [string match BUF* [$master getName]] || [$master isBlock]} {
+            continue
         }
+        if {[string match ICG* [$master getName]]} {
+            set gated_net [[$inst findITerm GCLK] getNet]
+            if {$gated_net ne "NULL"} {
+                foreach gated [$gated_net getITerms] {
+                    if {[$gated isInputSignal] && ![[[$gated getInst] getMaster] isBlock]} {
+                        lappend sinks $gated
+                    }
+                }
+            }
+            continue
+        }
+        lappend sinks $iterm
     }
     return $sinks
 }
 
-# The aim is the mean arrival of the registers on the same subtree. A
-# leaf net within reach whose registers arrive nearest that aim, less
-# the delay of a coefficient gate, takes the pin.
-set reach [expr {int(40.0 * $dbu)}]
-foreach entry $detached {
-    lassign $entry tap root_name macro_name
-    set nets [tree_nets $root_name]
-    set total 0.0
-    set count 0
-    set leaves {}
-    foreach net $nets {
-        set sinks [register_sinks $net]
-        if {[llength $sinks] == 0} {
-            continue
-        }
-        set arrival [pin_arrival [iterm_name [lindex $sinks 0]]]
-        lappend leaves [list $net $arrival]
-        foreach sink $sinks {
-            set total [expr {$total + [pin_arrival [iterm_name $sink]]}]
-            incr count
-        }
-    }
-    set aim [expr {$total / max($count, 1)}]
-    set gate_delay 0.0
-    if {[[$tap getMTerm] getName] eq "CLK"} {
-        set gate_delay 25.0
-    }
-    lassign [iterm_location $tap] tap_x tap_y
-    set best ""
-    set best_cost 1e9
-    foreach leaf $leaves {
-        lassign $leaf net arrival
+# Nets from a leaf up to the root of its tree, each driven by a tree
+# buffer whose input lies on the next
+proc tree_ancestors {net} {
+    set found [list $net]
+    while {1} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
-            continue
+            break
         }
-        lassign [iterm_location $driver] x y
-        set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
-        if {$distance > $reach} {
-            continue
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            break
         }
-        set cost [expr {abs($arrival + $gate_delay - $aim) + 0.1 * $distance / $dbu}]
-        if {$cost < $best_cost} {
-            set best $net
-            set best_cost $cost
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            break
         }
+        lappend found $net
     }
-    if {$best eq ""} {
-        fault "clock: no leaf net within reach of $macro_name"
-        continue
-    }
-    $tap connect $best
-    dict set macro_aim [iterm_name $tap] [list $aim $macro_name]
+    return $found
 }
 
-# Hold on every macro pin is judged at both corners after the taps
-estimate_parasitics -placement
-foreach {pin entry} $macro_aim {
-    lassign $entry aim macro_name
-    set arrival [pin_arrival $pin]
-    if {[string match */CLK $pin]} {
-        set gated [get_pins -of_objects [get_nets -of_objects [get_pins [string map {/CLK /GCLK} $pin]]] -filter "direction == input"]
-        set arrival [pin_arrival [get_full_name [lindex $gated 0]]]
+# Arrival midway between early and late, as the port budgets take it
+proc sink_arrival {pin clock corner} {
+    with_output_to_variable text {
+        report_arrival -scene $corner -digits 3 $pin
     }
-    set offset [expr {$arrival - $aim}]
-    puts [format "macro clock: %-36s %6.1f ps, %+5.1f ps from its registers" $macro_name $arrival $offset]
-    if {abs($offset) > $macro_clock_offset} {
-        fault [format "clock: %s is %.1f ps from its registers" $macro_name $offset]
+    if {[regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+        return [expr {($early + $late) / 2.0}]
     }
+    return ""
+}
+
+# The aim of a macro is the mean slow-corner arrival of the registers
+# on its own tree, the DSP root gate's or the always-on one.
+proc subtree_aims {detached} {
+    set subtrees {}
+    foreach entry $detached {
+        set root_name [lindex $entry 1]
+        if {[dict exists $subtrees $root_name]} {
+            continue
+        }
+        set total 0.0
+        set count 0
+        set leaves {}
+        foreach net [tree_nets $root_name] {
+            set sinks [register_sinks $net]
+            if {[llength $sinks] == 0 || [$net getFirstOutput] eq "NULL"} {
+                continue
+            }
+            lappend leaves $net
+            foreach sink $sinks {
+                set arrival [sink_arrival [iterm_name $sink] clk_eng slow]
+                if {$arrival ne ""} {
+                    set total [expr {$total + $arrival}]
+                    incr count
+                }
+            }
+        }
+        dict set subtrees $root_name [list [expr {$total / max($count, 1)}] $leaves]
+    }
+    return $subtrees
+}
+
+# The tap (a macro buffer's input, or a coefficient gate's clock) is
+# tried on the leaf net nearest the macro pin and on each net above it,
+# and stays on the one that brings the macro nearest its aim.
+proc hang_tap {tap macro_iterm leaves aim} {
+    lassign [iterm_location $macro_iterm] pin_x pin_y
+    set nearest ""
+    set nearest_distance 1e12
+    foreach net $leaves {
+        lassign [iterm_location [$net getFirstOutput]] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $nearest_distance} {
+            set nearest $net
+            set nearest_distance $distance
+        }
+    }
+    set best ""
+    set best_offset 1e9
+    foreach net [tree_ancestors $nearest] {
+        if {[$tap getNet] ne "NULL"} {
+            $tap disconnect
+        }
+        $tap connect $net
+        estimate_parasitics -placement
+        set offset [expr {[sink_arrival [iterm_name $macro_iterm] clk_eng slow] - $aim}]
+        if {abs($offset) < abs($best_offset)} {
+            set best $net
+            set best_offset $offset
+        }
+        if {$offset < -$::macro_clock_offset} {
+            break
+        }
+    }
+    $tap disconnect
+    $tap connect $best
+    return [list $best_offset [$best getName]]
+}
+
+# Each macro clock pin gets a buffer of its own beside it, because its
+# 25 fF on a leaf net made it late by up to 130 ps
+set taps {}
+set subtrees [subtree_aims $detached]
+foreach entry $detached {
+    lassign $entry tap root_name macro_name
+
+    set macro_iterm $tap
+    if {[[$tap getMTerm] getName] eq "CLK"} {
+        set gated_net [[[$tap getInst] findITerm GCLK] getNet]
+        foreach iterm [$gated_net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set macro_iterm $iterm
+            }
+        }
+    }
+    lassign [iterm_location $macro_iterm] pin_x pin_y
+    set macro_box [[$macro_iterm getInst] getBBox]
+    set master [[ord::get_db] findMaster $macro_clock_buffer]
+    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+        set buffer_x [expr {[$macro_box xMin] - [$master getWidth] - $dbu}]
+    } else {
+        set buffer_x [expr {[$macro_box xMax] + $dbu}]
+    }
+    set buffer_name "[[$macro_iterm getInst] getName].[[$macro_iterm getMTerm] getName]_clock_buffer"
+    set buffer [odb::dbInst_create $block $master $buffer_name]
+    $buffer setLocation $buffer_x $pin_y
+    $buffer setPlacementStatus PLACED
+    if {[string match "${dsp_instance}.*" [[$macro_iterm getInst] getName]]} {
+        [$block findGroup $dsp_region] addInst $buffer
+    }
+    set buffer_net [odb::dbNet_create $block $buffer_name]
+    $buffer_net setSigType CLOCK
+    if {[$macro_iterm getNet] ne "NULL"} {
+        [$buffer findITerm A] connect [$macro_iterm getNet]
+        $macro_iterm disconnect
+    } else {
+        set tap [$buffer findITerm A]
+    }
+    [$buffer findITerm Y] connect $buffer_net
+    $macro_iterm connect $buffer_net
+
+    lassign [dict get $subtrees $root_name] aim leaves
+    hang_tap $tap $macro_iterm $leaves $aim
+    lappend taps [list $tap $root_name $macro_iterm]
 }
 
 # --------------------------------------------------------------------
 # Repair after the tree
 # --------------------------------------------------------------------
 
+# Repair would resize or remove the buffers placed by hand. They are
+# released afterwards, since the supply connection refuses to touch a
+# dont_touch cell.
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set_dont_touch [get_cells $macro_clock_buffer_cells]
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_touch [get_cells $macro_clock_buffer_cells]
+fence_new_cells $dsp_region $original_cells
+detailed_placement
+
+# Repair and legalization move the registers' mean, so every tap is
+# hung again and hold is repaired once more around the macros.
+estimate_parasitics -placement
+set subtrees [subtree_aims $taps]
+foreach entry $taps {
+    lassign $entry tap root_name macro_iterm
+    lassign [dict get $subtrees $root_name] aim leaves
+    lassign [hang_tap $tap $macro_iterm $leaves $aim] offset net_name
+    puts [format "macro clock: %-40s %+6.1f ps from its registers (mean %.1f ps), on %s" \
+        [iterm_name $macro_iterm] $offset $aim $net_name]
+    if {abs($offset) > $macro_clock_offset} {
+        fault [format "clock: %s is %.1f ps from its registers" [iterm_name $macro_iterm] $offset]
+    }
+}
+estimate_parasitics -placement
+set_dont_touch [get_cells $macro_clock_buffer_cells]
+repair_timing -hold -hold_margin $hold_margin
+unset_dont_touch [get_cells $macro_clock_buffer_cells]
 fence_new_cells $dsp_region $original_cells
 detailed_placement
 
@@ -260,6 +382,42 @@ foreach corner {slow fast} {
     report_clock_latency -scenes $corner -digits 1
     report_clock_skew -scenes $corner -digits 1
     report_clock_skew -hold -scenes $corner -digits 1
+}
+
+# Insertion and skew over every sink, macro clock pins included
+foreach clock {clk_eng clk_wfm} {
+    set sinks [get_pins [all_registers -clock $clock -clock_pins]]
+    foreach pin [get_pins -quiet *.u_macro/*clk] {
+        if {[lsearch -exact $sinks $pin] < 0} {
+            lappend sinks $pin
+        }
+    }
+    foreach corner {slow fast} {
+        set arrivals {}
+        foreach pin $sinks {
+            if {[string match ICG* [get_property [get_property $pin instance] ref_name]]} {
+                continue
+            }
+            set arrival [sink_arrival [get_full_name $pin] $clock $corner]
+            if {$arrival ne ""} {
+                dict set arrivals [get_full_name $pin] $arrival
+            }
+        }
+        set values [dict values $arrivals]
+        set earliest [tcl::mathfunc::min {*}$values]
+        set latest   [tcl::mathfunc::max {*}$values]
+        set mean     [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        puts [format "clock: %s %s, %d sinks, insertion %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
+            $clock $corner [llength $values] $earliest $latest $mean [expr {$latest - $earliest}]]
+        if {$corner eq "slow" && ($latest > $insertion_limit || $latest - $earliest > $skew_limit)} {
+            fault [format "clock: %s over its insertion or skew limit at the slow corner" $clock]
+        }
+        dict for {pin arrival} $arrivals {
+            if {[string match *.u_macro/* $pin]} {
+                puts [format "clock: %s %s %-40s %+6.1f ps from the mean" $clock $corner $pin [expr {$arrival - $mean}]]
+            }
+        }
+    }
 }
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end

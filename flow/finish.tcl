@@ -1,0 +1,119 @@
+# ====================================================================
+# finish.tcl
+# Filler cells, supplies and final views
+# ====================================================================
+
+set flow_dir [file dirname [info script]]
+source [file join $flow_dir config.tcl]
+source [file join $flow_dir supplies.tcl]
+set_thread_count $thread_count
+
+set faults {}
+proc fault {message} {
+    global faults
+    puts "FAULT $message"
+    lappend faults $message
+}
+
+# --------------------------------------------------------------------
+# Design and corners
+# --------------------------------------------------------------------
+
+define_corners slow fast
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+foreach master $macro_masters {
+    read_lef [file join $platform_dir lef $master.lef]
+}
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+}
+set input_db [expr {[info exists ::env(INPUT_DB)] ? $::env(INPUT_DB) : [file join $results_dir 5_route.odb]}]
+read_db $input_db
+
+set ::clock_tree_built 1
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/demb_func.sdc"}]
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+
+# --------------------------------------------------------------------
+# Filler cells
+# --------------------------------------------------------------------
+
+# Every empty site of every row is filled and the taps stay, since the
+# well and rail checks read the rows as continuous.
+filler_placement $filler_masters
+if {[catch {check_placement -verbose} message]} {
+    fault "placement: $message"
+}
+
+# Fillers inside the fence take the DSP rails
+set group [$block findGroup $dsp_region]
+set fence [lindex [[$block findRegion $dsp_region] getBoundaries] 0]
+set dsp_fillers 0
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $filler_masters [[$inst getMaster] getName]] < 0} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x > [$fence xMin] && $x < [$fence xMax] && $y > [$fence yMin] && $y < [$fence yMax]} {
+        $group addInst $inst
+        incr dsp_fillers
+    }
+}
+puts "fill: $dsp_fillers fillers inside the DSP fence"
+
+lassign [connect_supplies $dsp_region] dsp_supplied ao_supplied misplaced
+if {$misplaced > 0} {
+    fault "supplies: $misplaced cells on the wrong side of the fence"
+}
+set open_supply_pins 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open_supply_pins
+        }
+    }
+}
+puts "supplies: $open_supply_pins supply pins unconnected"
+if {$open_supply_pins > 0} {
+    fault "supplies: $open_supply_pins supply pins unconnected"
+}
+
+# --------------------------------------------------------------------
+# Final views
+# --------------------------------------------------------------------
+
+# Written before extraction, which drops the router's patches
+write_db      [file join $results_dir 6_final.odb]
+write_def     [file join $results_dir 6_final.def]
+write_verilog -remove_cells $filler_masters [file join $results_dir 6_final.v]
+
+# --------------------------------------------------------------------
+# Extracted timing
+# --------------------------------------------------------------------
+
+extract_parasitics -for_timing -ext_model_file [file join $platform_dir rcx_patterns.rules]
+foreach corner {slow fast} {
+    report_clock_latency -scenes $corner -digits 1
+    report_clock_skew -scenes $corner -digits 1
+}
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+puts [format "wns: %.1f ps (func, extracted)" [expr {1e12 * [sta::worst_slack_cmd max]}]]
+puts [format "tns: %.1f ps (func, extracted)" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
+puts [format "hold: %.1f ps (func, extracted)" [expr {1e12 * [sta::worst_slack_cmd min]}]]
+
+if {[llength $faults] > 0} {
+    puts "finish: [llength $faults] faults"
+    exit 1
+}
