@@ -7,7 +7,7 @@
 
 CTS_FILES    := $(RESULTS)/3_place.odb flow/cts.tcl $(FLOW_COMMON)
 ROUTE_FILES  := $(RESULTS)/4_cts.odb flow/route.tcl $(FLOW_COMMON)
-FINISH_FILES := $(RESULTS)/5_route.odb flow/finish.tcl $(FLOW_COMMON)
+FINISH_FILES := $(RESULTS)/5_route.odb $(RESULTS)/3_place.v flow/finish.tcl $(FLOW_COMMON)
 GDS_FILES    := $(RESULTS)/6_final.def flow/stream_gds.py
 
 $(eval $(call content_stamp,cts,$(CTS_FILES)))
@@ -40,7 +40,7 @@ $(RESULTS)/5_route.odb $(RESULTS)/5_route.def &: $(STAMPS)/route.sha256
 $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(STAMPS)/finish.sha256
 	$(PNR) -exit flow/finish.tcl > $(RESULTS)/6_final.log 2>&1 \
 	    || { tail -20 $(RESULTS)/6_final.log; exit 1; }
-	@grep -E "^(wns|tns|hold|supplies):" $(RESULTS)/6_final.log
+	@grep -E "^(clamps|wns|tns|hold|supplies):" $(RESULTS)/6_final.log
 
 $(RESULTS)/6_final.gds: $(STAMPS)/gds.sha256
 	python3 flow/stream_gds.py $(RESULTS)/6_final.def $@

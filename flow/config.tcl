@@ -52,6 +52,7 @@ set dsp_region     DSP
 
 set macro_halo     2.0
 set pin_channel    9.0
+set pin_clearance  0.6
 set boundary_gap   0.54
 set tap_master     TAPCELL_ASAP7_75t_R
 set tap_distance   25
@@ -75,6 +76,20 @@ set dsp_macros {
 set coef_macros {
     {fakeram_256x128 u_coef.u_set0 MY}
     {fakeram_256x128 u_coef.u_set1 MY}
+}
+
+# --------------------------------------------------------------------
+# Power grid
+# --------------------------------------------------------------------
+
+# Straps per layer: direction, width, spacing within a pair, pitch and
+# offset from the core's lower left corner
+set supply_straps {
+    M5 vertical   0.12  0.072 5.4  0.300
+    M6 horizontal 0.288 0.096 5.4  0.513
+    M7 vertical   0.544 0.544 10.8 2.0
+    M8 horizontal 1.6   3.4   10.0 2.0
+    M9 vertical   1.6   3.4   10.0 2.0
 }
 
 # --------------------------------------------------------------------

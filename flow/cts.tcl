@@ -337,9 +337,13 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set_dont_touch [get_cells $macro_clock_buffer_cells]
+hold_clamps
+hold_port_buffers
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+release_clamps
+release_port_buffers
 unset_dont_touch [get_cells $macro_clock_buffer_cells]
 fence_new_cells $dsp_region $original_cells
 detailed_placement
@@ -360,7 +364,11 @@ foreach entry $taps {
 }
 estimate_parasitics -placement
 set_dont_touch [get_cells $macro_clock_buffer_cells]
+hold_clamps
+hold_port_buffers
 repair_timing -hold -hold_margin $hold_margin
+release_clamps
+release_port_buffers
 unset_dont_touch [get_cells $macro_clock_buffer_cells]
 fence_new_cells $dsp_region $original_cells
 detailed_placement

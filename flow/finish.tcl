@@ -90,6 +90,38 @@ if {$open_supply_pins > 0} {
 }
 
 # --------------------------------------------------------------------
+# Clamps
+# --------------------------------------------------------------------
+
+# Every clamp of the placed netlist must still be there, with its A pin
+# on a net that a DSP cell drives.
+set handle [open [file join $results_dir 3_place.v]]
+set placed_clamps [regexp -all -line {^\s*\S+\s+\\u_clamp\.\S+\s+\(} [read $handle]]
+close $handle
+
+set clamp_count 0
+set intact 0
+set masters {}
+foreach inst [$block getInsts] {
+    if {![string match u_clamp.* [$inst getName]]} {
+        continue
+    }
+    incr clamp_count
+    dict incr masters [[$inst getMaster] getName]
+    set net [[$inst findITerm A] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver ne "NULL" && [string match "${dsp_instance}.*" [[$driver getInst] getName]]} {
+        incr intact
+    } else {
+        puts "clamp: [$inst getName] is not driven from $dsp_instance"
+    }
+}
+puts "clamps: $intact of $placed_clamps intact ($clamp_count in the layout: $masters)"
+if {$intact != $placed_clamps || $clamp_count != $placed_clamps} {
+    fault "clamps: $intact of $placed_clamps intact, $clamp_count in the layout"
+}
+
+# --------------------------------------------------------------------
 # Final views
 # --------------------------------------------------------------------
 

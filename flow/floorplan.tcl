@@ -192,6 +192,100 @@ proc find_macro {master path} {
     return [lindex $found 0]
 }
 
+# Signal pin column of a macro master, in dbu from the left edge of
+# the placed macro, and the centre of its lowest pin above the bottom
+proc pin_column {master_name orient} {
+    set master [[ord::get_db] findMaster $master_name]
+    set low  [$master getWidth]
+    set high 0
+    set bottom_pin ""
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set low  [expr {min($low, [$box xMin])}]
+                set high [expr {max($high, [$box xMax])}]
+                set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+                if {$bottom_pin eq "" || $centre < $bottom_pin} {
+                    set bottom_pin $centre
+                }
+            }
+        }
+    }
+    if {$orient eq "MY"} {
+        lassign [list [expr {[$master getWidth] - $high}] [expr {[$master getWidth] - $low}]] low high
+    }
+    return [list $low $high $bottom_pin]
+}
+
+proc track_grid {layer_name axis} {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+    set lines [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    return [list [lindex $lines 0] [expr {[lindex $lines 1] - [lindex $lines 0]}]]
+}
+
+proc positive_modulo {value modulus} {
+    return [expr {(($value % $modulus) + $modulus) % $modulus}]
+}
+
+# Each pin column is centred between two M5 tracks and kept clear of
+# the M5 strap pairs and the macro grid's vias under them. The
+# fakeregfiles leave M4 open just inside their pin edge, so a track
+# over a pin lets the router drop a via there whose M4 patch reaches
+# the supply pins, and the layout then cannot be routed clean.
+proc routable_x {x master_name orient direction} {
+    global core_lx pin_clearance supply_straps
+    set dbu [[ord::get_db_block] getDefUnits]
+    lassign [pin_column $master_name $orient] pin_low pin_high
+    lassign [track_grid M5 x] track_origin track_pitch
+    foreach {layer axis width spacing pitch offset} $supply_straps {
+        if {$layer eq "M5"} {
+            break
+        }
+    }
+    set pair_start [um_to_dbu [expr {$core_lx + $offset - $width / 2.0}]]
+    set pair_width [um_to_dbu [expr {2 * $width + $spacing}]]
+    set pitch      [um_to_dbu $pitch]
+    set clearance  [um_to_dbu $pin_clearance]
+
+    set x [um_to_dbu $x]
+    set centre_twice [expr {2 * $x + $pin_low + $pin_high}]
+    set off_centre [positive_modulo [expr {$centre_twice - 2 * $track_origin - $track_pitch}] [expr {2 * $track_pitch}]]
+    set x [expr {$x - $off_centre / 2}]
+    if {$off_centre > $track_pitch && $direction eq "nearest"} {
+        set x [expr {$x + $track_pitch}]
+    } elseif {$off_centre > 0 && $direction eq "east"} {
+        set x [expr {$x + $track_pitch}]
+    }
+
+    set steps [expr {$pitch / $track_pitch + 2}]
+    for {set i 0} {$i <= 2 * $steps} {incr i} {
+        if {$direction eq "east"} {
+            set shift [expr {$i * $track_pitch}]
+        } else {
+            set shift [expr {($i % 2 ? 1 : -1) * (($i + 1) / 2) * $track_pitch}]
+        }
+        set phase [positive_modulo [expr {$x + $shift + $pin_low - $pair_start}] $pitch]
+        if {$phase >= $pair_width + $clearance
+            && $phase + $pin_high - $pin_low <= $pitch - $clearance} {
+            return [expr {double($x + $shift) / $dbu}]
+        }
+    }
+    error "no routable position for $master_name near [expr {double($x) / $dbu}] um"
+}
+
+# Pins are on M4, so the bottom is lowered until they lie on its tracks
+proc routable_y {y master_name orient} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    set bottom_pin [lindex [pin_column $master_name $orient] 2]
+    lassign [track_grid M4 y] track_origin track_pitch
+    set y [um_to_dbu $y]
+    set y [expr {$y - [positive_modulo [expr {$y + $bottom_pin - $track_origin}] $track_pitch]}]
+    return [expr {double($y) / $dbu}]
+}
+
 # Gaps between DSP macros: a pin channel where pins face each other or
 # the core edge, a halo pair elsewhere; the slack is shared out evenly.
 set gaps {}
@@ -213,27 +307,43 @@ if {$extra < 0} {
 
 set x $column_right
 set index 0
+set east_end $column_right
 foreach entry $dsp_macros {
     lassign $entry master path orient
     lassign [master_size $master] width height
     set x [expr {$x + [lindex $gaps $index] + $extra}]
+    set macro_x [routable_x $x $master $orient nearest]
+    if {$macro_x < $east_end + $macro_halo} {
+        error "macro $path at x = $macro_x um overlaps the halo of its western neighbour"
+    }
     set inst [find_macro $master $dsp_instance.$path]
     place_macro -macro_name [$inst getName] -orientation $orient \
-        -location [list $x [expr {$core_uy - $height}]]
+        -location [list $macro_x [routable_y [expr {$core_uy - $height}] $master $orient]]
     set x [expr {$x + $width}]
+    set east_end [expr {$macro_x + $width}]
     incr index
+}
+if {$east_end > $core_ux} {
+    error "DSP macros end at x = $east_end um, east of the core"
 }
 
 # Coefficient macros side by side against the north edge, since two
 # of them stacked are taller than the core. The rows below them and
 # the strip hold the coefficient logic, the decoder and the input pins.
 set x $core_lx
+set direction east
 set coef_bottom [expr {$core_uy - $coef_height}]
 foreach entry $coef_macros {
     lassign $entry master path orient
+    set macro_x [routable_x $x $master $orient $direction]
+    set macro_y [routable_y $coef_bottom $master $orient]
     set inst [find_macro $master $path]
-    place_macro -macro_name [$inst getName] -orientation $orient -location [list $x $coef_bottom]
-    set x [expr {$x + $coef_width + $pin_channel}]
+    place_macro -macro_name [$inst getName] -orientation $orient -location [list $macro_x $macro_y]
+    set x [expr {$macro_x + $coef_width + $pin_channel}]
+    set direction nearest
+}
+if {$x > $column_right} {
+    error "coefficient pin channel ends [format %.3f [expr {$x - $column_right}]] um into the region"
 }
 if {$coef_bottom < $strip_top} {
     error "coefficient macros reach [format %.1f [expr {$strip_top - $coef_bottom}]] um into the strip"
@@ -300,6 +410,58 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 source [file join $flow_dir scan_swap.tcl]
 source [file join $flow_dir pdn.tcl]
+
+# --------------------------------------------------------------------
+# Macro pin access
+# --------------------------------------------------------------------
+
+set supply_boxes {}
+foreach name {VDD_AO VDD_DSP VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+                lappend supply_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+}
+
+lassign [track_grid M5 x] column_track_origin column_track_pitch
+lassign [track_grid M4 y] pin_track_origin pin_track_pitch
+set macro_count 0
+set nearest_strap 1e9
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    incr macro_count
+    set box [$inst getBBox]
+    lassign [pin_column [$master getName] [$inst getOrient]] pin_low pin_high bottom_pin
+    set low  [expr {[$box xMin] + $pin_low}]
+    set high [expr {[$box xMin] + $pin_high}]
+    set next_track [expr {$column_track_origin
+        + (($low - $column_track_origin + $column_track_pitch - 1) / $column_track_pitch) * $column_track_pitch}]
+    if {$next_track <= $high} {
+        error "[$inst getName]: an M5 track at x = [expr {$next_track / double($dbu)}] um crosses its pins"
+    }
+    if {[positive_modulo [expr {[$box yMin] + $bottom_pin - $pin_track_origin}] $pin_track_pitch] != 0} {
+        error "[$inst getName]: pins off the M4 tracks"
+    }
+    foreach strap $supply_boxes {
+        lassign $strap x1 y1 x2 y2
+        if {$y2 <= [$box yMin] || $y1 >= [$box yMax]} {
+            continue
+        }
+        set distance [expr {max($x1 - $high, $low - $x2) / double($dbu)}]
+        set nearest_strap [expr {min($nearest_strap, $distance)}]
+        if {$distance < $pin_clearance - 0.0005} {
+            error "[$inst getName]: M5 strap [format %.3f $distance] um from its pins"
+        }
+    }
+}
+puts [format "grid: %d macro pin columns between M5 tracks, on M4 tracks and %.3f um or more from M5 straps" \
+    $macro_count $nearest_strap]
 
 set cell_area 0.0
 foreach inst [$block getInsts] {

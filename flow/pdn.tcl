@@ -56,19 +56,11 @@ set dsp_shift [dict create \
     vertical   [expr {double($grid_left - [$core_box xMin]) / [$block getDefUnits]}] \
     horizontal [expr {double([$fence yMin] - $half_row - [$core_box yMin]) / [$block getDefUnits]}]]
 
-set straps {
-    M5 vertical   0.12  0.072 5.4  0.300
-    M6 horizontal 0.288 0.096 5.4  0.513
-    M7 vertical   0.544 0.544 10.8 2.0
-    M8 horizontal 1.6   3.4   10.0 2.0
-    M9 vertical   1.6   3.4   10.0 2.0
-}
-
 foreach {grid domain} {ao_grid CORE dsp_grid DSP} {
     define_pdn_grid -name $grid -voltage_domains $domain -pins M9
     add_pdn_stripe -grid $grid -layer M1 -width 0.018 -followpins
     add_pdn_stripe -grid $grid -layer M2 -width 0.018 -followpins
-    foreach {layer direction width spacing pitch offset} $straps {
+    foreach {layer direction width spacing pitch offset} $supply_straps {
         if {$domain eq "DSP"} {
             set offset [expr {fmod($offset - [dict get $dsp_shift $direction], $pitch)}]
             if {$offset < 0} {

@@ -58,16 +58,14 @@ foreach inst [$block getInsts] {
 # Global placement and scan chains
 # --------------------------------------------------------------------
 
+# Timing-driven placement keeps some of its trial resizes, and the
+# clamps are held through it. The hold is lifted while stitching
+# rewires nets into clamps, then set again over the chain clamps too.
+hold_clamps
 global_placement -timing_driven -density $place_density
+release_clamps
 source [file join $flow_dir scan_stitch.tcl]
-
-# Clamps stay as drawn, with nothing between a DSP output and its
-# clamp: repair may neither merge a clamp into the logic behind it nor
-# put an always-on buffer on a net that the DSP drives.
-set clamp_cells [get_cells -quiet {u_clamp.* scan_out_gate*}]
-set_dont_touch $clamp_cells
-set_dont_touch [get_nets -quiet -of_objects [get_pins -quiet u_clamp.*/A]]
-puts "clamps: [llength $clamp_cells] cells held as drawn"
+puts "clamps: [hold_clamps] cells held as drawn"
 
 with_output_to_variable setup_messages {
     check_setup -verbose -unconstrained_endpoints -no_clock -loops
@@ -84,6 +82,7 @@ foreach line [split $setup_messages "\n"] {
 # --------------------------------------------------------------------
 
 buffer_ports
+puts "ports: [hold_port_buffers] port buffers held"
 estimate_parasitics -placement
 
 # scan_en is held by case analysis in func, yet it reaches every scan
@@ -109,10 +108,8 @@ if {[catch {check_placement -verbose} message]} {
     fault "placement: $message"
 }
 
-# The supply pins of held clamps cannot be connected, so the hold ends
-# with the last repair; each later stage holds them again while it repairs.
-unset_dont_touch $clamp_cells
-unset_dont_touch [get_nets -quiet -of_objects [get_pins -quiet u_clamp.*/A]]
+release_clamps
+release_port_buffers
 
 lassign [connect_supplies $dsp_region] dsp_supplied ao_supplied misplaced
 if {$misplaced > 0} {

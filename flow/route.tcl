@@ -98,9 +98,13 @@ report_slack "global route"
 
 global_route -start_incremental
 set_dont_touch [get_cells $macro_clock_buffer_cells]
+hold_clamps
+hold_port_buffers
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+release_clamps
+release_port_buffers
 unset_dont_touch [get_cells $macro_clock_buffer_cells]
 fence_new_cells $dsp_region $original_cells
 detailed_placement

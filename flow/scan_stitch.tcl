@@ -119,6 +119,23 @@ set clamp_cell [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
 set scan_enable [$block findNet scan_en]
 
 # --------------------------------------------------------------------
+# Chain ends
+# --------------------------------------------------------------------
+
+set fence      [lindex [[$block findRegion $dsp_region] getBoundaries] 0]
+set dsp_group  [$block findGroup $dsp_region]
+set core       [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set driver_cell [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+
+# New cells are placed by hand, since legalization would otherwise take
+# them from the origin and leave them in the southwest corner.
+proc place_near {inst x y} {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# --------------------------------------------------------------------
 # Stitch
 # --------------------------------------------------------------------
 
@@ -171,24 +188,50 @@ dict for {chain chain_flops} $scan_chains {
     # every other DSP output, so a powered-down region cannot drive an
     # unknown value onto scan_out.
     if {$chain < 8} {
+        set last_flop [[lindex $chain_flops end] getBBox]
+        set x [expr {min(max([$last_flop xMin], [$fence xMin]), [$fence xMax] - [$driver_cell getWidth])}]
+
+        # The net into a clamp is held during repair, so a DSP buffer just
+        # inside the fence drives it, and the run from the chain's last
+        # flop stays inside the region, where repair may buffer it.
+        set driver [odb::dbInst_create $block $driver_cell "u_dsp.scan_chain${chain}_driver"]
+        set driven [odb::dbNet_create $block "u_dsp.scan_chain${chain}_driver"]
+        [$driver findITerm A] connect $chain_link
+        [$driver findITerm Y] connect $driven
+        $dsp_group addInst $driver
+        place_near $driver $x [$fence yMin]
+        set chain_link $driven
+
         set chain_clamp [odb::dbInst_create $block $clamp_cell "u_clamp.scan_chain$chain"]
         set chain_clamped [odb::dbNet_create $block "u_clamp.scan_chain$chain"]
         [$chain_clamp findITerm A] connect $chain_link
         [$chain_clamp findITerm B] connect $clamp_enable
         [$chain_clamp findITerm Y] connect $chain_clamped
+        place_near $chain_clamp $x [expr {[$fence yMin] - $row_height}]
         set chain_link $chain_clamped
     }
 
     # Chains end on flops without reset, so scan_out is held low outside
     # shift; it would otherwise be unknown after reset in functional use.
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set out_gate [odb::dbInst_create $block $clamp_cell "scan_out_gate$chain"]
     set out_gated [odb::dbNet_create $block "scan_out_gate$chain"]
     [$out_gate findITerm A] connect $chain_link
     [$out_gate findITerm B] connect $scan_enable
     [$out_gate findITerm Y] connect $out_gated
+    set port_x [expr {([[$scan_out getBBox] xMin] + [[$scan_out getBBox] xMax]) / 2}]
+    set port_x [expr {min(max($port_x, [$core xMin]), [$core xMax] - [$driver_cell getWidth])}]
+    place_near $out_gate $port_x [$core yMin]
     set chain_link $out_gated
 
-    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    # Port buffering leaves these outputs out, so each gets its own here
+    set out_buffer [odb::dbInst_create $block $driver_cell "scan_out_buffer$chain"]
+    set out_buffered [odb::dbNet_create $block "scan_out_buffer$chain"]
+    [$out_buffer findITerm A] connect $chain_link
+    [$out_buffer findITerm Y] connect $out_buffered
+    place_near $out_buffer $port_x [expr {[$core yMin] + $row_height}]
+    set chain_link $out_buffered
+
     release_port $block $scan_out
     $scan_out connect $chain_link
 }

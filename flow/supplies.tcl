@@ -1,6 +1,6 @@
 # ====================================================================
 # supplies.tcl
-# Cell supply connections by power domain
+# Cell supply connections and holds during repair
 # ====================================================================
 
 # A cell is on VDD_DSP when it belongs to the fence's group, or when it
@@ -138,4 +138,60 @@ proc fence_new_cells {region_name original_cells} {
         incr moved
     }
     puts "fence: $adopted new cells joined $region_name, $moved always-on cells moved out of it"
+}
+
+# --------------------------------------------------------------------
+# Clamps during repair
+# --------------------------------------------------------------------
+
+# Clamps stay as drawn, with nothing between a DSP output and its
+# clamp: repair may neither merge a clamp into the logic behind it nor
+# put an always-on buffer on a net that the DSP drives. Every repair is
+# run between these two, since the supply pins of a held cell cannot
+# be connected.
+proc hold_clamps {} {
+    set cells [get_cells -quiet {u_clamp.* scan_out_gate*}]
+    set_dont_touch $cells
+    set_dont_touch [get_nets -quiet -of_objects [get_pins -quiet u_clamp.*/A]]
+    return [llength $cells]
+}
+
+proc release_clamps {} {
+    unset_dont_touch [get_cells -quiet {u_clamp.* scan_out_gate*}]
+    unset_dont_touch [get_nets -quiet -of_objects [get_pins -quiet u_clamp.*/A]]
+}
+
+# --------------------------------------------------------------------
+# Port buffers during repair
+# --------------------------------------------------------------------
+
+# Setup repair rebuffers a critical port with an inverter or hangs logic
+# on the port net, which leaves the port without its buffer. The nets
+# between a port and its own buffer are held while repair runs.
+proc port_buffer_nets {} {
+    set nets {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] != 1} {
+            continue
+        }
+        if {[string match BUF* [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+proc hold_port_buffers {} {
+    set nets [port_buffer_nets]
+    foreach net $nets {
+        $net setDoNotTouch 1
+    }
+    return [llength $nets]
+}
+
+proc release_port_buffers {} {
+    foreach net [port_buffer_nets] {
+        $net setDoNotTouch 0
+    }
 }
