@@ -65,7 +65,7 @@ The findings and their fixes are listed below.
      - serious
      - The sequencer forces the DSP clock on for the 16-cycle reset.
      - Bench run ``power``; the four-state power-off simulation on the
-       final netlist (not yet run).
+       final netlist.
    * - R-5
      - The clamps close two to three cycles after ``dsp_pgood`` falls,
        while unknown DSP outputs reach the FIFO controls.
@@ -87,13 +87,15 @@ The findings and their fixes are listed below.
      - serious
      - All eleven macro clock pins hang on the register tree within
        15 ps of their registers.
-     - Clock script on the tree database (not yet built).
+     - Project clock check on the final layout (every macro clock pin
+       within 13 ps of the mean at both corners).
    * - R-8
      - An RVT tree from the southwest corner reaches about 440 ps of
        insertion at the slow corner, over the 350 ps limit.
      - serious
      - SLVT tree cells; the DSP root gate is the only gate on the trunk.
-     - Clock script on the tree database (not yet built).
+     - Project clock check on the final layout (insertion and skew of
+       every clk_eng sink at SS and FF).
    * - R-9
      - The rotated coefficient macros' M4 pins may have no access.
      - serious
@@ -113,7 +115,9 @@ The findings and their fixes are listed below.
        eight in all.
      - moderate
      - At most five gates out and back, clamp included.
-     - Gate count script on the final netlist (not yet written).
+     - Gate count script on the final netlist (four gates: clamp and
+       select out, read-data select back). It first counted eight, which
+       led to per-set enables and complement request registers.
    * - R-12
      - A configuration packet for the open record's own set waits for
        a record that cannot close, because its samples queue behind

@@ -310,7 +310,7 @@ foreach entry $detached {
     if {[string match "${dsp_instance}.*" [[$macro_iterm getInst] getName]]} {
         [$block findGroup $dsp_region] addInst $buffer
     }
-    set buffer_net [odb::dbNet_create $block $buffer_name]
+    set buffer_net [odb::dbNet_create $block ${buffer_name}_net]
     $buffer_net setSigType CLOCK
     if {[$macro_iterm getNet] ne "NULL"} {
         [$buffer findITerm A] connect [$macro_iterm getNet]

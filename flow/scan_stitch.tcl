@@ -195,7 +195,7 @@ dict for {chain chain_flops} $scan_chains {
         # inside the fence drives it, and the run from the chain's last
         # flop stays inside the region, where repair may buffer it.
         set driver [odb::dbInst_create $block $driver_cell "u_dsp.scan_chain${chain}_driver"]
-        set driven [odb::dbNet_create $block "u_dsp.scan_chain${chain}_driver"]
+        set driven [odb::dbNet_create $block "u_dsp.scan_chain${chain}_end"]
         [$driver findITerm A] connect $chain_link
         [$driver findITerm Y] connect $driven
         $dsp_group addInst $driver
@@ -203,7 +203,7 @@ dict for {chain chain_flops} $scan_chains {
         set chain_link $driven
 
         set chain_clamp [odb::dbInst_create $block $clamp_cell "u_clamp.scan_chain$chain"]
-        set chain_clamped [odb::dbNet_create $block "u_clamp.scan_chain$chain"]
+        set chain_clamped [odb::dbNet_create $block "u_clamp.scan_chain${chain}_out"]
         [$chain_clamp findITerm A] connect $chain_link
         [$chain_clamp findITerm B] connect $clamp_enable
         [$chain_clamp findITerm Y] connect $chain_clamped
@@ -215,7 +215,7 @@ dict for {chain chain_flops} $scan_chains {
     # shift; it would otherwise be unknown after reset in functional use.
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set out_gate [odb::dbInst_create $block $clamp_cell "scan_out_gate$chain"]
-    set out_gated [odb::dbNet_create $block "scan_out_gate$chain"]
+    set out_gated [odb::dbNet_create $block "scan_out_gated$chain"]
     [$out_gate findITerm A] connect $chain_link
     [$out_gate findITerm B] connect $scan_enable
     [$out_gate findITerm Y] connect $out_gated
@@ -224,16 +224,16 @@ dict for {chain chain_flops} $scan_chains {
     place_near $out_gate $port_x [$core yMin]
     set chain_link $out_gated
 
-    # Port buffering leaves these outputs out, so each gets its own here
+    # Port buffering leaves these outputs out, so each gets its own here.
+    # Its output net takes the port's name, and no net shares a name with
+    # an instance, which a netlist reader refuses.
+    release_port $block $scan_out
     set out_buffer [odb::dbInst_create $block $driver_cell "scan_out_buffer$chain"]
-    set out_buffered [odb::dbNet_create $block "scan_out_buffer$chain"]
+    set out_buffered [odb::dbNet_create $block "scan_out\[$chain\]"]
     [$out_buffer findITerm A] connect $chain_link
     [$out_buffer findITerm Y] connect $out_buffered
     place_near $out_buffer $port_x [expr {[$core yMin] + $row_height}]
-    set chain_link $out_buffered
-
-    release_port $block $scan_out
-    $scan_out connect $chain_link
+    $scan_out connect $out_buffered
 }
 
 # --------------------------------------------------------------------
