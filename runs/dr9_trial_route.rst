@@ -28,8 +28,7 @@ router stopped before routing, as the review had feared:
 
 .. code-block:: text
 
-   [ERROR DRT-0073] No access point for u_coef.u_set1.u_macro/rd_out[0]
-   (fakeram_256x128). 534 pins have none
+   [ERROR DRT-0073] No access point for u_coef.u_set1.u_macro/rd_out[0].
 
 Turned by a right angle, the M4 pins stand across the horizontal M4
 tracks, and the macro cannot be snapped to the track grid. No pin of

@@ -15,16 +15,12 @@ overlap buffer's macro (``u_dsp.u_seg.u_overlap.u_macro``,
 fakeregfile_128x64, R0, pins on its west edge) stood at x = 66.946 um.
 After the netlist grew slightly the outline moved, the same macro was
 placed at x = 65.272 um, and detailed routing stopped with 143 markers.
-Global routing also left one overflowing gcell edge. The router ended
-as follows:
-
-.. code-block:: text
-
-   [WARNING DRT-9910] 143 violations are left after 4 rounds; this layout does not close.
-   Violations left: 60 Metal Spacing on M4, 42 Lef58SpacingEndOfLine on M4, 24 Short on M4,
-   11 Lef58EolKeepOut on M4, 4 Lef58EolKeepOut on M5, 1 Cut Spacing on V4, 1 Lef58SpacingEndOfLine on M5.
-     14 at ( 65.32 147.13 ) - ( 65.37 147.95 ): pins or wires hemmed in by obstructions or supply wires
-     11 at ( 65.32 125.62 ) - ( 65.37 126.45 ): pins or wires hemmed in by obstructions or supply wires
+Global routing also left one overflowing gcell edge. The router gave
+up after four rounds with 143 violations: 60 metal spacing, 42
+end-of-line spacing, 24 shorts and 11 end-of-line keep-out on M4, four
+end-of-line keep-out and one end-of-line spacing on M5, and one cut
+spacing on V4. The densest clusters lay at x = 65.32 um, along the
+macro's pin edge.
 
 Of the 143 markers, 137 lie along the overlap macro's west pins and 6
 along the east pins of ``u_dsp.u_fwd.u_delay256`` (MY). A typical one
