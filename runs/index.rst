@@ -25,9 +25,26 @@ too. Area is the standard-cell area without macros.
    4     fb1ea20  placement           +36.2      0         --        0          --     15,360      place_first.rst (run 1 netlist)
    5     fb1ea20  trial route         --         --        --        0          0      --          dr9_trial_route.rst (upright)
    6     ffdc467  placement           +29.6      0         --        0          --     12,640      place_first.rst
+   7     c5a9694  final views, GDS    +23.2      0         +7.8      0          0      --          route_first.rst (22:58 placement)
+   8     11a6e2c  detailed route      --         --        --        1          143    --          route_first.rst (failing run)
+   9     11a6e2c  sign-off subset     +33.0      0         +0.6      0          0      13,610      route_first.rst
+   10    2ea3a4e  whole sign-off      +33.0      0         +0.6      0          0      13,706      signoff_first.rst
    ====  =======  ==================  =========  ========  ========  =========  =====  ==========  ===================================
 
-Synthesis slack is the synthesis tool's estimate with ideal clocks and
+Runs 9 and 10 are sign-off's own figures, from extracted parasitics
+at every corner and mode. Synthesis slack is the synthesis tool's estimate with ideal clocks and
 wires by fan-out, before any repair. The DRC column of a trial route is
 the router's marker count; "fail" means the router found no access to
 the macros' pins and did not route.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 2ea3a4e, whose last RTL change is the
+coefficient read fix; later RTL changes need a reason from a report, a
+review or a failing test. The outline that 54% utilization gives at
+freeze is a core of 231.66 by 154.71 um (35,840 um2) in a die of 235.98
+by 159.03 um, from 12,421 um2 of standard cells after scan (17,752
+flops) and 6,929 um2 of macros. The floorplan script still derives the
+outline from the netlist, so it reproduces these figures only while the
+RTL and synthesis settings stay as frozen.

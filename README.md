@@ -12,37 +12,48 @@ raw legs.
 
 ![Placed layout](doc/layout.png)
 
-The picture shows the placed design of commit e167b5b: the DSP
-region (grey, nine macros along the north edge), the always-on strip
-along the south edge and the always-on column at the west end with the
-two coefficient macros, and the M8/M9 power straps.
+The picture shows the placed design of commit 2ea3a4e: the DSP region
+(grey, nine macros along the north edge), the always-on strip along the
+south edge and the always-on column at the west end with the two
+coefficient macros, and the M8/M9 power straps.
 
 ## Status
 
-The block is **not signed off**. The RTL, the reference model, the
-testbench, the constraints and the flow through placement are complete;
-clock tree, routing, the GDS and a whole sign-off run are open. The
-table gives each target of the specification against what was measured,
-and the run that measured it. Figures come from commit e167b5b.
+The block is **not signed off**. One whole run of the `signoff`
+command on the routed layout of commit 2ea3a4e passed 27 checks in all
+three modes (func, bypass, shift) and failed one: static IR drop, on
+all three supplies. The project's own checks passed on the same final
+layout. The RTL is frozen at that commit (outline and rules in
+`runs/index.rst`). The table gives each target against what was
+measured, and the run that measured it; every figure comes from commit
+2ea3a4e, and figures that rest on the macros' typical-only views are
+estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| clk_eng 1.125 GHz, clk_wfm 900 MHz, shift 100 MHz | setup and hold slack at least 0, every mode and corner | placed: WNS +43.9 ps, TNS 0 at SS in func (estimated parasitics) | flow, placement | open: no sign-off timing yet |
-| Port budgets 355, 555, 445 ps | SDC no easier than the specification | sdc 30 of 30 | early sign-off on the placed layout | met in the early check |
-| Throughput 384 per 512 cycles | bench_samples_per_kcycle at least 750 | 750.0 | sign-off bench, run workload | met |
-| Static IR 3% at 1.25 x power | ir_drop_pct at most 2.4 | not measured | | open |
-| Signals on M1 to M7 | routing top layer M7 | set in the flow; sign-off routing check not run | | open |
-| Insertion 350 ps, skew 80 ps (clk_eng, SS) | own clock check | not measured on a committed layout | | open |
-| Utilization 54% | own floorplan check | 54.07% at the floorplan, 54.80% after repair | make check-floorplan | met |
-| SLVT at most 35% of cells | own SLVT check | 0% (placed, before the tree) | make check-slvt | open until the final netlist |
-| Coefficient read at most five gates | own gate count | 4 (3 out, 1 back) | make check-coef-read | met on the placed netlist |
-| Scan shift through every chain | own scan simulation | 12 chains, 0 mismatches | make netsim-scan, placed netlist | met on the placed netlist |
-| No control output unknown after reset | own four-state simulation | none unknown | make netsim-reset, placed netlist | met on the placed netlist |
-| Power-off simulation | own four-state simulation | no always-on flop unknown, all cases exact; scan_out unknown (since fixed) | make netsim-power, placed netlist before the scan fixes | open on the final netlist |
-| About 54,000 placed cells | requirements | 66,214 synthesized, 69,843 placed | synthesis and placement records | 1.2 times; see runs/synth_size.rst |
+| clk_eng 1.125 GHz, clk_wfm 900 MHz, shift 100 MHz | setup and hold slack at least 0, every mode and corner | setup +33.0 ps, hold +0.6 ps (FF) | signoff, slack | met, hold margin thin |
+| Port budgets 355, 555, 445 ps | SDC no easier than the specification | sdc 30 of 30, port skew 37 ps | signoff, sdc and clocks | met |
+| Throughput 384 per 512 cycles | bench_samples_per_kcycle at least 750 | 750.0 | signoff, bench (workload run) | met |
+| Static IR 3% at 1.25 x power | ir_drop_pct at most 2.4 | VDD_DSP 7.93%, VSS 5.95%, VDD_AO 2.59% at 113.7 mW | signoff, ir | **open** (signoff/pending) |
+| Signals on M1 to M7 | routing top layer M7 | no signal wire above M7, 0 router violations | signoff, routing | met |
+| Insertion 350 ps, skew 80 ps (clk_eng, SS) | own clock check, every sink | 231.1 ps, 51.2 ps (FF 145.9, 36.6) | make check-clocks | met |
+| Utilization 54% | own floorplan check | 54.07% at the floorplan | make check-floorplan | met |
+| SLVT at most 35% of cells | own SLVT check | 5.9% | make check-slvt | met |
+| Coefficient read at most five gates | own gate count | 4 (3 out, 1 back) | make check-coef-read | met |
+| Scan shift through every chain | own scan simulation | 12 chains, 0 mismatches | make netsim-scan, final netlist | met |
+| No control output unknown after reset | own four-state simulation | none unknown | make netsim-reset, final netlist | met |
+| DSP off: no always-on output or flop unknown, bypass and engine exact | own four-state simulation, final netlist | 13,846 DSP nets forced unknown, 0 always-on flops unknown, all cases exact | make netsim-power, final netlist | met |
+| DRC and LVS | no class of error beyond a stock block's | pass, pass | signoff, drc and lvs | met |
+| About 54,000 placed cells | requirements | 66,900 synthesized, 78,526 placed | synthesis and sign-off | 1.45 times placed; see runs/synth_size.rst |
 
-Open items, each with its figure, are listed in `signoff/pending`; run
-records are in `runs/`.
+Open items stand in `signoff/pending` with their figures, and the run
+records in `runs/` give causes and next steps. Known weaknesses: hold
+passes at the fast corner by 0.6 ps; the DSP path resolves about 9 of
+the 12 input bits (specification, section 2.10); the always-on region
+is placed at about a third of its area because of the coefficient
+macro column. The rail-loss variant of the power simulation was run on
+the final netlist of commit 11a6e2c, whose logic is that of 2ea3a4e,
+and not again on 2ea3a4e.
 
 ## Layout of the repository
 
@@ -68,9 +79,10 @@ place and route, simulation and equivalence) and the machine's
 `signoff` command, which is the project's sign-off. Results go to
 `build/`, which may be a link to a scratch disk.
 
-    make            # synthesis, floorplan, placement and the floorplan check
+    make            # synthesis to GDS, the floorplan check and the feed points
     make ci         # the test command: everything that CI runs
     make early      # early sign-off on the placed layout
+    make signoff    # the whole level to GDS, the signoff command, own checks
 
 `.ci/run` installs what it needs and runs `make ci`: the model's
 self-check and case check, `signoff run signoff/demb.toml --only
@@ -80,5 +92,10 @@ macro or an unconnected supply), equivalence of the placed netlist with
 the RTL, `signoff run --early` on the placed layout, and the floorplan
 rules check and its negative test.
 
-The block is one flat level, so no flat-timing script across levels is
+`make signoff` runs, after the command, the project's own checks of
+what the command does not measure: the floorplan rules, clock insertion
+and skew over every sink with the macro clock pins, the SLVT share,
+the coefficient read's gate count, and the scan shift, reset and
+power-off simulations on the final netlist (`tools/netsim.mk`). The
+block is one flat level, so no flat-timing script across levels is
 needed.
