@@ -26,7 +26,7 @@ TOOL_SLOW_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA 
 tool_comma := ,
 tool_space := $(subst x,,x x)
 
-.PHONY: synth eqcheck tools-force
+.PHONY: synth equivalence tools-force
 
 # --------------------------------------------------------------------
 # Synthesis
@@ -60,7 +60,7 @@ synth: $(TOOL_RESULTS)/1_synth.v
 # so the scan chains are compared in functional mode only.
 TOOL_EQUIV_DIR := $(TOOL_RESULTS)/eqcheck
 
-eqcheck: $(TOOL_RESULTS)/3_place.v $(TOOL_RESULTS)/1_synth.v
+equivalence: $(TOOL_RESULTS)/3_place.v $(TOOL_RESULTS)/1_synth.v
 	rm -rf $(TOOL_EQUIV_DIR)
 	mkdir -p $(TOOL_EQUIV_DIR)/in
 	$(SYNTH) ref --top demb $(addprefix --lib ,$(TOOL_SLOW_LIBS)) --remove-port scan_out \
