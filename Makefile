@@ -106,7 +106,7 @@ ci:
 	signoff run signoff/demb.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) place
 	$(MAKE) check-floorplan check-floorplan-negative
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early
 
 # --------------------------------------------------------------------
