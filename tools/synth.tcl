@@ -67,8 +67,10 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 # --------------------------------------------------------------------
 
 # Enables of four bits or more become clock gates, so that storage and
-# delay lines need no hold multiplexers.
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
+# delay lines need no hold multiplexers. One gate takes up to a 32-bit
+# word. Left to drive alone, the gates stopped at six flops each, and
+# their 2,942 clock inputs loaded the tree more than the flops did.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4 -max_bits 32
 
 synthesize -stages $result_dir/1_synth_stages
 
