@@ -52,7 +52,7 @@ $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.def &: $(STAMPS)/floorplan.sha
 	    || { tail -20 $(RESULTS)/2_floorplan.log; exit 1; }
 	@grep -E "^(outline|fence|supplies|utilization|grid):" $(RESULTS)/2_floorplan.log
 
-$(RESULTS)/3_place.odb $(RESULTS)/3_place.def $(RESULTS)/3_place.v &: $(STAMPS)/place.sha256
+$(RESULTS)/3_place.odb $(RESULTS)/3_place.def $(RESULTS)/3_place.v $(RESULTS)/3_place_scan_chains.txt &: $(STAMPS)/place.sha256
 	$(PNR) -exit flow/place.tcl > $(RESULTS)/3_place.log 2>&1 \
 	    || { tail -20 $(RESULTS)/3_place.log; exit 1; }
 	@grep -E "^(wns|tns|utilization|overflow|supplies|fence):" $(RESULTS)/3_place.log
@@ -86,8 +86,10 @@ check-floorplan-negative: $(RESULTS)/3_place.def
 	    $< > $(RESULTS)/3_place_flipped.def
 	! LAYOUT_DEF=$(RESULTS)/3_place_flipped.def $(PNR) -exit scripts/check_floorplan.tcl
 
-picture: $(RESULTS)/6_final.gds
-	python3 scripts/picture_gds.py $< doc/layout.png
+picture: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
+	python3 scripts/picture_layout.py $< doc/layout.png
+	python3 scripts/picture_layout.py --mark hold $< runs/img/layout_hold.png
+	python3 scripts/picture_gds.py $(RESULTS)/6_final.gds runs/img/layout_straps.png
 
 early: $(RESULTS)/3_place.def
 	signoff run signoff/demb.toml --early $(RESULTS)/3_place.def --out build/signoff-early

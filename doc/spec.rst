@@ -352,6 +352,14 @@ is the sequencer's DSP clock enable, which is high when the DSP is on
 and the FIFO has room, during the DSP reset, and in test mode. Every
 clock gate takes ``scan_en`` on its test enable.
 
+Synthesis turns every register enable of four bits or more into ICGx1
+gates, each gating at most 32 bits, which is one word of a delay line
+or a pipeline register. Release 1.0 left the gate size to synthesis,
+which stopped at five or six flops a gate, and its 2,942 gates loaded
+the tree with more clock-pin capacitance than the flops behind them.
+Release 1.1 has 575 gates. The DSP root gate and the two coefficient
+macros' gates belong to the power sequence and stay as instantiated.
+
 5.3 Resets
 ----------
 
@@ -603,6 +611,14 @@ The outline followed the netlist until RTL freeze. It is now fixed at
 a core of 231.66 by 154.71 um in a die of 235.98 by 159.03 um
 (37,528 um2), and the floorplan sets it as these numbers.
 
+The 54% target holds at RTL freeze, where the placed design measured
+54.07% and set the outline. Release 1.1 removes about 2,400 clock gates
+from the synthesized netlist, which lowers the placed figure to 52.53%
+of the same core. Below the band of one point the floorplan check
+keeps the frozen outline and the freeze figure as its rule and reports
+the current figure beside them. A figure above 55% still fails it.
+Cells are never added to raise the figure.
+
 7.2 Regions
 -----------
 
@@ -650,6 +666,11 @@ and bounded skew. The DSP root clock gate is the only gate on the
 trunk. The eleven macro clock pins are taken off the tree builder's
 macro tree and hung on the register tree near their registers. clk_wfm
 has a small local tree at the east end.
+
+The tree builder places one buffer behind each clock gate, which drives
+the gate's flops. In release 1.1 the clk_eng tree has 858 buffers for
+575 gates and about 430 ungated sinks, against 1,570 buffers for 2,942
+gates in release 1.0.
 
 9. Power grid and IR drop
 =========================
@@ -769,7 +790,11 @@ Every flop is a scan flop except the synchronizers. Flops are swapped
 for their scan twins after the floorplan (keeping their threshold
 flavour) and stitched by location after global placement into twelve
 chains: eight over u_dsp, three over the always-on flops on clk_eng and
-one over the clk_wfm flops. No chain crosses a domain or a clock or ends
+one over the clk_wfm flops. After the clock tree each chain is
+reordered, keeping its flops, head and end, so that the flops of one
+clock leaf follow each other. A link inside a leaf sees no clock skew
+and needs no hold buffer. Skew between leaves had made about 4,900
+scan inputs need hold buffers in release 1.0. No chain crosses a domain or a clock or ends
 on a synchronizer's first stage. A DSP chain leaves its region through
 a clamp of its own, and every scan_out is gated by scan_en, so it reads
 0 outside shift. Every clock gate takes scan_en on its test enable.

@@ -5,7 +5,7 @@
 
 .PHONY: cts route eco finish gds
 
-CTS_FILES    := $(RESULTS)/3_place.odb flow/cts.tcl $(FLOW_COMMON)
+CTS_FILES    := $(RESULTS)/3_place.odb $(RESULTS)/3_place_scan_chains.txt flow/cts.tcl flow/scan_reorder.tcl $(FLOW_COMMON)
 ROUTE_FILES  := $(RESULTS)/4_cts.odb flow/route.tcl $(FLOW_COMMON)
 ECO_FILES    := $(RESULTS)/5_route.odb flow/eco.tcl $(FLOW_COMMON)
 FINISH_FILES := $(RESULTS)/5_eco.odb $(RESULTS)/3_place.v flow/finish.tcl $(FLOW_COMMON)

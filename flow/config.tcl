@@ -112,6 +112,7 @@ set south_pins {pwr_req pwr_ack dsp_pgood test_mode scan_en scan_in* scan_out*}
 set signal_layer_bottom M2
 set signal_layer_top    M7
 set scan_chain_count    12
+set placed_chain_file   [file join $results_dir 3_place_scan_chains.txt]
 set scan_chain_file     [file join $results_dir scan_chains.txt]
 
 # --------------------------------------------------------------------

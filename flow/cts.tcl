@@ -342,15 +342,26 @@ foreach entry $detached {
 }
 
 # --------------------------------------------------------------------
+# Scan chains by clock leaf
+# --------------------------------------------------------------------
+
+source [file join $flow_dir scan_reorder.tcl]
+
+# --------------------------------------------------------------------
 # Repair after the tree
 # --------------------------------------------------------------------
 
 # Repair would resize or remove the buffers placed by hand. They are
 # released afterwards, since the supply connection refuses to touch a
 # dont_touch cell.
+#
+# Port budgets count from the mean clock arrival at the port registers,
+# which the SDC takes when it is read. Read before the parasitics, it
+# took a register 7 ps off sign-off's at the fast corner, and hold at
+# the scan inputs came out that much worse at sign-off.
+estimate_parasitics -placement
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 set_dont_touch [get_cells $macro_clock_buffer_cells]
 hold_clamps
 hold_port_buffers
@@ -378,6 +389,8 @@ foreach entry $taps {
     }
 }
 estimate_parasitics -placement
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 set_dont_touch [get_cells $macro_clock_buffer_cells]
 hold_clamps
 hold_port_buffers

@@ -135,6 +135,8 @@ write_verilog -remove_cells $filler_masters [file join $results_dir 6_final.v]
 # --------------------------------------------------------------------
 
 extract_parasitics -for_timing -ext_model_file [file join $platform_dir rcx_patterns.rules]
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
     report_clock_latency -scenes $corner -digits 1
     report_clock_skew -scenes $corner -digits 1

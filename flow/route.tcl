@@ -88,7 +88,11 @@ if {[regexp -line {^Total\s+\d+\s+\d+\s+(\S+)\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $
     fault "congestion: no global route summary"
 }
 
+# The SDC is read again on these parasitics, so the port budgets count
+# from the registers' mean arrival as routed
 estimate_parasitics -global_routing
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 report_checks -path_delay max -group_path_count 5 -format end
 report_slack "global route"
 

@@ -240,7 +240,7 @@ dict for {chain chain_flops} $scan_chains {
 # Chain file
 # --------------------------------------------------------------------
 
-set chain_report [open $scan_chain_file w]
+set chain_report [open $placed_chain_file w]
 puts $chain_report "# Chain order from scan_in to scan_out, one flop a line."
 puts $chain_report "# Every SDFHx1 shifts its QN to the next SI, so each flop inverts:"
 puts $chain_report "# a bit leaves scan_out inverted when the chain length is odd."
