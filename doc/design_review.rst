@@ -18,7 +18,9 @@ covers it. Items R-1 to R-11 come from the first reading of the plan,
 items R-12 to R-17 from a second reading that covered the record and
 power paths, and R-18 from the review of the floorplan fallback. Items
 R-19 to R-24 were found in the reports of the first whole sign-off run
-and of the runs that closed it.
+and of the runs that closed it. Items R-25 to R-29 come from the review of the
+release 1.1 plan for power and area recovery, and R-30 to R-34 from
+the analysis and runs of that release.
 
 2. Findings
 ===========
@@ -226,3 +228,79 @@ The findings and their fixes are listed below.
      - moderate
      - Each macro clock buffer is sized after its tap is chosen.
      - Clock tree stage of run 11: every macro clock within 10.5 ps.
+   * - R-25
+     - Power and area recovery takes cells out of the synthesized
+       netlist, so the floorplan check reads utilization below its band
+       of 54% plus or minus one point.
+     - serious
+     - The outline stays as frozen. Below the band the check holds the
+       frozen outline and the freeze figure (54.07%) as its rule and
+       reports the current figure. No cells are added.
+     - Floorplan check of run 16: 52.53%, no miss.
+   * - R-26
+     - Hold repair that extracts, repairs and writes its database in
+       one session passes wires without the router's patches to the
+       final layout, and sign-off finds DRC markers.
+     - serious
+     - No database is written from a session that extracted. Release
+       1.1 repairs hold on estimated parasitics only.
+     - Sign-off's DRC and routing checks in run 16.
+   * - R-27
+     - A ranking of clock gates by workload activity marks the DSP root
+       gate and the coefficient macros' gates, which stay open through
+       the workload; removed, the DSP clock runs while the rail is off.
+     - serious
+     - Gates on the DSP clock enable belong to the power sequence, stay
+       as instantiated and are left out of every ranking.
+     - Four-state power and rail-loss simulations and their fault
+       copies on the netlist of run 16.
+   * - R-28
+     - Adding a floorplan picture beside the routed one gives the README
+       two pictures, against one asked for.
+     - minor
+     - The one picture shows macros, fence and regions; the strap
+       picture moves to the run records.
+     - README of release 1.1.
+   * - R-29
+     - An RTL change made for power leaves branches or mutants that the
+       locked testbench cannot reach.
+     - moderate
+     - No RTL change was made in release 1.1.
+     - Coverage and mutants in run 16.
+   * - R-30
+     - Synthesis sized clock gates by drive and stopped at five or six
+       flops a gate. The 2,942 gate clock inputs loaded the tree more
+       than the flops behind them, and the clock network drew 15.4 mW.
+     - moderate
+     - Each gate takes up to 32 bits of one enable (575 gates).
+     - Sign-off power of runs 15 and 16: clock power 6.76 mW.
+   * - R-31
+     - Chains stitched before the tree link flops of different leaves,
+       and capture runs 29 ps late on average, so 4,890 scan inputs
+       needed hold buffers (8,956 buffers in all).
+     - moderate
+     - Each chain is reordered by clock leaf after the tree.
+     - Hold-buffer analysis and sign-off slack of run 16.
+   * - R-32
+     - The route and finish sessions read the SDC before any
+       parasitics, so the port budgets counted from a register 7 ps off
+       sign-off's, and hold at the scan inputs read 9.9 ps in the flow
+       and 2.6 ps at sign-off (run 14).
+     - serious
+     - The SDC is read again after each parasitic estimate and after
+       extraction.
+     - Run 15: hold 11.4 ps in the flow, 11.2 ps at sign-off.
+   * - R-33
+     - The README's layout picture shows the supply straps over
+       everything, so macros, fence, strip and column cannot be seen.
+     - minor
+     - A picture drawn from the final DEF shows cell density, macros,
+       the fence and the always-on region.
+     - ``make picture``; README of release 1.1.
+   * - R-34
+     - The README's size row gave the project's own cell count, not
+       sign-off's figure.
+     - minor
+     - The row gives sign-off's placed_cells, with the hold buffers
+       counted apart.
+     - README of release 1.1, from run 16.

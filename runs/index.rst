@@ -16,9 +16,9 @@ too. Area is the standard-cell area without macros.
 
 .. table:: Runs
 
-   ====  =======  ==================  =========  ========  =========  =========  =====  ==========  ===================================
+   ====  =======  ==================  =========  ========  =========  =========  =====  ==========  ==================================================
    Run   Commit   Stage reached       WNS (ps)   TNS (ps)  Hold (ps)  Overflow   DRC    Area (um2)  Record
-   ====  =======  ==================  =========  ========  =========  =========  =====  ==========  ===================================
+   ====  =======  ==================  =========  ========  =========  =========  =====  ==========  ==================================================
    1     5d3802c  synthesis           -128       -66,837   --         --         --     13,934      synth_size.rst (no clock gates)
    2     6477b09  synthesis           -134       -623,503  --         --         --     10,920      synth_size.rst (clock gates)
    3     dbec1f6  trial route         --         --        --         --         fail   --          dr9_trial_route.rst (rotated)
@@ -36,10 +36,15 @@ too. Area is the standard-cell area without macros.
    11d   trial    ECO stage           +13.7      0         +15.0      0          3      --          ir_grid.rst (M5 every 2.7 um)
    12    80d42fb  whole sign-off      +30.5      0         +6.9       0          0      13,864      release_1_0.rst (clean checkout)
    13    841f6cb  release sign-off    +30.5      0         +6.9       0          0      13,864      release_1_0.rst (--release)
-   ====  =======  ==================  =========  ========  =========  =========  =====  ==========  ===================================
+   14    trial    sign-off subset     +32.7      0         +2.6       0          0      12,543      power_recovery.rst (32-bit gates, leaf chains)
+   15    trial    sign-off subset     +32.1      0         +11.2      0          0      12,545      power_recovery.rst (SDC after parasitics)
+   16    8c9ac19  whole sign-off      +32.1      0         +11.2      0          0      12,545      power_recovery.rst (clean checkout)
+   ====  =======  ==================  =========  ========  =========  =========  =====  ==========  ==================================================
 
-Runs 9 to 13 are sign-off's own figures, from extracted
-parasitics at every corner and mode. Runs 11a to 11d were trial grids
+Runs 9 to 16 are sign-off's own figures, from extracted
+parasitics at every corner and mode; runs 14 and 15 ran only its power
+and slack checks, on the working tree before the commit of their
+fixes. Runs 11a to 11d were trial grids
 on the working tree, judged at global or detailed route and not
 committed; their slack is the flow's own after global-route repair. Synthesis slack is the synthesis tool's estimate with ideal clocks and
 wires by fan-out, before any repair. The DRC column of a trial route is
