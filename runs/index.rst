@@ -39,9 +39,10 @@ too. Area is the standard-cell area without macros.
    14    trial    sign-off subset     +32.7      0         +2.6       0          0      12,543      power_recovery.rst (32-bit gates, leaf chains)
    15    trial    sign-off subset     +32.1      0         +11.2      0          0      12,545      power_recovery.rst (SDC after parasitics)
    16    8c9ac19  whole sign-off      +32.1      0         +11.2      0          0      12,545      power_recovery.rst (clean checkout)
+   17    c983083  release sign-off    +32.1      0         +11.2      0          0      12,545      power_recovery.rst (--release)
    ====  =======  ==================  =========  ========  =========  =========  =====  ==========  ==================================================
 
-Runs 9 to 16 are sign-off's own figures, from extracted
+Runs 9 to 17 are sign-off's own figures, from extracted
 parasitics at every corner and mode; runs 14 and 15 ran only its power
 and slack checks, on the working tree before the commit of their
 fixes. Runs 11a to 11d were trial grids

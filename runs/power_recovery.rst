@@ -221,7 +221,27 @@ FF), 3 gates on the coefficient read, 12 chains shifted without a
 mismatch, and passing reset, power-cycle and rail-loss simulations,
 each fault copy found by its own failure.
 
+Sign-off's equivalence check passed with a note that 1,500 of its
+55,870 compare points (from ``u_dsp.u_fwd.u_twiddle128.im_side_lower``
+on) rest on 20,000 random cycles rather than on proof, and that scan
+outputs are compared only with ``scan_en`` at 0.
+
 The hand-off views were built from the same layout and read back:
 16 port figures a corner in each of the router and the open timer lie
 within 0.6 ps (SS, TT) and 0.44 ps (FF) of the block, and the
 negative copy fails as required.
+
+6. Release run
+==============
+
+Run 17 is ``signoff run signoff/demb.toml --release`` on the same
+checkout at commit c983083, which adds only the recorded figures and
+the records to 8c9ac19. It took 22 minutes and ended as below; the
+recorded figures were compared and matched. The worst port skew was
+11.9 ps (func, FF, clk_eng), against 44.4 ps allowed and 29 ps in
+release 1.0.
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS demb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
