@@ -15,7 +15,8 @@ export LAYOUT_THREADS := $(TOOL_THREADS)
 # A stage that fails leaves no result that a later call takes as current
 .DELETE_ON_ERROR:
 
-.PHONY: all ci signoff floorplan place trial-route check-floorplan check-floorplan-negative picture early content-force
+.PHONY: all ci signoff floorplan place trial-route check-floorplan check-floorplan-negative check-floorplan-spares-negative picture early content-force \
+        spare-trial base-digest check-base-digest check-base-digest-negative
 .DEFAULT_GOAL := all
 
 all: gds check-floorplan signoff/demb.power.toml
@@ -35,7 +36,7 @@ endef
 
 FLOW_COMMON     := flow/config.tcl flow/supplies.tcl constraints/demb_func.sdc constraints/demb_common.tcl
 FLOORPLAN_FILES := $(RESULTS)/1_synth.v flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_COMMON)
-PLACE_FILES     := $(RESULTS)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
+PLACE_FILES     := $(RESULTS)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(FLOW_COMMON)
 
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_FILES)))
 $(eval $(call content_stamp,place,$(PLACE_FILES)))
@@ -86,6 +87,48 @@ check-floorplan-negative: $(RESULTS)/3_place.def
 	    $< > $(RESULTS)/3_place_flipped.def
 	! LAYOUT_DEF=$(RESULTS)/3_place_flipped.def $(PNR) -exit scripts/check_floorplan.tcl
 
+# The check must fail on this copy, whose always-on spares all stand in
+# the southwest corner
+check-floorplan-spares-negative: $(RESULTS)/3_place.def
+	sed -E '/^ *- spare_ao_/s/PLACED \( [0-9]+ [0-9]+ \)/PLACED ( 2160 2160 )/' $< > $(RESULTS)/3_place_spares_moved.def
+	LAYOUT_DEF=$(RESULTS)/3_place_spares_moved.def $(PNR) -exit scripts/check_floorplan.tcl \
+	    > $(RESULTS)/check_floorplan_spares.log 2>&1; status=$$?; \
+	    grep -E '^MISS' $(RESULTS)/check_floorplan_spares.log | head -5; \
+	    grep -q '^MISS no always-on spare cluster within 20 um of u_track' $(RESULTS)/check_floorplan_spares.log && test $$status -ne 0
+
+# --------------------------------------------------------------------
+# Spare-cell trial and base layers
+# --------------------------------------------------------------------
+
+# The first metal-only change mapped onto the spares of a copy of the
+# final layout, in a scratch folder
+SPARE_TRIAL_DIR ?= build/spare_trial
+
+spare-trial: $(RESULTS)/6_final.odb scripts/spare_trial.tcl
+	@mkdir -p $(SPARE_TRIAL_DIR)
+	TRIAL_STEP=base $(PNR) -exit scripts/spare_trial.tcl > $(SPARE_TRIAL_DIR)/base.log 2>&1 \
+	    || { tail -20 $(SPARE_TRIAL_DIR)/base.log; exit 1; }
+	TRIAL_DIR=$(SPARE_TRIAL_DIR) $(PNR) -exit scripts/spare_trial.tcl > $(SPARE_TRIAL_DIR)/trial.log 2>&1 \
+	    || { tail -20 $(SPARE_TRIAL_DIR)/trial.log; exit 1; }
+	@grep -E "^trial: base" $(SPARE_TRIAL_DIR)/base.log
+	@grep -E "^trial:" $(SPARE_TRIAL_DIR)/trial.log
+
+# Every cell's name, master, place and orientation, fill included
+BASE_DIGEST ?= signoff/demb_base.digest
+
+base-digest: $(RESULTS)/6_final.def
+	python3 scripts/base_digest.py write $< $(BASE_DIGEST) --source "$(DIGEST_SOURCE)"
+
+check-base-digest: $(RESULTS)/6_final.def
+	python3 scripts/base_digest.py check $< $(BASE_DIGEST)
+
+# The check must fail on this copy, whose first tracker cell stands
+# one site to the east
+check-base-digest-negative: $(RESULTS)/6_final.def
+	perl -pe 'if (!$$done && /^\s*- u_track\S* .*PLACED \( (\d+) (\d+) \)/) { my $$x = $$1 + 54; s/PLACED \( \d+ /PLACED ( $$x /; $$done = 1 }' \
+	    $< > $(RESULTS)/6_final_moved.def
+	! python3 scripts/base_digest.py check $(RESULTS)/6_final_moved.def $(BASE_DIGEST)
+
 picture: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 	python3 scripts/picture_layout.py $< doc/layout.png
 	python3 scripts/picture_layout.py --mark hold $< runs/img/layout_hold.png
@@ -107,7 +150,7 @@ ci:
 	python3 model/gen_cases.py --check
 	signoff run signoff/demb.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) place
-	$(MAKE) check-floorplan check-floorplan-negative
+	$(MAKE) check-floorplan check-floorplan-negative check-floorplan-spares-negative
 	$(MAKE) equivalence
 	$(MAKE) early
 

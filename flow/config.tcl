@@ -161,3 +161,55 @@ set route_adjustments        {M2 0.50 M3 0.40 M4 0.30 M5 0.20 M6 0.15 M7 0.15}
 set route_threads            8
 set eco_rounds               3
 set filler_masters           {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# --------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------
+
+# Cells of one cluster, in placement order: kind, master, count.
+# Regular Vt only, so a metal-only change never moves the SLVT share.
+# The always-on mix holds the multiplexers and inverters that the
+# trial of the first change used, twice over in the clusters at the
+# tracker and the FIFO write port.
+set spare_mix_ao {
+    flop  SDFHx1_ASAP7_75t_R    2
+    nand2 NAND2xp5_ASAP7_75t_R  2
+    nand3 NAND3xp33_ASAP7_75t_R 1
+    nand4 NAND4xp25_ASAP7_75t_R 1
+    nor2  NOR2xp33_ASAP7_75t_R  2
+    nor3  NOR3xp33_ASAP7_75t_R  1
+    nor4  NOR4xp25_ASAP7_75t_R  1
+    aoi21 AOI21xp5_ASAP7_75t_R  1
+    aoi22 AOI22xp5_ASAP7_75t_R  4
+    oai21 OAI21xp5_ASAP7_75t_R  1
+    oai22 OAI22xp5_ASAP7_75t_R  2
+    inv   INVx2_ASAP7_75t_R     3
+    xnor2 XNOR2xp5_ASAP7_75t_R  1
+    buf   BUFx4f_ASAP7_75t_R    1
+}
+set spare_mix_dsp {
+    flop  SDFHx1_ASAP7_75t_R    2
+    nand2 NAND2xp5_ASAP7_75t_R  2
+    nand3 NAND3xp33_ASAP7_75t_R 1
+    nand4 NAND4xp25_ASAP7_75t_R 1
+    nor2  NOR2xp33_ASAP7_75t_R  2
+    nor3  NOR3xp33_ASAP7_75t_R  1
+    nor4  NOR4xp25_ASAP7_75t_R  1
+    aoi21 AOI21xp5_ASAP7_75t_R  1
+    aoi22 AOI22xp5_ASAP7_75t_R  2
+    oai21 OAI21xp5_ASAP7_75t_R  1
+    oai22 OAI22xp5_ASAP7_75t_R  2
+    inv   INVx2_ASAP7_75t_R     2
+    xnor2 XNOR2xp5_ASAP7_75t_R  1
+    buf   BUFx4f_ASAP7_75t_R    1
+}
+set spare_tie_master  TIELOx1_ASAP7_75t_R
+set spare_row_width   4.5
+set spare_search_dsp  10
+set spare_search_ao   2
+
+# Grid of clusters in the DSP fence's logic area (below the macro row),
+# in the strip and in the column east of the coefficient macros
+set spare_dsp_grid    {5 3}
+set spare_strip_grid  {6 2}
+set spare_column_rows 4

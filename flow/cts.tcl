@@ -153,13 +153,16 @@ proc tree_nets {root_name} {
     return $found
 }
 
-# Registers behind a clock gate count in place of the gate
+# Registers behind a clock gate count in place of the gate. Spare
+# flops are left out, because they exchange no data with the macros and
+# many stand far from them, at the column's top and the strip's ends.
 proc register_sinks {net} {
     set sinks {}
     foreach iterm [$net getITerms] {
         set inst   [$iterm getInst]
         set master [$inst getMaster]
-        if {![$iterm isInputSignal] || [string match BUF* [$master getName]] || [$master isBlock]} {
+        if {![$iterm isInputSignal] || [string match BUF* [$master getName]] || [$master isBlock]
+            || [string match spare_* [$inst getName]]} {
             continue
         }
         if {[string match ICG* [$master getName]]} {

@@ -55,7 +55,7 @@ foreach inst [$block getInsts] {
 }
 
 # --------------------------------------------------------------------
-# Global placement and scan chains
+# Global placement, scan chains and spare cells
 # --------------------------------------------------------------------
 
 # Timing-driven placement keeps some of its trial resizes, and the
@@ -67,6 +67,7 @@ hold_clamps
 global_placement -timing_driven -routability_driven -density $place_density
 release_clamps
 source [file join $flow_dir scan_stitch.tcl]
+source [file join $flow_dir spares.tcl]
 puts "clamps: [hold_clamps] cells held as drawn"
 
 with_output_to_variable setup_messages {

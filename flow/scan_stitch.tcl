@@ -48,7 +48,7 @@ proc clock_port {net} {
 
 set scan_members {dsp {} engine {} waveform {}}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set flop_port [clock_port [[$inst findITerm CLK] getNet]]

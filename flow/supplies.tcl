@@ -38,11 +38,13 @@ proc connect_supplies {region_name} {
             }
         }
         set power_net [expr {$on_dsp ? $dsp_net : $ao_net}]
+        # Spare cells are dont_touch and keep the supplies given at
+        # their creation, which a held cell's pins cannot change.
         foreach iterm [$inst getITerms] {
             set type [[$iterm getMTerm] getSigType]
-            if {$type eq "POWER"} {
+            if {$type eq "POWER" && [$iterm getNet] ne $power_net} {
                 $iterm connect $power_net
-            } elseif {$type eq "GROUND"} {
+            } elseif {$type eq "GROUND" && [$iterm getNet] ne $vss_net} {
                 $iterm connect $vss_net
             }
         }

@@ -134,6 +134,8 @@ foreach clock [all_clocks] {
     dict set networks $name [list $tree_pins $sinks]
     puts [format "clock %s: %d sinks, %d tree pins, widest net %s with %d loads" \
         $name [llength $sinks] [llength $tree_pins] $widest_net $widest]
+    set spare_sinks [llength [lsearch -all -glob [lmap pin $sinks {get_full_name $pin}] spare_*]]
+    puts "clock $name: $spare_sinks spare flops among the sinks"
     if {$widest > $leaf_fanout_limit} {
         miss "clock tree of $name is not built ($widest_net drives $widest loads)"
         set tree_built 0

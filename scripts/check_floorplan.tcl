@@ -31,9 +31,9 @@ proc miss {message} {
 # Utilization at RTL freeze, with the outline that it set
 set frozen_utilization 0.5407
 
-# Cells added by the layout itself (taps, port and repair buffers) are
-# left out, as in the definition of the target.
-set added_pattern {^(input|output|place|rebuffer|split|wire|max_cap|max_length|hold|clkbuf|gain)[0-9]+$}
+# Cells added by the layout itself (taps, port and repair buffers, and
+# spare cells) are left out, as in the definition of the target.
+set added_pattern {^((input|output|place|rebuffer|split|wire|max_cap|max_length|hold|clkbuf|gain)[0-9]+|spare_.*)$}
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
 set used 0.0
@@ -219,6 +219,96 @@ if {![file exists $placed_chain_file]} {
     puts "scan: $chains chains, $chained_flops flops"
     if {$chains != $scan_chain_count} {
         miss "$chains scan chains, $scan_chain_count planned"
+    }
+}
+
+# --------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------
+
+# Each cluster stays on its own supply, its gates and flops take their
+# inputs from the cluster's tie, and the flops are clocked. Every
+# always-on unit has a cluster within 20 um of its centre, each clamp
+# row counted as a unit.
+set clusters [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_(ao|dsp)_(\d+)_(\w+)$} [$inst getName] -> domain number kind]} {
+        continue
+    }
+    set in_dsp [expr {[$inst getGroup] ne "NULL"}]
+    if {$in_dsp != ($domain eq "dsp")} {
+        miss "spare [$inst getName] lies in the other domain"
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set net  [$iterm getNet]
+        set name [expr {$net eq "NULL" ? "" : [$net getName]}]
+        set pin  [[$iterm getMTerm] getName]
+        if {$pin eq "CLK" ? [clock_port $net] eq "" : $name ne "spare_${domain}_${number}_tie"} {
+            miss "spare [$inst getName]/$pin on '$name'"
+        }
+    }
+    lassign [$inst getLocation] x y
+    dict lappend clusters spare_${domain}_$number [list $x $y]
+}
+set cluster_count {ao 0 dsp 0}
+set ao_places {}
+dict for {cluster places} $clusters {
+    regexp {^spare_(ao|dsp)_} $cluster -> domain
+    dict incr cluster_count $domain
+    if {$domain eq "ao"} {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach place $places {
+            set sum_x [expr {$sum_x + [lindex $place 0]}]
+            set sum_y [expr {$sum_y + [lindex $place 1]}]
+        }
+        lappend ao_places [list $cluster [expr {$sum_x / [llength $places] / $dbu}] [expr {$sum_y / [llength $places] / $dbu}]]
+    }
+}
+puts "spares: [dict get $cluster_count ao] clusters on VDD_AO, [dict get $cluster_count dsp] on VDD_DSP"
+if {[dict get $cluster_count ao] == 0 || [dict get $cluster_count dsp] == 0} {
+    miss "spare clusters missing in a domain"
+}
+
+set unit_sums [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^(u_dec|u_track|u_byp|u_fifo|u_seq|u_clamp)\.} [$inst getName] -> unit]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    if {$unit eq "u_clamp"} {
+        set unit [expr {$y < [$fence yMin] ? "u_clamp strip row" : "u_clamp column row"}]
+    }
+    if {![dict exists $unit_sums $unit]} {
+        dict set unit_sums $unit {0 0.0 0.0}
+    }
+    lassign [dict get $unit_sums $unit] count sum_x sum_y
+    dict set unit_sums $unit [list [incr count] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
+}
+foreach unit {u_dec u_track u_byp u_fifo u_seq {u_clamp strip row} {u_clamp column row}} {
+    if {![dict exists $unit_sums $unit]} {
+        miss "no cells of $unit"
+        continue
+    }
+    lassign [dict get $unit_sums $unit] count sum_x sum_y
+    set unit_x [expr {$sum_x / $count / $dbu}]
+    set unit_y [expr {$sum_y / $count / $dbu}]
+    set nearest 1e9
+    set nearest_name none
+    foreach place $ao_places {
+        lassign $place cluster x y
+        set distance [expr {hypot($x - $unit_x, $y - $unit_y)}]
+        if {$distance < $nearest} {
+            set nearest $distance
+            set nearest_name $cluster
+        }
+    }
+    puts [format "spares: %-18s centre %6.1f %6.1f, nearest cluster %s at %.1f um" $unit $unit_x $unit_y $nearest_name $nearest]
+    if {$nearest > 20.0} {
+        miss [format "no always-on spare cluster within 20 um of %s" $unit]
     }
 }
 
