@@ -132,6 +132,7 @@ check-base-digest-negative: $(RESULTS)/6_final.def
 picture: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 	python3 scripts/picture_layout.py $< doc/layout.png
 	python3 scripts/picture_layout.py --mark hold $< runs/img/layout_hold.png
+	python3 scripts/picture_layout.py --mark spare_ $< runs/img/spares.png
 	python3 scripts/picture_gds.py $(RESULTS)/6_final.gds runs/img/layout_straps.png
 
 early: $(RESULTS)/3_place.def

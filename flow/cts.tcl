@@ -294,6 +294,29 @@ proc hang_tap {tap macro_iterm leaves aim} {
         }
     }
     $buffer swapMaster $best_master
+
+    # Where the tap and then the size, each chosen alone, leave the macro
+    # outside the offset allowed, every pair of the two is tried. An
+    # early tap with a weak buffer can land nearer than either alone.
+    if {abs($best_offset) > $::macro_clock_offset} {
+        foreach net [tree_ancestors $nearest] {
+            $tap disconnect
+            $tap connect $net
+            foreach name $::macro_clock_buffer_sizes {
+                $buffer swapMaster [[ord::get_db] findMaster $name]
+                estimate_parasitics -placement
+                set offset [expr {[sink_arrival [iterm_name $macro_iterm] clk_eng slow] - $aim}]
+                if {abs($offset) < abs($best_offset)} {
+                    set best $net
+                    set best_master [$buffer getMaster]
+                    set best_offset $offset
+                }
+            }
+        }
+        $tap disconnect
+        $tap connect $best
+        $buffer swapMaster $best_master
+    }
     return [list $best_offset [$best getName] [$best_master getName]]
 }
 
