@@ -160,9 +160,11 @@ ci:
 # --------------------------------------------------------------------
 
 # The whole level from the checkout to GDS, the sign-off command on it,
-# then the project's own checks of what the command does not measure.
-# Every step runs, and the target fails if any of them failed.
-OWN_CHECKS := check-floorplan check-clocks check-slvt check-coef-read netsim
+# then the project's own checks of what the command does not measure,
+# and the final layout against the recorded base layers. Every step
+# runs, and the target fails if any of them failed.
+OWN_CHECKS := check-floorplan check-clocks check-slvt check-coef-read netsim \
+              check-base-digest check-base-digest-negative
 
 # --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_FLAGS ?=

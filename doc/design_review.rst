@@ -20,7 +20,9 @@ power paths, and R-18 from the review of the floorplan fallback. Items
 R-19 to R-24 were found in the reports of the first whole sign-off run
 and of the runs that closed it. Items R-25 to R-29 come from the review of the
 release 1.1 plan for power and area recovery, and R-30 to R-34 from
-the analysis and runs of that release.
+the analysis and runs of that release. Items R-35 to R-39 come from the
+review of the spare-cell and metal-only change plan (releases 1.2 and
+1.3), and R-40 to R-42 from the trial and runs of release 1.2.
 
 2. Findings
 ===========
@@ -304,3 +306,99 @@ The findings and their fixes are listed below.
      - The row gives sign-off's placed_cells, with the hold buffers
        counted apart.
      - README of release 1.1, from run 16.
+   * - R-35
+     - The first draft of the planned change, a full-scale flag from
+       four exact 16-bit comparisons of the result word, needs about 70
+       two-input gates and a register, against seven usable gates in the
+       one cluster planned at the tracker, and the status beat can leave
+       at the edge after the last result.
+     - serious
+     - The change is the coefficient set in status bit 21, with no
+       register. The always-on mix and count are sized by a trial that
+       maps, routes and times it on the candidate base, with room for a
+       second change of that size in four clusters at the tracker.
+     - Spare trial of release 1.2 (run 22a); the ECO level's sign-off in
+       release 1.3.
+   * - R-36
+     - A spare flop with its clock tied low is an unclocked register, so
+       the constrained check fails in every mode, and a register wired
+       later onto a finished leaf misses the skew and hold that the tree
+       balanced for the others.
+     - serious
+     - Spare flops are clocked sinks of the tree (ungated clk_eng or
+       clk_wfm for always-on spares, the DSP root gate's output for DSP
+       spares), with D, SI and SE tied, balanced by the tree builder and
+       counted by the clock check.
+     - Sign-off's constrained and clocks checks and the own clock check
+       in run 23 (74 spare flops among the sinks).
+   * - R-37
+     - The ECO level's start is the base rebuilt in the same build. A
+       change to a common flow file, a constraint or a tool version
+       rebuilds a different base, the ECO script finds its spares by
+       name in other places, and the frozen check still passes.
+     - serious
+     - A digest of the base layers (every cell's name, master, place
+       and orientation, fill included) is committed at release 1.2,
+       with the script that computes it from the final DEF. The ECO
+       script checks each spare's master and place before wiring it.
+       The base's flow scripts stay as they are after release 1.2.
+     - ``make check-base-digest`` and its failing copy with one cell
+       moved (release 1.2); the ECO level's start check in release 1.3.
+   * - R-38
+     - The clock, SLVT, coefficient-read, floorplan and netlist
+       simulation targets read the base's build folder, so an always-on
+       net or a clock load added by the ECO is never measured on the
+       patched netlist.
+     - serious
+     - Every own check runs at each level on that level's own final
+       layout, netlist, parasitics and chain file.
+     - The own checks of the ECO level in release 1.3.
+   * - R-39
+     - An incremental detailed route also moves neighbouring nets and
+       the clock trunk, so untouched sinks change and upper-metal masks
+       change although the change is local.
+     - moderate
+     - The changed nets are routed in a scratch session with every other
+       net held, and spliced in; the ECO level's frozen table keeps the
+       upper metal and its vias.
+     - Sign-off's frozen check on the ECO level and the mask list of
+       release 1.3. The trial of release 1.2 used an incremental route
+       and says so.
+   * - R-40
+     - The trial's first mappings put the change's last two gates after
+       the gate that drives the staged bit 21, and loaded the head
+       pointer registers and send_status with branches of up to 30 um.
+       The path through send_status to the FIFO's room register fell to
+       -23.8 ps at the slow corner (run 18a), and with a cluster at the
+       record queue the path through the change still had only +13.2 ps
+       (run 20a).
+     - serious
+     - The change is OR-ed into both inputs of the bypass product of
+       that gate, which is 0 in every status beat, so no existing cone
+       gets deeper. Each pointer register drives one inverter of a
+       cluster beside it, and two clusters stand at the record queue.
+     - Spare trial, run 22a: worst setup through the change +168.4 ps,
+       design slack unchanged.
+   * - R-41
+     - A DSP grid cluster in the mode matrix's dense rows pushed logic
+       aside during legalization, and one gcell edge went one track
+       over capacity at global route (runs 19a and 19b).
+     - moderate
+     - Each DSP cluster takes the emptiest place within 10 um of its
+       grid point, judged from the cell area after global placement.
+       Always-on clusters move at most 2 um, since at 10 um the strip's
+       clusters drifted to its empty bottom rows and the clamp row lost
+       its cluster within 20 um (run 21, floorplan check).
+     - Run 20 onwards: no overflow at global route; floorplan check of
+       run 23.
+   * - R-42
+     - With the spares in place, the clock tap of coefficient set 0,
+       chosen first by tree net and then by buffer size, ended 15.6 ps
+       from the mean arrival of its registers, over the 15 ps allowed
+       (run 20b), and 17.3 ps with the spare flops left out of that
+       mean (run 21b).
+     - moderate
+     - Where the net and the size, each chosen alone, miss, every pair
+       of the two is tried. Spare flops stay out of the mean, since they
+       exchange no data with the macros.
+     - Clock tree stage of run 22: set 0 at -4.7 ps.

@@ -670,7 +670,15 @@ has a small local tree at the east end.
 The tree builder places one buffer behind each clock gate, which drives
 the gate's flops. In release 1.1 the clk_eng tree has 858 buffers for
 575 gates and about 430 ungated sinks, against 1,570 buffers for 2,942
-gates in release 1.0.
+gates in release 1.0. From release 1.2 the 74 spare flops (section 12)
+are sinks of the tree too, and count in the insertion and skew.
+
+Each macro clock pin gets a buffer beside it, which is hung on the
+register tree's net whose arrival brings the pin nearest the mean
+arrival of the registers on its tree (the DSP root gate's or the
+always-on one, spare flops left out), and then sized. Where the net
+and the size, each chosen alone, leave the pin more than 15 ps from
+that mean, every pair of the two is tried.
 
 9. Power grid and IR drop
 =========================
@@ -798,3 +806,118 @@ scan inputs need hold buffers in release 1.0. No chain crosses a domain or a clo
 on a synchronizer's first stage. A DSP chain leaves its region through
 a clamp of its own, and every scan_out is gated by scan_en, so it reads
 0 outside shift. Every clock gate takes scan_en on its test enable.
+
+12. Spare cells
+===============
+
+12.1 Set
+--------
+
+The base layers carry spare cells, so that a fix after tape-out can be
+made in metal alone. Spares are grouped in clusters, each a compact
+block of regular-Vt cells with its own tie cell, created after global
+placement and before the clock tree. A cluster is named
+``spare_<domain>_<n>`` and its cells ``spare_<domain>_<n>_<kind>``,
+with a letter after the kind where a cluster holds several
+(``spare_ao_16_aoi22c``). The clusters are listed below.
+
+.. table:: Spare clusters
+
+   =========  ========  ====================================================  =========
+   Domain     Clusters  Places                                                Clock
+   =========  ========  ====================================================  =========
+   VDD_DSP    15        grid of 5 by 3 over the DSP fence below its macros    clk_dsp
+   VDD_AO     12        grid of 6 by 2 over the strip                         clk_eng west of the FIFO read side, clk_wfm east of it
+   VDD_AO     4         column east of the coefficient macros                 clk_eng
+   VDD_AO     2         tracker record queue (entry and head registers)       clk_eng
+   VDD_AO     2         tracker output multiplexer (drivers of the FIFO       clk_eng
+                        write data)
+   VDD_AO     1         FIFO write port (staged write register)               clk_eng
+   VDD_AO     1         FIFO read side (read data register)                   clk_wfm
+   =========  ========  ====================================================  =========
+
+Each cluster takes the emptiest place near its grid point or unit,
+judged from the cell area after global placement, so legalization
+pushes the least logic aside: within 10 um in the DSP region, which is
+placed near 69%, and within 2 um in the always-on region, which is
+placed near a third. Every always-on unit (the
+packet decoder, tracker, bypass, output FIFO, sequencer, and each of
+the two clamp rows) has a cluster within 20 um of its centre, and the
+floorplan check holds the placed design to that rule.
+
+12.2 Mix
+--------
+
+A cluster holds the cells below. The always-on mix carries more AOI22
+and inverters than the DSP mix, because the first planned change
+(section 12.4) is mostly a multiplexer of registers by a pointer, and
+the four clusters at the tracker hold that change twice over.
+
+.. table:: Cells of one cluster
+
+   ==========  =========================  =========  ==========
+   Kind        Cell                       Always-on  DSP
+   ==========  =========================  =========  ==========
+   flop        SDFHx1_ASAP7_75t_R         2          2
+   nand2       NAND2xp5_ASAP7_75t_R       2          2
+   nand3       NAND3xp33_ASAP7_75t_R      1          1
+   nand4       NAND4xp25_ASAP7_75t_R      1          1
+   nor2        NOR2xp33_ASAP7_75t_R       2          2
+   nor3        NOR3xp33_ASAP7_75t_R       1          1
+   nor4        NOR4xp25_ASAP7_75t_R       1          1
+   aoi21       AOI21xp5_ASAP7_75t_R       1          1
+   aoi22       AOI22xp5_ASAP7_75t_R       4          2
+   oai21       OAI21xp5_ASAP7_75t_R       1          1
+   oai22       OAI22xp5_ASAP7_75t_R       2          2
+   inv         INVx2_ASAP7_75t_R          3          2
+   xnor2       XNOR2xp5_ASAP7_75t_R       1          1
+   buf         BUFx4f_ASAP7_75t_R         1          1
+   tielo       TIELOx1_ASAP7_75t_R        1          1
+   total                                  24         21
+   ==========  =========================  =========  ==========
+
+The set has 22 always-on clusters (528 cells, 44 flops) and 15 DSP
+clusters (315 cells, 30 flops), 843 cells in all, about 1.2% of the
+placed cells. Spares count in the placed cells, the cell area and the
+power, and apart in the size figures. The floorplan check leaves them
+out of the utilization figure, as it leaves out the layout's other
+added cells.
+
+12.3 Ties and clocks
+--------------------
+
+Every gate input and every flop's D, SI and SE is tied low by the
+cluster's own TIELOx1, on the cluster's supply. Outputs are open. Gates
+and tie cells are dont_touch in every later stage, and their tie nets
+too. Spare flops are clocked sinks of the tree, so that a flop wired in
+later already has a balanced clock: always-on flops hang on the
+ungated clk_eng net (clk_wfm beside and east of the FIFO read side),
+and DSP flops on the DSP root gate's output. The tree builder balances
+them with the other sinks, and the clock check counts them. Spare
+flops are on no scan chain.
+
+12.4 Sizing by the first change
+-------------------------------
+
+Status beat bit 21 is to become the coefficient set of a DSP record
+(0 for a bypass record): entry_set at the head pointer, gated by
+head_dsp, for status beats only. The always-on mix and the clusters at
+the tracker were sized by mapping this change onto the spares of a
+candidate base, routing it and timing it at both corners
+(``make spare-trial``). The mapping uses 16 spares: six inverters (the
+head pointer in both polarities, buffered so that each pointer register
+sees one more input), seven AOI22 (the multiplexer, its polarity
+alternating by level), one NAND3 (send_status, head_dsp and the
+selected set) and two NAND2 that OR the result into both inputs of the
+bypass product of the gate that drives the staged write data, which is
+0 in every status beat. No existing cell is moved, and no path of the
+base gets a deeper cone. The result is in the trial's run record.
+
+12.5 Base layers
+----------------
+
+The base layers of a release are recorded as a digest of every cell's
+name, master, place and orientation, fill included, computed from the
+final DEF by ``scripts/base_digest.py`` into
+``signoff/demb_base.digest``. ``make check-base-digest`` compares a
+rebuilt layout with it and fails on any difference.

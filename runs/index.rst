@@ -40,12 +40,28 @@ too. Area is the standard-cell area without macros.
    15    trial    sign-off subset     +32.1      0         +11.2      0          0      12,545      power_recovery.rst (SDC after parasitics)
    16    8c9ac19  whole sign-off      +32.1      0         +11.2      0          0      12,545      power_recovery.rst (clean checkout)
    17    c983083  release sign-off    +32.1      0         +11.2      0          0      12,545      power_recovery.rst (--release)
+   18    trial    whole sign-off      +29.1      0         +8.8       0          0      12,610      spare_cells.rst (first candidate base)
+   18a   trial    spare trial         -23.8      --        +9.7       --         0      --          spare_cells.rst (first mapping)
+   19a   trial    global route        --         --        --         1          --     --          spare_cells.rst (5 by 3 DSP grid)
+   19b   trial    global route        --         --        --         1          --     --          spare_cells.rst (emptiest place, 4 um)
+   20    trial    final views, GDS    +26.7      0         +9.8       0          0      --          spare_cells.rst (emptiest place, 10 um)
+   20a   trial    spare trial         +13.2      --        +9.8       --         0      --          spare_cells.rst (one queue cluster)
+   20b   trial    clock tree          --         --        --         --         --     --          spare_cells.rst (set 0 tap 15.6 ps off)
+   21    trial    final views, GDS    +22.6      0         +6.7       0          0      --          spare_cells.rst (floorplan check miss)
+   21b   trial    clock tree          --         --        --         --         --     --          spare_cells.rst (set 0 tap 17.3 ps off)
+   22    trial    final views, GDS    +22.0      0         +6.3       0          0      --          spare_cells.rst (joint tap search)
+   22a   trial    spare trial         +22.0      --        +6.3       --         0      --          spare_cells.rst (final mapping)
+   23    def7c54  whole sign-off      +32.1      0         +6.7       0          0      12,728      spare_cells.rst (clean checkout)
    ====  =======  ==================  =========  ========  =========  =========  =====  ==========  ==================================================
 
-Runs 9 to 17 are sign-off's own figures, from extracted
+Runs 9 to 18 and 23 are sign-off's own figures, from extracted
 parasitics at every corner and mode; runs 14 and 15 ran only its power
 and slack checks, on the working tree before the commit of their
-fixes. Runs 11a to 11d were trial grids
+fixes, and run 18 was a whole sign-off of the working tree. Runs 20 to
+22 give the flow's own extracted figures, and the spare trials (18a,
+20a, 22a) the flow timer's design slack after the trial change, on a
+copy of the final layout; their DRC column is the router's marker
+count after the change. Runs 11a to 11d were trial grids
 on the working tree, judged at global or detailed route and not
 committed; their slack is the flow's own after global-route repair. Synthesis slack is the synthesis tool's estimate with ideal clocks and
 wires by fan-out, before any repair. The DRC column of a trial route is

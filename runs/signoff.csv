@@ -1,15 +1,15 @@
 name,figure,value
 demb,bench_samples_per_kcycle,750
-demb,cell_area_um2,12544.9
+demb,cell_area_um2,12727.7
 demb,core_area_um2,35840.1
 demb,die_area_um2,37527.9
 demb,excepted_endpoints,336
 demb,exceptions,14
-demb,hold_slack_ns,0.011188
+demb,hold_slack_ns,0.00673
 demb,max_delays_ns,0.888
 demb,period_ns,0.888
-demb,power_mw,104.183
-demb,setup_slack_ns,0.032091
+demb,power_mw,104.51
+demb,setup_slack_ns,0.032116
 demb,synth_cells,64204
 demb,timed_endpoints,86042
-demb,wire_length_um,394347
+demb,wire_length_um,398748
