@@ -920,4 +920,7 @@ The base layers of a release are recorded as a digest of every cell's
 name, master, place and orientation, fill included, computed from the
 final DEF by ``scripts/base_digest.py`` into
 ``signoff/demb_base.digest``. ``make check-base-digest`` compares a
-rebuilt layout with it and fails on any difference.
+rebuilt layout with it and fails on any difference. From release 1.2
+on, the base's RTL and flow scripts stay as they are, so that make
+rebuilds these base layers, and a metal-only change is a script on the
+base database with its settings in ``eco/``.

@@ -242,3 +242,25 @@ counts four gates against three (three out, one back, against two and
 one), so repair put one more buffer on the address side; it is still
 within five. These figures were read from the reports; the tree's
 change was not analysed further.
+
+6. Release
+==========
+
+At commit abdea60, which adds the recorded figures, the base-layer
+digest of run 23's final DEF and these records, ``signoff run
+signoff/demb.toml --release`` on run 23's build ended ``SIGNOFF PASS
+demb: 29 passed`` with release bars applied (run 24, 24 minutes), the
+record check within 2% of the figures of run 23. In the same checkout
+``make check-base-digest`` passed on run 23's final DEF, and
+``make check-base-digest-negative`` saw the check fail on a copy with
+the first tracker cell one site to the east (logic and whole digests
+differ). The hand-off views were built from the working tree's run 22
+layout, which equals run 23's byte for byte, and read back: 16 port
+figures a corner in each of the router's wrapper and the open timer,
+all within 0.54 ps of the block, and the copy with one arc 3% slower
+failed.
+
+Not run in this release: a simulation or proof of the trial change's
+function (release 1.3 proves it), a route of the trial change with the
+other nets held (release 1.3), and an analysis of which sinks set the
+larger clock skew.
