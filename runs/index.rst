@@ -53,9 +53,10 @@ too. Area is the standard-cell area without macros.
    22a   trial    spare trial         +22.0      --        +6.3       --         0      --          spare_cells.rst (final mapping)
    23    def7c54  whole sign-off      +32.1      0         +6.7       0          0      12,728      spare_cells.rst (clean checkout)
    24    abdea60  release sign-off    +32.1      0         +6.7       0          0      12,728      spare_cells.rst (--release)
+   25    abdea60  whole sign-off      +32.1      0         +6.7       0          0      12,728      spare_cells.rst (clean checkout of the release)
    ====  =======  ==================  =========  ========  =========  =========  =====  ==========  ==================================================
 
-Runs 9 to 18, 23 and 24 are sign-off's own figures, from extracted
+Runs 9 to 18 and 23 to 25 are sign-off's own figures, from extracted
 parasitics at every corner and mode; runs 14 and 15 ran only its power
 and slack checks, on the working tree before the commit of their
 fixes, and run 18 was a whole sign-off of the working tree. Runs 20 to

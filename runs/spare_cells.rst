@@ -260,6 +260,12 @@ figures a corner in each of the router's wrapper and the open timer,
 all within 0.54 ps of the block, and the copy with one arc 3% slower
 failed.
 
+Then ``make signoff`` ran from a clean checkout of abdea60 itself
+(run 25, 42 minutes). Its final DEF equals run 23's byte for byte, the
+command ended ``SIGNOFF PASS demb: 29 passed`` with the record check
+against the figures of run 23, and every own check passed, the
+base-layer check and its failing copy now among them.
+
 Not run in this release: a simulation or proof of the trial change's
 function (release 1.3 proves it), a route of the trial change with the
 other nets held (release 1.3), and an analysis of which sinks set the

@@ -29,11 +29,13 @@ recorded, the base-layer digest with its check in `make signoff`, and
 the records) ended `SIGNOFF PASS` with 28 checks passed in all three
 modes (func, bypass, shift) at every corner, and every own check of
 the project passed on the same final layout and netlist. At abdea60,
-`signoff run --release` ended `SIGNOFF PASS` (run 24), the base-layer
-digest check passed and failed on its copy with one cell moved, and
-the hand-off views were built and read back; `signoff/pending` is
-empty. Releases 1.0 and 1.1 stay buildable from their commits, 841f6cb
-and c983083.
+`signoff run --release` ended `SIGNOFF PASS` (run 24), and `make
+signoff` from a clean checkout of abdea60 itself (run 25) ended
+`SIGNOFF PASS` with 29 checks, the same final layout and every own
+check passed, the base-layer digest check and its failing copy with
+one cell moved among them. The hand-off views were built and read
+back; `signoff/pending` is empty. Releases 1.0 and 1.1 stay buildable
+from their commits, 841f6cb and c983083.
 
 ### Spare cells
 
