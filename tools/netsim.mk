@@ -17,6 +17,9 @@ NETSIM_TOOL   := tests/netsim/netlist_domains.py
 
 NETSIM_RUN = $(SIM) -f tests/netsim/cells.f -nospecify --seed $(NETSIM_SEED)
 
+# Cases of the level under test
+NETSIM_CASES ?= tests/cases
+
 # Faults that each bench must find on a copy of the netlist
 NETSIM_CUT_LINK   ?= $(shell awk '/^chain 9 /{found = 1; next} found && /^  /{count++; if (count == 800) {print $$1; exit}}' $(NETSIM_CHAINS) 2>/dev/null)
 NETSIM_CUT_RESET  ?= u_seq.ack_register$$_SDFF_PP0_
@@ -75,10 +78,10 @@ netsim-reset: $(NETSIM_DIR)/demb.v
 	$(call netsim_bench,reset,$<,tests/netsim/reset_tb.sv,reset_tb,)
 
 netsim-power: $(NETSIM_DIR)/demb.v $(NETSIM_DIR)/domains.svh
-	$(call netsim_bench,power_cycle,$<,tests/netsim/power_tb.sv,power_tb,+test=cycle)
+	$(call netsim_bench,power_cycle,$<,tests/netsim/power_tb.sv,power_tb,+test=cycle +cases=$(NETSIM_CASES))
 
 netsim-loss: $(NETSIM_DIR)/demb.v $(NETSIM_DIR)/domains.svh
-	$(call netsim_bench,power_loss,$<,tests/netsim/power_tb.sv,power_tb,+test=loss)
+	$(call netsim_bench,power_loss,$<,tests/netsim/power_tb.sv,power_tb,+test=loss +cases=$(NETSIM_CASES))
 
 # --------------------------------------------------------------------
 # Fault copies
@@ -111,10 +114,10 @@ netsim-fault-reset: $(NETSIM_DIR)/cut_reset.v
 	$(call netsim_fault,fault_reset,$<,tests/netsim/reset_tb.sv,reset_tb,,pwr_ack unknown)
 
 netsim-fault-power: $(NETSIM_DIR)/open_clamp.v $(NETSIM_DIR)/domains.svh
-	$(call netsim_fault,fault_power,$<,tests/netsim/power_tb.sv,power_tb,+test=cycle +first_fault,always-on flop)
+	$(call netsim_fault,fault_power,$<,tests/netsim/power_tb.sv,power_tb,+test=cycle +first_fault +cases=$(NETSIM_CASES),always-on flop)
 
 netsim-fault-clock: $(NETSIM_DIR)/clock_on.v $(NETSIM_DIR)/domains.svh
-	$(call netsim_fault,fault_clock,$<,tests/netsim/power_tb.sv,power_tb,+test=cycle +first_fault,DSP clock rose in off cycle)
+	$(call netsim_fault,fault_clock,$<,tests/netsim/power_tb.sv,power_tb,+test=cycle +first_fault +cases=$(NETSIM_CASES),DSP clock rose in off cycle)
 
 netsim-faults: netsim-fault-scan netsim-fault-reset netsim-fault-power netsim-fault-clock
 
@@ -125,6 +128,7 @@ netsim-faults: netsim-fault-scan netsim-fault-reset netsim-fault-power netsim-fa
 # One basic record on the DSP path, then idle input: the shortest run
 # of the testbench that carries samples through the transforms
 NETSIM_HANDOFF_TEST ?= idle_end
+NETSIM_HANDOFF_TB   ?= tb/demb_tb.sv
 NETSIM_STUCK_FLOP   ?= u_dsp.u_out.res_data[3]
 
 .PHONY: netsim-handoff netsim-handoff-negative
@@ -132,7 +136,7 @@ NETSIM_STUCK_FLOP   ?= u_dsp.u_out.res_data[3]
 # $(1) log name, $(2) netlist, $(3) test of the exit status and log
 define netsim_handoff
 	@start=$$(date +%s); \
-	$(NETSIM_RUN) $(2) tb/demb_tb.sv --top demb_tb +test=$(NETSIM_HANDOFF_TEST) > $(NETSIM_DIR)/$(1).log 2>&1; \
+	$(NETSIM_RUN) $(2) $(NETSIM_HANDOFF_TB) --top demb_tb +test=$(NETSIM_HANDOFF_TEST) > $(NETSIM_DIR)/$(1).log 2>&1; \
 	status=$$?; \
 	grep -E "^(BENCH|run |slowest status)" $(NETSIM_DIR)/$(1).log | head -8; \
 	echo "$(1): exit $$status, $$(( $$(date +%s) - start )) s"; \
