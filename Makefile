@@ -43,6 +43,7 @@ $(eval $(call content_stamp,place,$(PLACE_FILES)))
 
 include flow/back_end.mk
 include flow/views.mk
+include eco/eco.mk
 
 # --------------------------------------------------------------------
 # Floorplan and placement

@@ -39,7 +39,8 @@ set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] eq "CORE_WELLTAP" || [regexp $added_pattern [$inst getName]]} {
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [lsearch -exact $filler_masters [$master getName]] >= 0
+        || [regexp $added_pattern [$inst getName]]} {
         continue
     }
     set used [expr {$used + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
@@ -230,11 +231,26 @@ if {![file exists $placed_chain_file]} {
 # inputs from the cluster's tie, and the flops are clocked. Every
 # always-on unit has a cluster within 20 um of its centre, each clamp
 # row counted as a unit.
+# A metal-only change names the spares that it wires in its table
+# (SPARE_TABLE). Their inputs must have left the tie.
+set used_spares {}
+if {[info exists ::env(SPARE_TABLE)]} {
+    set handle [open $::env(SPARE_TABLE)]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^spare\s+(\S+)} $line -> name]} {
+            lappend used_spares $name
+        }
+    }
+    close $handle
+    puts "spares: [llength $used_spares] used by the change in $::env(SPARE_TABLE)"
+}
+
 set clusters [dict create]
 foreach inst [$block getInsts] {
     if {![regexp {^spare_(ao|dsp)_(\d+)_(\w+)$} [$inst getName] -> domain number kind]} {
         continue
     }
+    set used [expr {[lsearch -exact $used_spares [$inst getName]] >= 0}]
     set in_dsp [expr {[$inst getGroup] ne "NULL"}]
     if {$in_dsp != ($domain eq "dsp")} {
         miss "spare [$inst getName] lies in the other domain"
@@ -246,7 +262,11 @@ foreach inst [$block getInsts] {
         set net  [$iterm getNet]
         set name [expr {$net eq "NULL" ? "" : [$net getName]}]
         set pin  [[$iterm getMTerm] getName]
-        if {$pin eq "CLK" ? [clock_port $net] eq "" : $name ne "spare_${domain}_${number}_tie"} {
+        if {$used} {
+            if {$name eq "" || $name eq "spare_${domain}_${number}_tie"} {
+                miss "used spare [$inst getName]/$pin on '$name'"
+            }
+        } elseif {$pin eq "CLK" ? [clock_port $net] eq "" : $name ne "spare_${domain}_${number}_tie"} {
             miss "spare [$inst getName]/$pin on '$name'"
         }
     }
@@ -320,6 +340,9 @@ set top_level [[[ord::get_db_tech] findLayer $signal_layer_top] getRoutingLevel]
 if {$top_level > [[[ord::get_db_tech] findLayer M7] getRoutingLevel]} {
     miss "signal layers reach $signal_layer_top"
 }
+set shape  [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+set routed_nets 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
@@ -328,13 +351,22 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} {
         continue
     }
-    foreach shape [$wire getGeometry] {
-        if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
+    incr routed_nets
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via   [$shape getTechVia]
+            set layer [expr {$via ne "NULL" ? [$via getTopLayer] : [[$shape getVia] getTopLayer]}]
+        } else {
+            set layer [$shape getTechLayer]
+        }
+        if {[$layer getRoutingLevel] > $top_level} {
             miss "net [$net getName] above $signal_layer_top"
             break
         }
     }
 }
+puts "routing: $routed_nets routed signal nets checked against $signal_layer_top"
 
 puts "check_floorplan: $misses misses"
 if {$misses > 0} {

@@ -146,7 +146,9 @@ module power_tb;
         int    input_count;
         int    expect_count;
 
-        folder = {"tests/cases/", name, "/"};
+        if (!$value$plusargs("cases=%s", folder))
+            folder = "tests/cases";
+        folder = {folder, "/", name, "/"};
         case_count[0] = 32'hx;
         $readmemh({folder, "count.hex"}, case_count);
         if ($isunknown(case_count[0]))
