@@ -146,7 +146,9 @@ early: $(RESULTS)/3_place.def
 # The model and its cases, the bench on the RTL with coverage and
 # mutants, the flow through placement with its own fault checks,
 # equivalence of the placed netlist, early sign-off on the placed
-# layout, and the floorplan rules.
+# layout, and the floorplan rules. Then the patched copy of release
+# 1.3: its cases against the base's, and its bench, coverage and
+# mutants.
 ci:
 	python3 model/selfcheck.py
 	python3 model/gen_cases.py --check
@@ -155,15 +157,19 @@ ci:
 	$(MAKE) check-floorplan check-floorplan-negative check-floorplan-spares-negative
 	$(MAKE) equivalence
 	$(MAKE) early
+	$(MAKE) eco-source eco-case-diff eco-case-diff-negative
+	signoff run signoff/demb_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco1
 
 # --------------------------------------------------------------------
 # Sign-off
 # --------------------------------------------------------------------
 
-# The whole level from the checkout to GDS, the sign-off command on it,
-# then the project's own checks of what the command does not measure,
-# and the final layout against the recorded base layers. Every step
-# runs, and the target fails if any of them failed.
+# Both levels from the checkout to GDS: the base with the sign-off
+# command, the project's own checks of what the command does not
+# measure and its final layout against the recorded base layers, then
+# the metal-only change on that layout as level demb_eco1, with the
+# command and every own check on its own layout. Every step runs, and
+# the target fails if any of them failed.
 OWN_CHECKS := check-floorplan check-clocks check-slvt check-coef-read netsim \
               check-base-digest check-base-digest-negative
 
@@ -177,4 +183,6 @@ signoff: $(RESULTS)/6_final.gds signoff/demb.power.toml
 	@status=0; \
 	signoff run signoff/demb.toml $(SIGNOFF_FLAGS) --out build/signoff/demb || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) -j $(CHECK_JOBS) $$check NETSIM_STAGE=6_final || status=1; done; \
+	$(MAKE) eco1-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
+	$(MAKE) eco1-checks || status=1; \
 	exit $$status

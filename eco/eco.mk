@@ -7,12 +7,13 @@ ECO_RESULTS := build/eco1
 ECO_SOURCE  := $(ECO_RESULTS)/src
 ECO_SYNTH   := $(ECO_RESULTS)/synth
 ECO_TABLE   := eco/change.tsv
+PYTHON_EXE  ?= python3
 
 # Applied in this order to a copy of the checkout's sources
 ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch)
 
 .PHONY: eco-source eco-synth eco1 eco1-gds eco-mask-list eco-table-negative eco1-checks \
-        eco1-check-floorplan eco1-signoff
+        eco1-check-floorplan eco1-signoff eco-mask-list-negative views-eco1
 
 -include eco/tests.mk
 
@@ -132,9 +133,15 @@ eco1-check-floorplan: $(ECO_RESULTS)/6_final.def
 
 ECO_OWN_CHECKS := eco1-check-floorplan check-clocks check-slvt check-coef-read netsim
 
+# Checks of the change itself: its cases, bench, table and mask list,
+# each with the copy on which it must fail
+ECO_CHANGE_CHECKS := eco-case-diff eco-case-diff-negative eco-bench eco-bench-base-negative \
+                     eco-table-negative eco-mask-list eco-mask-list-negative
+
 # Every step runs, and the target fails if any of them failed
 eco1-checks: eco1 eco-source
 	@status=0; \
+	for check in $(ECO_CHANGE_CHECKS); do $(MAKE) $$check || status=1; done; \
 	for check in $(ECO_OWN_CHECKS); do $(MAKE) -j $(CHECK_JOBS) $$check $(ECO_CHECK_VARS) || status=1; done; \
 	exit $$status
 
@@ -144,3 +151,23 @@ eco1-checks: eco1 eco-source
 
 eco1-signoff: eco1 eco-synth eco-source
 	signoff run signoff/demb_eco1.toml $(SIGNOFF_FLAGS) --out build/signoff/demb_eco1
+
+# The list must fail on a copy of the change with one M8 box added,
+# naming M8
+eco-mask-list-negative: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds scripts/mask_list.py
+	@mkdir -p $(ECO_RESULTS)/mask_negative
+	$(PYTHON_EXE) tests/eco/gds_add_shape.py $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/mask_negative/6_final.gds 80/0 100.0,100.0,100.5,100.1
+	$(PYTHON_EXE) scripts/mask_list.py $(RESULTS)/6_final.gds $(ECO_RESULTS)/mask_negative/6_final.gds \
+	    --out $(ECO_RESULTS)/mask_negative/mask_list.txt > $(ECO_RESULTS)/mask_negative/mask_list.log 2>&1; status=$$?; \
+	    grep -E "FAIL" $(ECO_RESULTS)/mask_negative/mask_list.log; \
+	    test $$status -eq 1 && grep -q "^FAIL.*80/0" $(ECO_RESULTS)/mask_negative/mask_list.txt
+
+# --------------------------------------------------------------------
+# Hand-off views of the block as it ships after the change
+# --------------------------------------------------------------------
+
+ECO_VIEWS_VARS := VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_DIR=build/views-eco1 VIEWS_WORK=build/views-eco1-work \
+                  VIEWS_NETSIM="$(MAKE) netsim-handoff $(ECO_CHECK_VARS)"
+
+views-eco1: eco1 eco-source
+	$(MAKE) views views-check $(ECO_VIEWS_VARS)
