@@ -22,7 +22,8 @@ and of the runs that closed it. Items R-25 to R-29 come from the review of the
 release 1.1 plan for power and area recovery, and R-30 to R-34 from
 the analysis and runs of that release. Items R-35 to R-39 come from the
 review of the spare-cell and metal-only change plan (releases 1.2 and
-1.3), and R-40 to R-42 from the trial and runs of release 1.2.
+1.3), R-40 to R-42 from the trial and runs of release 1.2, and R-43 to
+R-45 from the runs of release 1.3.
 
 2. Findings
 ===========
@@ -343,7 +344,11 @@ The findings and their fixes are listed below.
        script checks each spare's master and place before wiring it.
        The base's flow scripts stay as they are after release 1.2.
      - ``make check-base-digest`` and its failing copy with one cell
-       moved (release 1.2); the ECO level's start check in release 1.3.
+       moved (release 1.2). Release 1.3: the ECO stage checks the base
+       layout of its own build against the digest before it starts
+       (runs 26 and 27), and ``make eco-table-negative`` shows the
+       script stopping on a table that names a spare of the wrong
+       master.
    * - R-38
      - The clock, SLVT, coefficient-read, floorplan and netlist
        simulation targets read the base's build folder, so an always-on
@@ -352,7 +357,11 @@ The findings and their fixes are listed below.
      - serious
      - Every own check runs at each level on that level's own final
        layout, netlist, parasitics and chain file.
-     - The own checks of the ECO level in release 1.3.
+     - ``make eco1-checks`` in release 1.3 (runs 26 and 27): floorplan
+       rules, clocks over every sink, SLVT, coefficient read, and the
+       scan, reset, power-cycle and rail-loss simulations with their
+       fault copies, on ``build/eco1``'s own layout, netlist, SPEF,
+       chain file and cases.
    * - R-39
      - An incremental detailed route also moves neighbouring nets and
        the clock trunk, so untouched sinks change and upper-metal masks
@@ -361,9 +370,11 @@ The findings and their fixes are listed below.
      - The changed nets are routed in a scratch session with every other
        net held, and spliced in; the ECO level's frozen table keeps the
        upper metal and its vias.
-     - Sign-off's frozen check on the ECO level and the mask list of
-       release 1.3. The trial of release 1.2 used an incremental route
-       and says so.
+     - Sign-off's frozen check on level demb_eco1 (runs 26 and 27:
+       ports, pins, outline, base layers, clock tree, V7 to M9
+       unchanged, 36 nets rerouted) and the mask list (M2 to M5 and V1
+       to V4 changed, every base layer the same). The trial of release
+       1.2 used an incremental route and says so.
    * - R-40
      - The trial's first mappings put the change's last two gates after
        the gate that drives the staged bit 21, and loaded the head
@@ -402,3 +413,34 @@ The findings and their fixes are listed below.
        of the two is tried. Spare flops stay out of the mean, since they
        exchange no data with the macros.
      - Clock tree stage of run 22: set 0 at -4.7 ps.
+   * - R-43
+     - The plan adds a test of bit 21 to the bench, which already has
+       the twelve runs that sign-off allows for one bench, so level
+       demb_eco1's design check fails with a thirteenth run.
+     - moderate
+     - The patched bench takes ``+also=NAME`` and runs set_status after
+       coef_race in one run. The base's twelve tests all still run.
+     - Design and bench checks of level demb_eco1 (runs 26 and 27);
+       ``make eco-bench`` and ``make eco-bench-base-negative``.
+   * - R-44
+     - The floorplan check had only read placed layouts. On the routed
+       layout of the ECO level it counted fill into utilization
+       (91.22%), failed every spare input that the change had taken
+       off its tie, and stopped in its routing-layer step on a call that
+       the database does not have.
+     - moderate
+     - Fill is left out of utilization, a spare that the change table
+       names must have left its tie, and the routing layers are read
+       shape by shape from each net's wire.
+     - ``make eco1-check-floorplan`` (runs 26 and 27: 53.17%, 16 spares
+       used, 77,647 routed nets on M7 or below).
+   * - R-45
+     - The tie nets of the three clusters keep their wires to the
+       spare inputs that the change takes, and those wires would short
+       the new nets at the pins.
+     - serious
+     - The tie net of every cluster whose spare inputs change is
+       rerouted with the touched nets, so 36 nets are routed and the
+       goal on rerouted nets is 36.
+     - Router markers (0) and sign-off's frozen, drc and lvs checks of
+       level demb_eco1 (run 27).

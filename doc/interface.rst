@@ -132,10 +132,18 @@ beat.
    18     power_lost      the DSP supply was lost, some results are missing
    19     malformed       a beat was discarded inside this record
    20     dsp             1 if the record took the DSP path, 0 for the bypass
-   23:21  reserved        0
+   21     set             coefficient set of a DSP record (header bit 16), 0 for
+                          a bypass record (release 1.3)
+   23:22  reserved        0
    30:24  record          the record number from the header
    31     reserved        0
    =====  ==============  =========================================================
+
+Bit 21 is driven from release 1.3 (level ``demb_eco1``) on. Release
+1.2 (level ``demb``) drives 0 there, so a waveform processor that must
+work with both reads the set only where the block's release is known.
+A record with L = 0 takes the bypass path and reports 0 in bit 21
+whatever set its header names.
 
 With ``out_ready`` high, the status beat of a DSP record leaves within
 4,000 clk_eng cycles of the record's last sample beat, and that of a
