@@ -19,7 +19,7 @@ export LAYOUT_THREADS := $(TOOL_THREADS)
         spare-trial base-digest check-base-digest check-base-digest-negative
 .DEFAULT_GOAL := all
 
-all: gds check-floorplan signoff/demb.power.toml
+all: gds check-floorplan signoff/demb.power.toml eco1 eco-synth eco-mask-list
 
 # --------------------------------------------------------------------
 # Content stamps
