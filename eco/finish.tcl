@@ -70,13 +70,11 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "eco: $step [llength $used_spares] spares drive a net"
+# The base is timed through the two gates whose inputs the change taps
 if {$base_step} {
-    set used_spares {}
-    foreach {name pin} {u_track._1630_ Y u_track._1679_ Y} {
-        lappend used_spares $name
-    }
+    set used_spares {u_track._1630_ u_track._1679_}
 }
+puts "eco: $step timed through [llength $used_spares] cells"
 
 set faults 0
 foreach {corner kind label} {slow max setup fast min hold slow min hold fast max setup} {
@@ -112,7 +110,9 @@ puts [format "hold: %s %.1f ps (func, extracted)" $step [expr {1e12 * [sta::wors
 # --------------------------------------------------------------------
 
 # Extracted as the own clock check extracts a layout without them: the
-# via resistance of the platform's RC file, every net at full detail
+# via resistance of the platform's RC file, every net at full detail.
+# The open timer's extraction of the same wires, which the check makes
+# for the base, reads clk_eng insertion 1.6 ps longer.
 if {!$base_step} {
     source [file join $platform_dir setRC.tcl]
     extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
