@@ -189,6 +189,13 @@ four survivors of release 1.2 can be seen at the ports:
 
 These are arguments backed by random side-by-side runs, not proofs.
 
+The release commit 79d7204 adds these figures to ``runs/signoff.csv``.
+``make signoff SIGNOFF_FLAGS=--release TOOL_THREADS=8`` from a clean
+checkout of it (run 28, 77 min) ended ``SIGNOFF PASS demb: 29 passed``
+and ``SIGNOFF PASS demb_eco1: 30 passed``, both marked release with the
+record check among them, with the same final DEF of both levels as run
+27, and every own check of both levels passed.
+
 6. Not checked
 ==============
 

@@ -56,12 +56,13 @@ too. Area is the standard-cell area without macros.
    25    abdea60  whole sign-off      +32.1      0         +6.7       0          0      12,728      spare_cells.rst (clean checkout of the release)
    26    be24186  ECO, logic checks   +20.1      0         +6.4       0          0      --          eco_change.rst (change on the working build)
    27    e1cf0c0  whole sign-off      +32.1      0         +7.1       0          0      12,728      eco_change.rst (clean checkout, both levels)
+   28    79d7204  release sign-off    +32.1      0         +7.1       0          0      12,728      eco_change.rst (clean checkout, --release, both levels)
    ====  =======  ==================  =========  ========  =========  =========  =====  ==========  ==================================================
 
-Runs 26 and 27 are release 1.3's metal-only change, level demb_eco1;
+Runs 26 to 28 are release 1.3's metal-only change, level demb_eco1;
 run 26 gives the flow timer's figures after the change and ran
 sign-off's lock, design, structure, crossings, equiv, rtl and frozen
-checks only, and run 27 gives sign-off's figures of level demb_eco1
+checks only, and runs 27 and 28 give sign-off's figures of level demb_eco1
 (its base, level demb, read the same as run 23). Runs 9 to 18 and 23 to 25 are sign-off's own figures, from extracted
 parasitics at every corner and mode; runs 14 and 15 ran only its power
 and slack checks, on the working tree before the commit of their
