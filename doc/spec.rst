@@ -935,7 +935,8 @@ Release 1.3 drives status beat bit 21 with the coefficient set of a
 DSP record and 0 for a bypass record, so that the waveform processor
 can tell which fixture calibration produced a record (Interface
 Specification, section 3). In the tracker the bit is entry_set at the
-head pointer, gated by head_dsp. No register is added. The change is
+head pointer, gated by head_dsp. No register is added. Release 1.2
+drives 0 in bit 21, and bits 23:22 stay reserved and 0. The change is
 made in metal on the base layers of release 1.2, which stay as they
 are.
 
