@@ -16,10 +16,10 @@ export LAYOUT_THREADS := $(TOOL_THREADS)
 .DELETE_ON_ERROR:
 
 .PHONY: all ci signoff floorplan place trial-route check-floorplan check-floorplan-negative check-floorplan-spares-negative picture early content-force \
-        spare-trial base-digest check-base-digest check-base-digest-negative
+        base-digest check-base-digest check-base-digest-negative
 .DEFAULT_GOAL := all
 
-all: gds check-floorplan signoff/demb.power.toml eco1 eco-synth eco-mask-list
+all: gds check-floorplan signoff/demb.power.toml
 
 # --------------------------------------------------------------------
 # Content stamps
@@ -43,7 +43,6 @@ $(eval $(call content_stamp,place,$(PLACE_FILES)))
 
 include flow/back_end.mk
 include flow/views.mk
-include eco/eco.mk
 
 # --------------------------------------------------------------------
 # Floorplan and placement
@@ -98,21 +97,8 @@ check-floorplan-spares-negative: $(RESULTS)/3_place.def
 	    grep -q '^MISS no always-on spare cluster within 20 um of u_track' $(RESULTS)/check_floorplan_spares.log && test $$status -ne 0
 
 # --------------------------------------------------------------------
-# Spare-cell trial and base layers
+# Base layers
 # --------------------------------------------------------------------
-
-# The first metal-only change mapped onto the spares of a copy of the
-# final layout, in a scratch folder
-SPARE_TRIAL_DIR ?= build/spare_trial
-
-spare-trial: $(RESULTS)/6_final.odb scripts/spare_trial.tcl
-	@mkdir -p $(SPARE_TRIAL_DIR)
-	TRIAL_STEP=base $(PNR) -exit scripts/spare_trial.tcl > $(SPARE_TRIAL_DIR)/base.log 2>&1 \
-	    || { tail -20 $(SPARE_TRIAL_DIR)/base.log; exit 1; }
-	TRIAL_DIR=$(SPARE_TRIAL_DIR) $(PNR) -exit scripts/spare_trial.tcl > $(SPARE_TRIAL_DIR)/trial.log 2>&1 \
-	    || { tail -20 $(SPARE_TRIAL_DIR)/trial.log; exit 1; }
-	@grep -E "^trial: base" $(SPARE_TRIAL_DIR)/base.log
-	@grep -E "^trial:" $(SPARE_TRIAL_DIR)/trial.log
 
 # Every cell's name, master, place and orientation, fill included
 BASE_DIGEST ?= signoff/demb_base.digest
@@ -146,9 +132,7 @@ early: $(RESULTS)/3_place.def
 # The model and its cases, the bench on the RTL with coverage and
 # mutants, the flow through placement with its own fault checks,
 # equivalence of the placed netlist, early sign-off on the placed
-# layout, and the floorplan rules. Then the patched copy of release
-# 1.3: its cases against the base's, and its bench, coverage and
-# mutants.
+# layout, and the floorplan rules.
 ci:
 	python3 model/selfcheck.py
 	python3 model/gen_cases.py --check
@@ -157,21 +141,15 @@ ci:
 	$(MAKE) check-floorplan check-floorplan-negative check-floorplan-spares-negative
 	$(MAKE) equivalence
 	$(MAKE) early
-	$(MAKE) eco-source eco-case-diff eco-case-diff-negative
-	signoff run signoff/demb_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco1
 
 # --------------------------------------------------------------------
 # Sign-off
 # --------------------------------------------------------------------
 
-# Both levels from the checkout to GDS: the base with the sign-off
-# command, the project's own checks of what the command does not
-# measure and its final layout against the recorded base layers, then
-# the metal-only change on that layout as level demb_eco1, with the
-# command and every own check on its own layout. Every step runs, and
-# the target fails if any of them failed.
-OWN_CHECKS := check-floorplan check-clocks check-slvt check-coef-read netsim \
-              check-base-digest check-base-digest-negative
+# The block from the checkout to GDS, the sign-off command, and the
+# project's own checks of what the command does not measure. Every step
+# runs, and the target fails if any of them failed.
+OWN_CHECKS := check-floorplan check-clocks check-slvt check-coef-read netsim
 
 # --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_FLAGS ?=
@@ -183,6 +161,4 @@ signoff: $(RESULTS)/6_final.gds signoff/demb.power.toml
 	@status=0; \
 	signoff run signoff/demb.toml $(SIGNOFF_FLAGS) --out build/signoff/demb || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) -j $(CHECK_JOBS) $$check NETSIM_STAGE=6_final || status=1; done; \
-	$(MAKE) eco1-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
-	$(MAKE) eco1-checks || status=1; \
 	exit $$status

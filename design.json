@@ -19,7 +19,7 @@
       "+test=backpressure",
       "+test=gaps",
       "+test=idle_end",
-      "+test=coef_race",
+      "+test=coef_race +also=set_status",
       "+test=packets",
       "+test=bypass",
       "+test=power",

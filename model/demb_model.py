@@ -34,6 +34,7 @@ FLAG_CFG_REJECTED = 1 << 17
 FLAG_POWER_LOST = 1 << 18
 FLAG_MALFORMED = 1 << 19
 FLAG_DSP = 1 << 20
+FLAG_SET = 1 << 21
 
 # Frame descriptor
 DESC_FLUSH = 1 << 12
@@ -374,10 +375,12 @@ def bypass_results(leg_a, leg_b):
     return [result_beat((a - b) * 8, (a + b) * 4) for a, b in zip(leg_a, leg_b)]
 
 
-def status_beat(number, dsp, flags=0):
+def status_beat(number, dsp, flags=0, coef_set=0):
     word = STATUS_MARKER | flags | ((number & 0x7F) << 24)
     if dsp:
         word |= FLAG_DSP
+        if coef_set:
+            word |= FLAG_SET
     return word
 
 
@@ -504,7 +507,7 @@ class Engine:
         if self.cfg_error:
             flags |= FLAG_CFG_ERROR
             self.cfg_error = False
-        self.output.append(status_beat(record.number, record.dsp, flags))
+        self.output.append(status_beat(record.number, record.dsp, flags, record.coef_set))
         self.closed_records += 1
 
     def config_header(self, first_bin, coef_set):

@@ -236,6 +236,28 @@ def case_power_off():
     return beats, False
 
 
+def case_set_status():
+    # Record 41 has no samples, so it takes the bypass although the DSP
+    # is on. Set 1 is reloaded while record 42 runs on set 0, and records
+    # 43 and 44 change sets from one record to the next.
+    beats = load(0, fixture_coefficients("main"))
+    beats += load(1, fixture_coefficients("other"))
+    beats += record(901, 450, 1, 40)
+    beats += record(902, 0, 1, 41)
+    beats += record(903, 400, 0, 42)
+    beats += load(1, fixture_coefficients("late"))
+    beats += record(904, 320, 1, 43)
+    beats += record(905, 385, 0, 44)
+    return beats, True
+
+
+def case_set_bypass():
+    beats = record(911, 300, 1, 46)
+    beats += record(912, 0, 1, 47)
+    beats += record(913, 64, 0, 48)
+    return beats, False
+
+
 CASES = {
     "workload": case_workload,
     "basic": case_basic,
@@ -245,6 +267,8 @@ CASES = {
     "bypass": case_bypass,
     "power_on": case_power_on,
     "power_off": case_power_off,
+    "set_status": case_set_status,
+    "set_bypass": case_set_bypass,
 }
 
 

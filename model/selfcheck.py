@@ -188,6 +188,12 @@ def check_packets(checker):
     checker.expect("packet words", output == expected,
                    " ".join(f"{word:08x}" for word in output))
 
+    # Bit 21 carries the set of a DSP record only
+    words = [model.status_beat(7, True, 0, 1), model.status_beat(7, True, 0, 0),
+             model.status_beat(7, False, 0, 1)]
+    checker.expect("status set bit", words == [0x07308000, 0x07108000, 0x07008000],
+                   " ".join(f"{word:08x}" for word in words))
+
 
 FAULTS = ("twiddle", "bypass")
 

@@ -12,6 +12,32 @@ synth = "build/demb/1_synth.v"
 def   = "build/demb/6_final.def"
 gds   = "build/demb/6_final.gds"
 
+# Release 2.0 goals: power, size and area no worse than release 1.3,
+# the floors kept since release 1.1, and the port skew at clk_eng
+[[goal]]
+figure = "power_mw"
+max    = 104.51
+
+[[goal]]
+figure = "placed_cells"
+max    = 73091
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 12728
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.003
+
+[[goal]]
+figure = "port_skew_ns"
+max    = 0.020
+
 # Modes
 [[mode]]
 name = "func"
