@@ -133,15 +133,17 @@ beat.
    19     malformed       a beat was discarded inside this record
    20     dsp             1 if the record took the DSP path, 0 for the bypass
    21     set             coefficient set of a DSP record (header bit 16), 0 for
-                          a bypass record (release 1.3)
+                          a bypass record
    23:22  reserved        0
    30:24  record          the record number from the header
    31     reserved        0
    =====  ==============  =========================================================
 
-Bit 21 is driven from release 1.3 (level ``demb_eco1``) on. Release
-1.2 (level ``demb``) drives 0 there, so a waveform processor that must
-work with both reads the set only where the block's release is known.
+Bit 21 is part of the design from release 2.0 on. Release 1.3 carries
+it by a metal-only change on the base layers of release 1.2, with the
+same function, and release 1.2 drives 0 there, so a waveform processor
+that must work with release 1.2 reads the set only where the block's
+release is known.
 A record with L = 0 takes the bypass path and reports 0 in bit 21
 whatever set its header names.
 

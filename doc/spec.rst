@@ -899,19 +899,14 @@ flops are on no scan chain.
 12.4 Sizing by the first change
 -------------------------------
 
-Status beat bit 21 becomes the coefficient set of a DSP record (0 for
-a bypass record) in release 1.3 (section 13): entry_set at the head
-pointer, gated by head_dsp, for status beats only. The always-on mix and the clusters at
-the tracker were sized by mapping this change onto the spares of a
-candidate base, routing it and timing it at both corners
-(``make spare-trial``). The mapping uses 16 spares: six inverters (the
-head pointer in both polarities, buffered so that each pointer register
-sees one more input), seven AOI22 (the multiplexer, its polarity
-alternating by level), one NAND3 (send_status, head_dsp and the
-selected set) and two NAND2 that OR the result into both inputs of the
-bypass product of the gate that drives the staged write data, which is
-0 in every status beat. No existing cell is moved, and no path of the
-base gets a deeper cone. The result is in the trial's run record.
+The always-on mix and the clusters at the tracker were sized in
+release 1.2 by mapping the change of section 13 onto the spares of a
+candidate base, routing it and timing it at both corners. The mapping
+used 16 spares: six inverters, seven AOI22, one NAND3 and two NAND2,
+with no existing cell moved and no path of the base given a deeper
+cone. The four clusters at the tracker hold that change twice, and the
+mix stays as sized from release 2.0 on, where the change is part of
+the RTL and the spares are free for the next one.
 
 12.5 Base layers
 ----------------
@@ -920,102 +915,34 @@ The base layers of a release are recorded as a digest of every cell's
 name, master, place and orientation, fill included, computed from the
 final DEF by ``scripts/base_digest.py`` into
 ``signoff/demb_base.digest``. ``make check-base-digest`` compares a
-rebuilt layout with it and fails on any difference. From release 1.2
-on, the base's RTL and flow scripts stay as they are, so that make
-rebuilds these base layers, and a metal-only change is a script on the
-base database with its settings in ``eco/``.
+rebuilt layout with it and fails on any difference, and
+``make check-base-digest-negative`` shows that it fails on a copy with
+one cell moved. The digest of release 2.0 is recorded at its release,
+for the next metal-only change. Once such a change is planned, the
+base's RTL and layout inputs stay as released, so that make rebuilds
+these base layers, and the change is a script on the base database.
 
-13. Metal-only change (release 1.3)
-===================================
+13. Coefficient-set status bit
+==============================
 
-13.1 Change
------------
-
-Release 1.3 drives status beat bit 21 with the coefficient set of a
-DSP record and 0 for a bypass record, so that the waveform processor
-can tell which fixture calibration produced a record (Interface
-Specification, section 3). In the tracker the bit is entry_set at the
-head pointer, gated by head_dsp. No register is added. Release 1.2
-drives 0 in bit 21, and bits 23:22 stay reserved and 0. The change is
-made in metal on the base layers of release 1.2, which stay as they
-are.
-
-13.2 Patched sources
---------------------
-
-The RTL, the model, the case generator and the testbench of release
-1.2 stay unchanged in the checkout. Their change is the set of patches
-in ``eco/``, which make applies to a copy in ``build/eco1/src``. The
-copy's cases are written again by its own model. In the existing cases
-only bit 21 of the status beats of DSP records on set 1 changes (one
-beat in coef_race, one in malformed), and ``make eco-case-diff`` shows
-that nothing else differs. Two new cases alternate DSP records on
-both sets with bypass records, one of them with L = 0 and a header on
-set 1, and reload the standby set between records. The patched
-testbench runs them after coef_race in one run (``+also=set_status``,
+Status beat bit 21 carries the coefficient set of a DSP record and 0
+for a bypass record, so that the waveform processor can tell which
+fixture calibration produced a record (Interface Specification,
+section 3). In the tracker the bit is entry_set at the head pointer,
+gated by head_dsp, with no register added. Bits 23:22 stay reserved
+and 0. In the cases of release 1.2 only bit 21 of the status beats of
+DSP records on set 1 changes (one beat in coef_race, one in
+malformed). The set_status and set_bypass cases alternate DSP records
+on both sets with bypass records, one of them with L = 0 and a header
+on set 1, and reload the standby set between records. The testbench
+runs set_status after coef_race in one run (``+also=set_status``,
 since sign-off allows twelve runs) and checks bit 21 of every status
-beat against the set and path of its record. The copy's RTL is
-synthesized with the base's synthesis script, unchanged, and that
-netlist is the reference of the level's equivalence check.
+beat against the set and path of its record.
 
-13.3 Mapping
-------------
-
-The change is mapped onto 16 always-on spares of clusters 16, 17
-(record queue) and 18 (output multiplexer) as in the trial of section
-12.4. The table ``eco/change.tsv`` names each spare with its master,
-its place and the net of each pin, each tapped net of the base by the
-name that the base netlist gives it with the pin that identifies it,
-and the two rewired inputs of the gate that drives the staged bit 21.
-The script checks every spare's master, place, tied inputs and open
-outputs, every tap and every rewired pin before it wires anything, and
-stops with the spare's name on the first mismatch. The cells used are
-listed below.
-
-.. table:: Spares of the change
-
-   =======================  ==========  ==============================================
-   Cells                    Master      Function
-   =======================  ==========  ==============================================
-   spare_ao_16_inva..c      INVx2       head pointer from the registers' QN
-   spare_ao_17_inva..c      INVx2       head pointer, inverted
-   spare_ao_16_aoi22a..d    AOI22xp5    entry_set multiplexer, first level
-   spare_ao_17_aoi22a..b    AOI22xp5    second level
-   spare_ao_17_aoi22c       AOI22xp5    third level, the head's set
-   spare_ao_17_nand3        NAND3xp33   send_status, head_dsp and the set
-   spare_ao_18_nand2a..b    NAND2xp5    OR into both bypass inputs of u_track._1630_
-   =======================  ==========  ==============================================
-
-The change touches 36 nets: 16 new nets, 15 tapped nets of the base,
-the two nets that leave the rewired pins, and the tie nets of the three
-clusters, whose used inputs leave the tie.
-
-13.4 Routing
-------------
-
-Only the touched nets are routed. Their wires are removed, and in a
-scratch session read from the DEF every other wired net becomes
-special, with each of its shapes as a special wire, so the router
-treats it as fixed metal and cannot move it. The routed nets are then
-spliced into the patched DEF in place of their unrouted entries. No
-cell is placed, moved, removed or resized, fill stays, and V7 to M9
-are untouched. The base's final layout of the same build must match
-the recorded base layers (section 12.5) before the change starts.
-
-13.5 Level demb_eco1
---------------------
-
-The change is signed off as its own level, ``signoff/demb_eco1.toml``:
-the base's limits, the locked frozen table (ports, pins, outline, base
-layers, clock tree, and layers V7, M8, V8 and M9 unchanged from the
-base's final layout of the same build), release 1.1's bounds on power,
-placed cells and cell area, and at most 36 rerouted nets. Sign-off's
-equivalence and RTL checks compare the patched layout with the copy's
-synthesis and RTL. Every own check of section 11 and of the base (the
-floorplan rules, clocks over every sink, SLVT, the coefficient read,
-and the scan, reset, power-cycle and rail-loss simulations with their
-fault copies) runs on this level's own final layout, netlist,
-parasitics, chain file and cases. The mask list compares the GDS of
-both levels layer by layer and fails where a layer outside M1 to M7
-and V1 to V6 differs.
-
+The bit is part of the RTL, the model and the cases from release 2.0
+on. Release 1.3 made the same change in metal on the base layers of
+release 1.2: 16 always-on spares wired through 36 nets, routed with
+every other net held, and signed off as a level of its own with its
+frozen base layers (the run record of that change gives the mapping
+and figures). Release 1.2 drives 0 in bit 21. Each of these releases
+is rebuilt from its own commit, as the README describes.
