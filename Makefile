@@ -16,7 +16,7 @@ export LAYOUT_THREADS := $(TOOL_THREADS)
 .DELETE_ON_ERROR:
 
 .PHONY: all ci signoff floorplan place trial-route check-floorplan check-floorplan-negative check-floorplan-spares-negative picture early content-force \
-        base-digest check-base-digest check-base-digest-negative
+        check-pins check-pins-negative base-digest check-base-digest check-base-digest-negative
 .DEFAULT_GOAL := all
 
 all: gds check-floorplan signoff/demb.power.toml
@@ -35,7 +35,7 @@ $(STAMPS)/$(1).sha256: content-force $(2)
 endef
 
 FLOW_COMMON     := flow/config.tcl flow/supplies.tcl constraints/demb_func.sdc constraints/demb_common.tcl
-FLOORPLAN_FILES := $(RESULTS)/1_synth.v flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_COMMON)
+FLOORPLAN_FILES := $(RESULTS)/1_synth.v flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/pins.txt $(FLOW_COMMON)
 PLACE_FILES     := $(RESULTS)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(FLOW_COMMON)
 
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_FILES)))
@@ -96,6 +96,20 @@ check-floorplan-spares-negative: $(RESULTS)/3_place.def
 	    grep -E '^MISS' $(RESULTS)/check_floorplan_spares.log | head -5; \
 	    grep -q '^MISS no always-on spare cluster within 20 um of u_track' $(RESULTS)/check_floorplan_spares.log && test $$status -ne 0
 
+# Every signal pin's shape against the released pins, on the latest
+# layout stage
+PIN_LAYOUT = $(firstword $(wildcard $(addprefix $(RESULTS)/,6_final.def 3_place.def)))
+
+check-pins:
+	python3 scripts/pin_table.py --compare flow/pins.txt $(PIN_LAYOUT)
+
+# The check must fail on this copy, whose clk_wfm pin stands one track
+# higher
+check-pins-negative:
+	perl -0pe 's/(- clk_wfm \+ NET clk_wfm .*?PLACED \( \d+ )(\d+)/$$1 . ($$2 + 48)/se' $(PIN_LAYOUT) > $(RESULTS)/pins_moved.def
+	! cmp -s $(PIN_LAYOUT) $(RESULTS)/pins_moved.def
+	! python3 scripts/pin_table.py --compare flow/pins.txt $(RESULTS)/pins_moved.def
+
 # --------------------------------------------------------------------
 # Base layers
 # --------------------------------------------------------------------
@@ -138,7 +152,7 @@ ci:
 	python3 model/gen_cases.py --check
 	signoff run signoff/demb.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) place
-	$(MAKE) check-floorplan check-floorplan-negative check-floorplan-spares-negative
+	$(MAKE) check-floorplan check-floorplan-negative check-floorplan-spares-negative check-pins check-pins-negative
 	$(MAKE) equivalence
 	$(MAKE) early
 
@@ -149,7 +163,7 @@ ci:
 # The block from the checkout to GDS, the sign-off command, and the
 # project's own checks of what the command does not measure. Every step
 # runs, and the target fails if any of them failed.
-OWN_CHECKS := check-floorplan check-clocks check-slvt check-coef-read netsim
+OWN_CHECKS := check-floorplan check-pins check-pins-negative check-clocks check-slvt check-coef-read netsim
 
 # --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_FLAGS ?=

@@ -650,6 +650,15 @@ the strip, and the power handshake, dsp_pgood, test_mode and the scan
 ports on the south edge. Signals route on M2 to M7; M1 carries the
 cells' pins and M8 and M9 carry power only.
 
+From release 2.0 every signal pin keeps the layer and shape that it
+has in release 1.3. The floorplan places each pin from
+``flow/pins.txt``, which ``scripts/pin_table.py --shapes`` wrote from
+the final layout of release 1.3, and ``make check-pins`` compares the
+pins of a layout with that file and fails on any difference. Until
+then the pin placer ordered each side's pins from the netlist, and the
+pins of release 1.3 lie elsewhere along their sides than those of
+release 1.0.
+
 8. Clock tree
 =============
 

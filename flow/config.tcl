@@ -97,8 +97,7 @@ set supply_straps {
 # Pins
 # --------------------------------------------------------------------
 
-set pin_layer_horizontal M4
-set pin_layer_vertical   M5
+set pin_file             [file join [file dirname [info script]] pins.txt]
 set corner_clock_pin     clk_eng
 set corner_reach         3.0
 set west_pins  {rst_eng_n in_valid in_data* in_ready}

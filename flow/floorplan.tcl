@@ -387,24 +387,31 @@ tapcell -distance $tap_distance \
 # Pins
 # --------------------------------------------------------------------
 
-proc port_names {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports $pattern] {
-            lappend names [get_full_name $port]
-        }
+# Every signal pin keeps the shape that release 1.3 gave it, so a top
+# level takes this block in place of the released one without change.
+# The pin placer ordered bus bits by the netlist of its day and would
+# move them with any new netlist.
+set placed_pins 0
+set handle [open $pin_file]
+while {[gets $handle line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+        continue
     }
-    return $names
+    lassign $line name layer direction x1 y1 x2 y2
+    if {[llength [get_ports -quiet $name]] != 1} {
+        error "pins: $name of $pin_file is not a port of the design"
+    }
+    place_pin -pin_name $name -layer $layer -placed_status \
+        -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+        -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    incr placed_pins
 }
-
-set strip_span "[format %.3f $core_ly]-[format %.3f $strip_top]"
-set west_span  "[format %.3f [expr {$core_ly + $corner_reach}]]-[format %.3f $strip_top]"
-set corner_span "0-[format %.3f [expr {$core_ly + $corner_reach}]]"
-set_io_pin_constraint -pin_names $corner_clock_pin -region left:$corner_span
-set_io_pin_constraint -pin_names [port_names $west_pins] -region left:$west_span
-set_io_pin_constraint -pin_names [port_names $east_pins] -region right:$strip_span
-set_io_pin_constraint -pin_names [port_names $south_pins] -region bottom:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+close $handle
+set signal_ports [llength [get_ports *]]
+puts "pins: $placed_pins of $signal_ports ports placed from $pin_file"
+if {$placed_pins != $signal_ports} {
+    error "pins: [expr {$signal_ports - $placed_pins}] ports have no released pin"
+}
 
 # --------------------------------------------------------------------
 # Scan flops and grid
