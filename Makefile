@@ -163,7 +163,8 @@ ci:
 # The block from the checkout to GDS, the sign-off command, and the
 # project's own checks of what the command does not measure. Every step
 # runs, and the target fails if any of them failed.
-OWN_CHECKS := check-floorplan check-pins check-pins-negative check-clocks check-slvt check-coef-read netsim
+OWN_CHECKS := check-floorplan check-pins check-pins-negative check-clocks check-slvt check-coef-read \
+              check-scan-inputs check-scan-inputs-negative netsim
 
 # --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_FLAGS ?=

@@ -85,7 +85,28 @@ foreach line [split $setup_messages "\n"] {
 # --------------------------------------------------------------------
 
 buffer_ports
-puts "ports: [hold_port_buffers] port buffers held"
+
+# A top-level driver faster than the budgets' BUFx2 leaves too little
+# hold at the first flop of a chain, whose clock arrives late against
+# the mean. Each scan input gets a delay cell right behind its port
+# buffer, which costs nothing in the 10 ns shift cycle.
+set scan_delay_master HB3xp67_ASAP7_75t_R
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
+        continue
+    }
+    set port_loads [[$bterm getNet] getITerms]
+    set port_buffer [[lindex $port_loads 0] getInst]
+    if {[llength $port_loads] != 1 || ![string match BUF* [[$port_buffer getMaster] getName]]} {
+        fault "ports: [$bterm getName] has no port buffer of its own"
+        continue
+    }
+    lassign [$port_buffer getLocation] x y
+    insert_buffer -net [get_nets [[[$port_buffer findITerm Y] getNet] getName]] \
+        -buffer_cell $scan_delay_master -buffer_name scan_in${chain}_delay -net_name scan_in${chain}_buffered \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+puts "ports: [hold_port_buffers] port buffers and [expr {[llength [port_delay_cells]] / 2}] delay cells held"
 estimate_parasitics -placement
 
 # scan_en is held by case analysis in func, yet it reaches every scan

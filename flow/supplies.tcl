@@ -169,7 +169,9 @@ proc release_clamps {} {
 
 # Setup repair rebuffers a critical port with an inverter or hangs logic
 # on the port net, which leaves the port without its buffer. The nets
-# between a port and its own buffer are held while repair runs.
+# between a port and its own buffer are held while repair runs, and so
+# are the delay cells behind a scan input's buffer, which repair would
+# otherwise resize into a buffer or remove.
 proc port_buffer_nets {} {
     set nets {}
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -184,15 +186,50 @@ proc port_buffer_nets {} {
     return $nets
 }
 
+# Delay cells (HB*) in a row behind a port buffer, each with the net
+# that drives it
+proc port_delay_cells {} {
+    set cells {}
+    foreach net [port_buffer_nets] {
+        set driver [[lindex [$net getITerms] 0] getInst]
+        while {1} {
+            set output [[$driver findITerm Y] getNet]
+            if {$output eq "NULL" || [llength [$output getITerms]] != 2} {
+                break
+            }
+            set next NULL
+            foreach iterm [$output getITerms] {
+                if {[$iterm getInst] ne $driver && [$iterm isInputSignal]} {
+                    set next [$iterm getInst]
+                }
+            }
+            if {$next eq "NULL" || ![string match HB* [[$next getMaster] getName]]} {
+                break
+            }
+            lappend cells $next $output
+            set driver $next
+        }
+    }
+    return $cells
+}
+
 proc hold_port_buffers {} {
     set nets [port_buffer_nets]
     foreach net $nets {
+        $net setDoNotTouch 1
+    }
+    foreach {cell net} [port_delay_cells] {
+        $cell setDoNotTouch 1
         $net setDoNotTouch 1
     }
     return [llength $nets]
 }
 
 proc release_port_buffers {} {
+    foreach {cell net} [port_delay_cells] {
+        $cell setDoNotTouch 0
+        $net setDoNotTouch 0
+    }
     foreach net [port_buffer_nets] {
         $net setDoNotTouch 0
     }

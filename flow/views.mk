@@ -23,22 +23,23 @@ VIEWS_ALL       := $(VIEWS_DIR)/demb.lef $(VIEWS_LIBERTY) $(VIEWS_SPEF) $(VIEWS_
 VIEWS_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC_DIR=$(VIEWS_WORK)/sdc VIEWS_BUMPS=$(VIEWS_BUMPS) \
             RESULTS_DIR=$(VIEWS_RESULTS) LAYOUT_THREADS=$(TOOL_THREADS)
 
-.PHONY: views views-check views-check-negative
+.PHONY: views views-check views-check-negative check-scan-inputs check-scan-inputs-negative
 
 views: $(VIEWS_ALL)
 
 # --------------------------------------------------------------------
-# Functional SDC without driving cells
+# Mode SDC without driving cells
 # --------------------------------------------------------------------
 
-# The timing model is written from this copy, because the driving
-# cell of the clock port would be counted into every arc.
+# The timing model is written from these copies, because the driving
+# cell of the clock port would be counted into every arc. The scan
+# inputs are timed with them too, as an ideal top-level driver sees them.
 $(VIEWS_WORK)/sdc/demb_common.tcl: constraints/demb_common.tcl
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 	grep -q '^set_driving_cell' $<
 
-$(VIEWS_WORK)/sdc/demb_func.sdc: constraints/demb_func.sdc
+$(VIEWS_WORK)/sdc/demb_%.sdc: constraints/demb_%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -129,7 +130,10 @@ the slow and fast corners.
 Each model was written in a session with its corner alone loaded, from
 the functional SDC without its set_driving_cell lines, so the top must
 give the ports its own drivers. The arcs hold the block's clock tree.
-No arc holds clock uncertainty. The setup and hold arcs already hold
+Each scan input has a delay cell behind its port buffer, and an ideal
+driver meets its hold arcs at every corner, with the budget's minimum
+input delay of 0 and the block's hold uncertainty of 8 ps, by 3 ps or
+more. No arc holds clock uncertainty. The setup and hold arcs already hold
 the block's 5 percent timing derate, but the clock-to-output arcs are
 nominal. A top that derates the block's cell delays as the block does
 (0.95 early, 1.05 late) reads the block's own port timing, within 1 ps
@@ -165,7 +169,7 @@ $(VIEWS_DIR):
 
 VIEWS_CHECK_DIR := $(VIEWS_WORK)/check
 VIEWS_CHECK_ENV  = $(VIEWS_ENV) VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR)
-VIEWS_CHECK_LINES := ^(VIEWS|abstract|supplies|path|port |in_|out_|pwr_)
+VIEWS_CHECK_LINES := ^(VIEWS|abstract|supplies|path|port |in_|out_|pwr_|scan)
 
 # The block's own port timing on the routed layout, from the SPEF
 $(VIEWS_CHECK_DIR)/layout_%.txt: $(VIEWS_DIR)/demb_%.spef $(VIEWS_DIR)/demb.lef $(VIEWS_LAYOUT) \
@@ -209,3 +213,59 @@ views-check-negative: $(VIEWS_DIR)/demb_slow.lib $(VIEWS_DIR)/demb.lef $(VIEWS_C
 	test $$status -ne 0 && grep -q '^VIEWS FAIL pwr_ack' $(VIEWS_WORK)/negative/wrapper_slow.log \
 	    && ! grep '^VIEWS FAIL' $(VIEWS_WORK)/negative/wrapper_slow.log | grep -v -e '^VIEWS FAIL pwr_ack' -e '^VIEWS FAIL slow' \
 	    || { echo "views-check-negative: the scaled arc was not found"; exit 1; }
+
+# --------------------------------------------------------------------
+# Scan input hold with an ideal driver
+# --------------------------------------------------------------------
+
+SCAN_CORNERS     := slow fast
+SCAN_WORK        := $(VIEWS_WORK)/scan_inputs
+SCAN_SDC_COPY    := $(VIEWS_WORK)/sdc/demb_shift.sdc $(VIEWS_WORK)/sdc/demb_common.tcl
+SCAN_LIBERTY_DIR := $(SCAN_WORK)/liberty
+SCAN_LIBERTY     := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS FF, \
+                      $(SCAN_LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+SCAN_LINES       := ^(FIGURE|MISS|scan input|check_scan)
+SCAN_ENV          = SCAN_SDC_DIR=$(VIEWS_WORK)/sdc SCAN_LIBERTY_DIR=$(SCAN_LIBERTY_DIR) \
+                    RESULTS_DIR=$(VIEWS_RESULTS) LAYOUT_THREADS=$(TOOL_THREADS)
+
+# With its test enable held high the kit's clock gate keeps only its
+# falling arc, so in shift no rising edge reaches the flops behind a
+# gate and their hold goes untimed. The copy drops that arc's
+# condition, and must have found it.
+$(SCAN_LIBERTY_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< > $@
+	! cmp -s $< $@
+
+check-scan-inputs: $(addprefix check-scan-inputs-,$(SCAN_CORNERS))
+
+$(addprefix check-scan-inputs-,$(SCAN_CORNERS)): check-scan-inputs-%: $(VIEWS_LAYOUT) $(SCAN_SDC_COPY) $(SCAN_LIBERTY)
+	@mkdir -p $(SCAN_WORK)
+	@LAYOUT_ODB=$(VIEWS_LAYOUT) SCAN_CORNER=$* $(SCAN_ENV) \
+	    $(PNR) -exit scripts/check_scan_inputs.tcl > $(SCAN_WORK)/check_$*.log 2>&1; \
+	status=$$?; grep -E '$(SCAN_LINES)' $(SCAN_WORK)/check_$*.log; test $$status -eq 0
+
+# The check must fail at both corners on a copy of the layout whose
+# scan input delay cells are taken out, with their loads joined to the
+# port buffers
+SCAN_NEGATIVE := $(SCAN_WORK)/negative/6_final_no_delay.odb
+
+$(SCAN_NEGATIVE): $(VIEWS_LAYOUT) scripts/remove_scan_delay.tcl flow/supplies.tcl
+	@mkdir -p $(@D)
+	LAYOUT_ODB=$< NEGATIVE_ODB=$@ LAYOUT_THREADS=$(TOOL_THREADS) \
+	    $(PNR) -exit scripts/remove_scan_delay.tcl > $(@D)/remove_scan_delay.log 2>&1 \
+	    || { tail -20 $(@D)/remove_scan_delay.log; exit 1; }
+	@grep -E "^scan delay" $(@D)/remove_scan_delay.log
+
+check-scan-inputs-negative: $(SCAN_NEGATIVE) $(SCAN_SDC_COPY) $(SCAN_LIBERTY)
+	@status=0; \
+	for corner in $(SCAN_CORNERS); do \
+	    LAYOUT_ODB=$(SCAN_NEGATIVE) SCAN_CORNER=$$corner $(SCAN_ENV) \
+	        $(PNR) -exit scripts/check_scan_inputs.tcl > $(SCAN_WORK)/negative/check_$$corner.log 2>&1; \
+	    result=$$?; \
+	    grep -E '^(FIGURE|MISS)' $(SCAN_WORK)/negative/check_$$corner.log; \
+	    if test $$result -eq 0 || ! grep -q '^MISS scan_in' $(SCAN_WORK)/negative/check_$$corner.log; then \
+	        echo "check-scan-inputs-negative: no miss at $$corner"; status=1; \
+	    fi; \
+	done; \
+	exit $$status

@@ -33,6 +33,17 @@ set compared_ports {
     {out_data[31]} clk_wfm output
 }
 
+# Every scan input must meet hold by this much with an ideal driver and
+# the budget's minimum input delay of 0, read from the model as well.
+set scan_ports {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    lappend scan_ports "scan_in\[$chain\]" [expr {$chain == $scan_chain_count - 1 ? "clk_wfm" : "clk_eng"}]
+}
+foreach {port clock} $scan_ports {
+    lappend compared_ports $port $clock input
+}
+set scan_hold_floor 3.0
+
 set failures 0
 proc fail {message} {
     global failures
@@ -110,8 +121,45 @@ if {$role eq "layout"} {
     set_propagated_clock [all_clocks]
     read_spef $::env(VIEWS_SPEF)
 
+    # Hold at the scan inputs as the block times it, with no driving
+    # cell. The budget's minimum input delay is set again from the mean
+    # arrival on the extracted layout, since the SDC was read before it.
+    set scan_outside {}
+    foreach clock {clk_eng clk_wfm} {
+        dict set scan_outside $clock [at_mean_arrival $clock]
+    }
+    foreach {port clock} $scan_ports {
+        set_input_delay {*}[dict get $scan_outside $clock] -min 0 [get_ports $port]
+    }
+    set scan_slacks {}
+    foreach {port clock} $scan_ports {
+        set slacks {}
+        foreach edge {rise fall} {
+            set slack [get_property [get_ports $port] slack_min_$edge]
+            if {![string is double -strict $slack] || abs($slack) > 1e6} {
+                fail "$port: no hold path on the layout"
+                continue
+            }
+            dict set scan_slacks "$port $edge" $slack
+            lappend slacks $slack
+        }
+        if {[llength $slacks] > 0} {
+            puts [format "scan input %-12s hold %+7.1f ps (func, %s, ideal driver, layout)" \
+                $port [tcl::mathfunc::min {*}$slacks] $corner]
+        }
+    }
+
+    # The window of a scan input is its slack plus its hold arc, that
+    # is the earliest arrival that the budget allows at the clock port
+    # less the hold uncertainty. The model's arcs are read against it.
+    set block_figures [port_figures $compared_ports]
+    dict for {key slack} $scan_slacks {
+        lassign $key port edge
+        dict set block_figures "$port window_$edge" [expr {$slack + [dict get $block_figures "$port hold_$edge"]}]
+    }
+
     set handle [open $figures_file w]
-    dict for {key value} [port_figures $compared_ports] {
+    dict for {key value} $block_figures {
         puts $handle [format "%-26s %10.2f" $key $value]
     }
     close $handle
@@ -268,7 +316,8 @@ if {$role eq "layout"} {
     }
 
     puts [format "%-14s %-11s %9s %9s %8s" port figure model block diff]
-    dict for {key value} [port_figures $compared_ports] {
+    set model_figures [port_figures $compared_ports]
+    dict for {key value} $model_figures {
         lassign $key port figure
         if {![dict exists $block_figures $key]} {
             fail "$port $figure: no figure of the block"
@@ -283,6 +332,32 @@ if {$role eq "layout"} {
         puts [format "%-14s %-11s %9.2f %9.2f %8.2f" $port $figure $value $reference $difference]
         if {abs($difference) > $tolerance} {
             fail "$port $figure: model $value ps, block $reference ps, beyond $tolerance ps"
+        }
+    }
+
+    # ----------------------------------------------------------------
+    # Scan input hold from the model
+    # ----------------------------------------------------------------
+
+    foreach {port clock} $scan_ports {
+        set slacks {}
+        foreach edge {rise fall} {
+            set window "$port window_$edge"
+            set arc "$port hold_$edge"
+            if {![dict exists $block_figures $window] || ![dict exists $model_figures $arc]
+                || abs([dict get $model_figures $arc]) > 1e6} {
+                continue
+            }
+            lappend slacks [expr {[dict get $block_figures $window] - [dict get $model_figures $arc]}]
+        }
+        if {[llength $slacks] != 2} {
+            fail "$port: no hold window of the block or no hold arc of the model"
+            continue
+        }
+        set slack [tcl::mathfunc::min {*}$slacks]
+        puts [format "scan input %-12s hold %+7.1f ps (func, %s, ideal driver, model)" $port $slack $corner]
+        if {$slack < $scan_hold_floor} {
+            fail [format "%s hold %.1f ps with an ideal driver, under %.1f ps" $port $slack $scan_hold_floor]
         }
     }
 }
