@@ -3,17 +3,20 @@
 # Clock tree, routing, finishing and GDS rules
 # ====================================================================
 
-.PHONY: cts route eco finish gds
+.PHONY: cts route eco hold finish gds
 
 CTS_FILES    := $(RESULTS)/3_place.odb $(RESULTS)/3_place_scan_chains.txt flow/cts.tcl flow/scan_reorder.tcl $(FLOW_COMMON)
 ROUTE_FILES  := $(RESULTS)/4_cts.odb flow/route.tcl $(FLOW_COMMON)
 ECO_FILES    := $(RESULTS)/5_route.odb flow/eco.tcl $(FLOW_COMMON)
-FINISH_FILES := $(RESULTS)/5_eco.odb $(RESULTS)/3_place.v flow/finish.tcl $(FLOW_COMMON)
+HOLD_FILES   := $(RESULTS)/5_eco.odb flow/extract.tcl flow/hold.tcl tools/pnr_hooks.tcl \
+                constraints/demb_shift.sdc $(FLOW_COMMON)
+FINISH_FILES := $(RESULTS)/5_hold.odb $(RESULTS)/3_place.v flow/finish.tcl $(FLOW_COMMON)
 GDS_FILES    := $(RESULTS)/6_final.def flow/stream_gds.py
 
 $(eval $(call content_stamp,cts,$(CTS_FILES)))
 $(eval $(call content_stamp,route,$(ROUTE_FILES)))
 $(eval $(call content_stamp,eco,$(ECO_FILES)))
+$(eval $(call content_stamp,hold,$(HOLD_FILES)))
 $(eval $(call content_stamp,finish,$(FINISH_FILES)))
 $(eval $(call content_stamp,gds,$(GDS_FILES)))
 
@@ -45,11 +48,24 @@ $(RESULTS)/5_eco.odb $(RESULTS)/5_eco.def &: $(STAMPS)/eco.sha256
 	@grep -E "^(eco|fence|supplies):" $(RESULTS)/5_eco.log
 
 # --------------------------------------------------------------------
+# Hold on extracted parasitics
+# --------------------------------------------------------------------
+
+# Extraction runs in a session of its own, because it drops the
+# router's patches from the database that the repair writes.
+$(RESULTS)/5_hold.odb $(RESULTS)/5_hold.def &: $(STAMPS)/hold.sha256
+	$(PNR) -exit flow/extract.tcl > $(RESULTS)/5_hold_extract.log 2>&1 \
+	    || { tail -20 $(RESULTS)/5_hold_extract.log; exit 1; }
+	$(PNR) -exit flow/hold.tcl > $(RESULTS)/5_hold.log 2>&1 \
+	    || { tail -20 $(RESULTS)/5_hold.log; exit 1; }
+	@grep -E "^(wns|hold|markers|fence|supplies):" $(RESULTS)/5_hold.log
+
+# --------------------------------------------------------------------
 # Fill and final views
 # --------------------------------------------------------------------
 
 $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(STAMPS)/finish.sha256
-	$(PNR) -exit flow/finish.tcl > $(RESULTS)/6_final.log 2>&1 \
+	INPUT_DB=$(RESULTS)/5_hold.odb $(PNR) -exit flow/finish.tcl > $(RESULTS)/6_final.log 2>&1 \
 	    || { tail -20 $(RESULTS)/6_final.log; exit 1; }
 	@grep -E "^(clamps|wns|tns|hold|supplies):" $(RESULTS)/6_final.log
 
@@ -59,5 +75,6 @@ $(RESULTS)/6_final.gds: $(STAMPS)/gds.sha256
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 eco: $(RESULTS)/5_eco.odb
+hold: $(RESULTS)/5_hold.odb
 finish: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds

@@ -151,10 +151,19 @@ set insertion_limit          350
 set skew_limit               80
 set setup_margin             5
 
-# Hold repaired to 10 ps was 5.3 ps in the flow's extracted report and
-# 0.6 ps at sign-off's fast corner. The margin adds that 4.7 ps gap, so
-# sign-off keeps about what the flow's own report shows.
-set hold_margin              15
+# Hold is set on extracted parasitics after routing, to the 3 ps floor
+# plus 9 ps. The largest gap from the flow's extracted hold to
+# sign-off's FF corner was 8.1 ps, at the decoder's registers behind
+# in_data and in_valid, against 1.8 ps at the 1st percentile of all
+# ends. The tree and global-route repairs aim just under 0 ps, so they
+# mend the ends that miss on estimates and pad none. At 0 ps and above
+# the repair also pads ends that meet narrowly, up to about 10 ps at
+# global route, which doubled the hold cells.
+set hold_margin              -0.001
+set routed_hold_margin       12
+
+# The kit's delay cells, freed for hold repair alone
+set hold_cell_masters        {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 set route_adjustments        {M2 0.50 M3 0.40 M4 0.30 M5 0.20 M6 0.15 M7 0.15}
 set route_threads            8

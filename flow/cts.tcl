@@ -393,7 +393,9 @@ hold_clamps
 hold_port_buffers
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+unset_dont_use $hold_cell_masters
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $repair_dont_use
 release_clamps
 release_port_buffers
 unset_dont_touch [get_cells $macro_clock_buffer_cells]
@@ -420,7 +422,9 @@ set_propagated_clock [all_clocks]
 set_dont_touch [get_cells $macro_clock_buffer_cells]
 hold_clamps
 hold_port_buffers
+unset_dont_use $hold_cell_masters
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $repair_dont_use
 release_clamps
 release_port_buffers
 unset_dont_touch [get_cells $macro_clock_buffer_cells]
