@@ -164,6 +164,7 @@ ci:
 # project's own checks of what the command does not measure. Every step
 # runs, and the target fails if any of them failed.
 OWN_CHECKS := check-floorplan check-pins check-pins-negative check-clocks check-slvt check-coef-read \
+              check-hold-cells check-hold-cells-negative \
               check-scan-inputs check-scan-inputs-negative netsim
 
 # --record renews runs/signoff.csv, --release applies the release bars

@@ -20,6 +20,7 @@ CHECK_PLACED_DEF = $(CHECK_RESULTS)/3_place.def
 
 CLOCK_LINES := ^(FIGURE|MISS|clock |latest|earliest|macro clock|worst|no clock|check_)
 SLVT_LINES  := ^(FIGURE|MISS|netlist|  )
+HOLD_LINES  := ^(FIGURE|MISS|netlist|  )
 COEF_LINES  := ^(FIGURE|MISS|u_coef|  |check_)
 
 # Runs one check, keeps its log and shows its result lines
@@ -31,8 +32,8 @@ define run_check
 	    exit $$status
 endef
 
-.PHONY: check-clocks check-slvt check-coef-read \
-        check-clocks-negative check-slvt-negative check-coef-read-negative \
+.PHONY: check-clocks check-slvt check-coef-read check-hold-cells \
+        check-clocks-negative check-slvt-negative check-coef-read-negative check-hold-cells-negative \
         $(addprefix check-clocks-,$(CHECK_MODES))
 
 # --------------------------------------------------------------------
@@ -67,6 +68,21 @@ check-slvt-negative:
 	@mkdir -p $(CHECK_DIR)
 	sed -E 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(CHECK_NETLIST) > $(CHECK_DIR)/slvt_negative.v
 	! python3 scripts/check_slvt.py $(CHECK_DIR)/slvt_negative.v
+
+# --------------------------------------------------------------------
+# Hold repair cells
+# --------------------------------------------------------------------
+
+check-hold-cells:
+	$(call run_check,hold_cells,$(CHECK_NETLIST),$(HOLD_LINES),python3 scripts/check_hold_cells.py $(CHECK_NETLIST))
+
+# The check must fail on this copy, in which every hold cell of the
+# netlist appears three times under new names
+check-hold-cells-negative:
+	@mkdir -p $(CHECK_DIR)
+	perl -ne 'print; $$cell = "" if /^\s*\S+\s+hold\d+\s*\(/; $$cell .= $$_ if defined $$cell; if (defined $$cell && /;\s*$$/) { for $$copy (1, 2) { ($$text = $$cell) =~ s/\bhold(\d+)\b/hold$${1}0$$copy/; print $$text } undef $$cell }' \
+	    $(CHECK_NETLIST) > $(CHECK_DIR)/hold_cells_negative.v
+	! python3 scripts/check_hold_cells.py $(CHECK_DIR)/hold_cells_negative.v
 
 # --------------------------------------------------------------------
 # Coefficient read
