@@ -87,6 +87,35 @@ foreach inst [$block getInsts] {
     }
 }
 puts "clock: [llength $detached] macro clock pins taken off the tree"
+set tap_gates [lmap entry $detached {[[lindex $entry 0] getInst] getName}]
+
+# --------------------------------------------------------------------
+# Spare flops off the tree
+# --------------------------------------------------------------------
+
+# The always-on spare clusters stand on a grid out to both ends of the
+# strip and the top of the column, far beyond the other ungated sinks.
+# As sinks of the tree builder they stretched the always-on register
+# tree by a level and made every clk_eng sink later, so their clock
+# pins are taken off here and hung on the ungated clk_eng register tree
+# once it is built. The DSP spares lie among the DSP registers, and the
+# clk_wfm tree is small, so both keep their spares with the tree
+# builder.
+set dsp_root_gate u_dsp_gate.u_icg
+set spare_clusters {}
+foreach inst [$block getInsts] {
+    if {![string match spare_*_flop* [$inst getName]]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {[[$clock_pin getNet] getName] ne "clk_eng"} {
+        continue
+    }
+    regexp {^(spare_[a-z]+_[0-9]+)_} [$inst getName] -> cluster
+    dict lappend spare_clusters $cluster $clock_pin
+    $clock_pin disconnect
+}
+puts "clock: [llength [concat {*}[dict values $spare_clusters]]] spare flops in [dict size $spare_clusters] clusters taken off the tree"
 
 # --------------------------------------------------------------------
 # Clock trees
@@ -116,7 +145,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # --------------------------------------------------------------------
-# Macro clock pins onto the register tree
+# Tree queries and taps
 # --------------------------------------------------------------------
 
 proc iterm_name {iterm} {
@@ -153,26 +182,45 @@ proc tree_nets {root_name} {
     return $found
 }
 
-# Registers behind a clock gate count in place of the gate. Spare
-# flops are left out, because they exchange no data with the macros and
-# many stand far from them, at the column's top and the strip's ends.
+# Registers behind a clock gate count in place of the gate, but the DSP
+# root gate heads a tree of its own. Spare flops are left out, because
+# they exchange no data with the macros and many stand far from them,
+# at the column's top and the strip's ends.
 proc register_sinks {net} {
     set sinks {}
     foreach iterm [$net getITerms] {
         set inst   [$iterm getInst]
         set master [$inst getMaster]
         if {![$iterm isInputSignal] || [string match BUF* [$master getName]] || [$master isBlock]
-            || [string match spare_* [$inst getName]]} {
+            || [string match spare_* [$inst getName]] || [$inst getName] eq $::dsp_root_gate} {
             continue
         }
         if {[string match ICG* [$master getName]]} {
             set gated_net [[$inst findITerm GCLK] getNet]
             if {$gated_net ne "NULL"} {
-                foreach gated [$gated_net getITerms] {
-                    if {[$gated isInputSignal] && ![[[$gated getInst] getMaster] isBlock]} {
-                        lappend sinks $gated
-                    }
-                }
+                lappend sinks {*}[gated_sinks $gated_net]
+            }
+            continue
+        }
+        lappend sinks $iterm
+    }
+    return $sinks
+}
+
+# The tree builder puts a buffer behind each always-on gate, so its
+# registers are found through the buffers below it. Counted at those
+# buffers, the always-on mean came out about 20 ps early.
+proc gated_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isInputSignal] || [$master isBlock]} {
+            continue
+        }
+        if {[string match BUF* [$master getName]]} {
+            set output_net [[[$iterm getInst] findITerm Y] getNet]
+            if {$output_net ne "NULL"} {
+                lappend sinks {*}[gated_sinks $output_net]
             }
             continue
         }
@@ -214,8 +262,9 @@ proc sink_arrival {pin clock corner} {
     return ""
 }
 
-# The aim of a macro is the mean slow-corner arrival of the registers
-# on its own tree, the DSP root gate's or the always-on one.
+# The aim of a macro or a spare flop is the mean slow-corner arrival of
+# the registers on its own tree, the DSP root gate's or the always-on
+# one.
 proc subtree_aims {detached} {
     set subtrees {}
     foreach entry $detached {
@@ -223,6 +272,7 @@ proc subtree_aims {detached} {
         if {[dict exists $subtrees $root_name]} {
             continue
         }
+        set clock [expr {$root_name eq "clk_wfm" ? "clk_wfm" : "clk_eng"}]
         set total 0.0
         set count 0
         set leaves {}
@@ -233,7 +283,7 @@ proc subtree_aims {detached} {
             }
             lappend leaves $net
             foreach sink $sinks {
-                set arrival [sink_arrival [iterm_name $sink] clk_eng slow]
+                set arrival [sink_arrival [iterm_name $sink] $clock slow]
                 if {$arrival ne ""} {
                     set total [expr {$total + $arrival}]
                     incr count
@@ -243,6 +293,32 @@ proc subtree_aims {detached} {
         dict set subtrees $root_name [list [expr {$total / max($count, 1)}] $leaves]
     }
     return $subtrees
+}
+
+# The port's net, the trunk above the DSP root gate and the padding that
+# leads into the always-on branch take no tap, so that a tap moves with
+# its registers when the branch is balanced.
+proc trunk_net {net} {
+    if {[$net getFirstOutput] eq "NULL"} {
+        return 1
+    }
+    set tree_loads 0
+    set other_loads 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[$inst getName] eq $::dsp_root_gate} {
+            return 1
+        }
+        if {[string match BUF* [[$inst getMaster] getName]] && ![string match *_clock_buffer [$inst getName]]} {
+            incr tree_loads
+        } elseif {![string match *_clock_buffer [$inst getName]] && [lsearch -exact $::tap_gates [$inst getName]] < 0} {
+            incr other_loads
+        }
+    }
+    return [expr {$tree_loads == 1 && $other_loads == 0}]
 }
 
 # The tap (a macro buffer's input, or a coefficient gate's clock) is
@@ -263,6 +339,9 @@ proc hang_tap {tap macro_iterm leaves aim} {
     set best ""
     set best_offset 1e9
     foreach net [tree_ancestors $nearest] {
+        if {[trunk_net $net]} {
+            continue
+        }
         if {[$tap getNet] ne "NULL"} {
             $tap disconnect
         }
@@ -300,6 +379,9 @@ proc hang_tap {tap macro_iterm leaves aim} {
     # early tap with a weak buffer can land nearer than either alone.
     if {abs($best_offset) > $::macro_clock_offset} {
         foreach net [tree_ancestors $nearest] {
+            if {[trunk_net $net]} {
+                continue
+            }
             $tap disconnect
             $tap connect $net
             foreach name $::macro_clock_buffer_sizes {
@@ -319,6 +401,181 @@ proc hang_tap {tap macro_iterm leaves aim} {
     }
     return [list $best_offset [$best getName] [$best_master getName]]
 }
+
+# A buffer taken out of the tree leaves its loads on its input net. It
+# can be put back until it is removed.
+proc bypass_buffer {buffer} {
+    set input_net  [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+    }
+    return [list $buffer $output_net $loads]
+}
+
+proc restore_buffer {bypass} {
+    lassign $bypass buffer output_net loads
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output_net
+    }
+}
+
+proc remove_buffer {bypass} {
+    lassign $bypass buffer output_net loads
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+}
+
+proc pin_arrival {iterm} {
+    estimate_parasitics -placement
+    return [sink_arrival [iterm_name $iterm] clk_eng slow]
+}
+
+# --------------------------------------------------------------------
+# Trunk to the DSP root gate
+# --------------------------------------------------------------------
+
+# The tree builder drives the trunk from a buffer at the port and
+# repeats it beside the DSP root gate, where the always-on branch forks
+# off. The repeater adds a stage to every sink, so it is removed and the
+# root buffer is sized to drive the trunk alone.
+set clock_trunk_sizes {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set dsp_gate   [$block findInst $dsp_root_gate]
+set gate_clock [$dsp_gate findITerm CLK]
+set trunk {}
+set net [$gate_clock getNet]
+while {[$net getFirstOutput] ne "NULL"} {
+    set inst [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        break
+    }
+    set trunk [linsert $trunk 0 $inst]
+    set net [[$inst findITerm A] getNet]
+}
+set trunk_before [pin_arrival $gate_clock]
+if {[llength $trunk] > 0} {
+    set root [lindex $trunk 0]
+    foreach repeater [lrange $trunk 1 end] {
+        remove_buffer [bypass_buffer $repeater]
+    }
+    set best_master [$root getMaster]
+    set best_arrival 1e9
+    foreach name $clock_trunk_sizes {
+        $root swapMaster [[ord::get_db] findMaster $name]
+        set arrival [pin_arrival $gate_clock]
+        if {$arrival < $best_arrival} {
+            set best_master [$root getMaster]
+            set best_arrival $arrival
+        }
+    }
+    $root swapMaster $best_master
+}
+puts [format "clock: trunk of %d buffers to the DSP root gate, now %s, gate clock %.1f ps (was %.1f ps)" \
+    [llength $trunk] [[$root getMaster] getName] [pin_arrival $gate_clock] $trunk_before]
+
+# --------------------------------------------------------------------
+# Always-on branch against the DSP tree
+# --------------------------------------------------------------------
+
+# The tree builder pads the always-on branch at the fork by its own
+# delay model, which prices the branch's long upper nets faster than the
+# timer does. The coefficient macros' gates stand at the top of the
+# column, and hung on those nets they add about 90 um of wire after the
+# tree is balanced. Both made every always-on register 25 to 35 ps
+# later than the DSP ones, which set the skew, the insertion and the
+# port skew (the DSP chain ends against the decoder's input registers).
+# Once the macros are hung, the padding between the fork and the
+# branch's first split is dropped and sized by the timer until the
+# means of both register trees meet.
+set branch_sizes {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set dsp_root_name [[[$dsp_gate findITerm GCLK] getNet] getName]
+
+proc register_offset {} {
+    set means [subtree_aims [list [list {} clk_eng] [list {} $::dsp_root_name]]]
+    return [expr {[lindex [dict get $means clk_eng] 0] - [lindex [dict get $means $::dsp_root_name] 0]}]
+}
+
+proc balance_always_on {} {
+    global gate_clock branch_sizes
+    set branch {}
+    foreach iterm [[$gate_clock getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend branch $inst
+        }
+    }
+    if {[llength $branch] != 1} {
+        fault "clock: [llength $branch] always-on branches at the fork, none balanced"
+        return
+    }
+    set inst [lindex $branch 0]
+    while {1} {
+        set loads {}
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        set next [[lindex $loads 0] getInst]
+        if {[llength $loads] != 1 || ![string match BUF* [[$next getMaster] getName]]} {
+            break
+        }
+        set inst $next
+        lappend branch $inst
+    }
+    set head    [lindex $branch end]
+    set padding [lrange $branch 0 end-1]
+    set probe   [lindex $loads 0]
+    set offset  [register_offset]
+    set aim     [expr {[pin_arrival $probe] - $offset}]
+
+    # Padding buffers are dropped from the top, and the head is sized
+    set best [list 1e9 0 [[$head getMaster] getName]]
+    for {set dropped 0} {$dropped <= [llength $padding]} {incr dropped} {
+        set bypasses [lmap buffer [lrange $padding 0 [expr {$dropped - 1}]] {bypass_buffer $buffer}]
+        foreach name $branch_sizes {
+            $head swapMaster [[ord::get_db] findMaster $name]
+            set miss [expr {abs([pin_arrival $probe] - $aim)}]
+            if {$miss < [lindex $best 0]} {
+                set best [list $miss $dropped $name]
+            }
+        }
+        foreach bypass [lreverse $bypasses] {
+            restore_buffer $bypass
+        }
+    }
+    lassign $best miss dropped name
+    foreach buffer [lrange $padding 0 [expr {$dropped - 1}]] {
+        remove_buffer [bypass_buffer $buffer]
+    }
+    $head swapMaster [[ord::get_db] findMaster $name]
+
+    # Then each padding buffer that stays is sized
+    foreach buffer [lrange $padding $dropped end] {
+        set best_master [$buffer getMaster]
+        foreach name $branch_sizes {
+            $buffer swapMaster [[ord::get_db] findMaster $name]
+            set trial [expr {abs([pin_arrival $probe] - $aim)}]
+            if {$trial < $miss} {
+                set best_master [$buffer getMaster]
+                set miss $trial
+            }
+        }
+        $buffer swapMaster $best_master
+    }
+    puts [format "clock: always-on registers %+.1f ps from the DSP registers (was %+.1f ps), %d of %d padding buffers dropped, head %s" \
+        [register_offset] $offset $dropped [llength $padding] [[$head getMaster] getName]]
+}
+
+# --------------------------------------------------------------------
+# Macro clock pins onto the register tree
+# --------------------------------------------------------------------
 
 # Each macro clock pin gets a buffer of its own beside it, because its
 # 25 fF on a leaf net made it late by up to 130 ps
@@ -367,6 +624,155 @@ foreach entry $detached {
     lappend taps [list $tap $root_name $macro_iterm]
 }
 
+# Where a coefficient gate hangs decides how much wire its branch
+# drives, so the always-on mean moves with the choice. The taps are hung
+# twice more on the loaded tree before the branch is balanced.
+proc rehang_taps {report} {
+    global taps macro_clock_offset
+    set subtrees [subtree_aims $taps]
+    foreach entry $taps {
+        lassign $entry tap root_name macro_iterm
+        lassign [dict get $subtrees $root_name] aim leaves
+        lassign [hang_tap $tap $macro_iterm $leaves $aim] offset net_name buffer_master
+        if {!$report} {
+            continue
+        }
+        puts [format "macro clock: %-40s %+6.1f ps from its registers (mean %.1f ps), on %s by %s" \
+            [iterm_name $macro_iterm] $offset $aim $net_name $buffer_master]
+        if {abs($offset) > $macro_clock_offset} {
+            fault [format "clock: %s is %.1f ps from its registers" [iterm_name $macro_iterm] $offset]
+        }
+    }
+}
+
+rehang_taps 0
+rehang_taps 0
+balance_always_on
+
+# --------------------------------------------------------------------
+# Spare flops onto the register tree
+# --------------------------------------------------------------------
+
+# Both flops of a cluster go on one leaf net of the always-on tree, the
+# one among the nearest that brings them nearest the mean arrival of its
+# registers without moving that leaf's own registers. Where every
+# such leaf misses by more than the offset allowed (the strip's east end
+# has only gate leaves near it, the column's top only far ones), the
+# cluster gets a buffer of its own beside the leaf's driver, which keeps
+# the long wire off the leaf, and the leaf and the size are chosen
+# together.
+set spare_leaf_choices  16
+set spare_clock_offset  10
+set spare_leaf_shift    2
+set spare_buffer_sizes  {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+
+proc nearest_leaves {iterm leaves count} {
+    lassign [iterm_location $iterm] x y
+    set ranked {}
+    foreach net $leaves {
+        lassign [iterm_location [$net getFirstOutput]] leaf_x leaf_y
+        lappend ranked [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $net]
+    }
+    return [lmap entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]] {lindex $entry 1}]
+}
+
+proc move_pins {pins net} {
+    foreach pin $pins {
+        if {[$pin getNet] ne "NULL"} {
+            $pin disconnect
+        }
+        if {$net ne ""} {
+            $pin connect $net
+        }
+    }
+}
+
+# Offset of the probe from the aim, or nothing where a register already
+# on the net moves by more than the shift allowed
+proc spare_trial {probe witness witness_arrival aim} {
+    set offset [expr {[pin_arrival $probe] - $aim}]
+    set shift [expr {[sink_arrival [iterm_name $witness] clk_eng slow] - $witness_arrival}]
+    if {abs($shift) > $::spare_leaf_shift} {
+        return ""
+    }
+    return $offset
+}
+
+lassign [dict get [subtree_aims [list [list {} clk_eng]]] clk_eng] aim leaves
+set spare_buffers 0
+dict for {cluster pins} $spare_clusters {
+    set probe [lindex $pins 0]
+    set candidates {}
+    move_pins $pins ""
+    estimate_parasitics -placement
+    foreach net [nearest_leaves $probe $leaves $spare_leaf_choices] {
+        set witness [lindex [register_sinks $net] 0]
+        lappend candidates [list $net $witness [sink_arrival [iterm_name $witness] clk_eng slow]]
+    }
+    set best_net ""
+    set best_offset 1e9
+    foreach candidate $candidates {
+        lassign $candidate net witness witness_arrival
+        move_pins $pins $net
+        set offset [spare_trial $probe $witness $witness_arrival $aim]
+        if {$offset ne "" && abs($offset) < abs($best_offset)} {
+            set best_net $net
+            set best_offset $offset
+        }
+    }
+    move_pins $pins $best_net
+    set driver "direct"
+
+    if {abs($best_offset) > $spare_clock_offset} {
+        set master [[ord::get_db] findMaster [lindex $spare_buffer_sizes 0]]
+        set buffer [odb::dbInst_create $block $master clkbuf_$cluster]
+        set buffer_net [odb::dbNet_create $block clknet_$cluster]
+        $buffer_net setSigType CLOCK
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm Y] connect $buffer_net
+        move_pins $pins $buffer_net
+        set tap [$buffer findITerm A]
+        set buffered ""
+        set buffered_offset $best_offset
+        foreach candidate $candidates {
+            lassign $candidate net witness witness_arrival
+            lassign [[[$net getFirstOutput] getInst] getLocation] x y
+            $buffer setLocation $x [expr {$y + [[[[$net getFirstOutput] getInst] getMaster] getHeight]}]
+            move_pins [list $tap] $net
+            foreach name $spare_buffer_sizes {
+                $buffer swapMaster [[ord::get_db] findMaster $name]
+                set offset [spare_trial $probe $witness $witness_arrival $aim]
+                if {$offset ne "" && abs($offset) < abs($buffered_offset)} {
+                    set buffered [list $net $name $x $y]
+                    set buffered_offset $offset
+                }
+            }
+        }
+        if {$buffered ne ""} {
+            lassign $buffered net name x y
+            move_pins [list $tap] $net
+            $buffer swapMaster [[ord::get_db] findMaster $name]
+            $buffer setLocation $x [expr {$y + [[$buffer getMaster] getHeight]}]
+            set best_net $net
+            set best_offset $buffered_offset
+            set driver $name
+            incr spare_buffers
+        } else {
+            move_pins $pins $best_net
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $buffer_net
+        }
+    }
+    puts [format "spare clock: %-14s %+6.1f ps from its registers (mean %.1f ps), on %s, %s" \
+        $cluster $best_offset $aim [$best_net getName] $driver]
+}
+puts "clock: [dict size $spare_clusters] spare clusters on the register tree, $spare_buffers through a buffer of their own"
+foreach inst [$block getInsts] {
+    if {[string match spare_*_flop* [$inst getName]] && [[$inst findITerm CLK] getNet] eq "NULL"} {
+        fault "clock: spare flop [$inst getName] has no clock"
+    }
+}
+
 # --------------------------------------------------------------------
 # Scan chains by clock leaf
 # --------------------------------------------------------------------
@@ -377,9 +783,9 @@ source [file join $flow_dir scan_reorder.tcl]
 # Repair after the tree
 # --------------------------------------------------------------------
 
-# Repair would resize or remove the buffers placed by hand. They are
-# released afterwards, since the supply connection refuses to touch a
-# dont_touch cell.
+# Repair would resize or remove the buffers placed by hand (macro and
+# spare clock buffers). They are released afterwards, since the supply
+# connection refuses to touch a dont_touch cell.
 #
 # Port budgets count from the mean clock arrival at the port registers,
 # which the SDC takes when it is read. Read before the parasitics, it
@@ -388,7 +794,7 @@ source [file join $flow_dir scan_reorder.tcl]
 estimate_parasitics -placement
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-set_dont_touch [get_cells $macro_clock_buffer_cells]
+set_dont_touch [get_cells -quiet [list $macro_clock_buffer_cells clkbuf_spare_*]]
 hold_clamps
 hold_port_buffers
 repair_design
@@ -398,28 +804,20 @@ repair_timing -hold -hold_margin $hold_margin
 set_dont_use $repair_dont_use
 release_clamps
 release_port_buffers
-unset_dont_touch [get_cells $macro_clock_buffer_cells]
+unset_dont_touch [get_cells -quiet [list $macro_clock_buffer_cells clkbuf_spare_*]]
 fence_new_cells $dsp_region $original_cells
 detailed_placement
 
 # Repair and legalization move the registers' mean, so every tap is
-# hung again and hold is repaired once more around the macros.
+# hung again, the always-on branch balanced again, and hold is repaired
+# once more around the macros.
 estimate_parasitics -placement
-set subtrees [subtree_aims $taps]
-foreach entry $taps {
-    lassign $entry tap root_name macro_iterm
-    lassign [dict get $subtrees $root_name] aim leaves
-    lassign [hang_tap $tap $macro_iterm $leaves $aim] offset net_name buffer_master
-    puts [format "macro clock: %-40s %+6.1f ps from its registers (mean %.1f ps), on %s by %s" \
-        [iterm_name $macro_iterm] $offset $aim $net_name $buffer_master]
-    if {abs($offset) > $macro_clock_offset} {
-        fault [format "clock: %s is %.1f ps from its registers" [iterm_name $macro_iterm] $offset]
-    }
-}
+rehang_taps 1
+balance_always_on
 estimate_parasitics -placement
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-set_dont_touch [get_cells $macro_clock_buffer_cells]
+set_dont_touch [get_cells -quiet [list $macro_clock_buffer_cells clkbuf_spare_*]]
 hold_clamps
 hold_port_buffers
 unset_dont_use $hold_cell_masters
@@ -427,7 +825,7 @@ repair_timing -hold -hold_margin $hold_margin
 set_dont_use $repair_dont_use
 release_clamps
 release_port_buffers
-unset_dont_touch [get_cells $macro_clock_buffer_cells]
+unset_dont_touch [get_cells -quiet [list $macro_clock_buffer_cells clkbuf_spare_*]]
 fence_new_cells $dsp_region $original_cells
 detailed_placement
 

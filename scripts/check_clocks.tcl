@@ -17,14 +17,15 @@ file mkdir $work_dir
 # Limits
 # --------------------------------------------------------------------
 
-# Insertion and skew are the specification's targets for clk_eng at
-# the slow corner in functional mode. Every other clock, corner and
-# mode is measured and reported only.
+# Insertion and skew are judged at the slow corner in functional mode.
+# The specification allows clk_eng 350 ps and 80 ps. Release 2.0 holds
+# clk_eng to 310 ps and 50 ps, and clk_wfm to its release 1.3 figures,
+# so the check fails above those. Every other corner and mode is
+# measured and reported only.
 set limited_clock    clk_eng
 set limited_corner   ss
 set limited_mode     func
-set insertion_limit  350.0
-set skew_limit       80.0
+set clock_limits     {clk_eng {310.0 50.0} clk_wfm {127.4 3.5}}
 
 # A net of a built tree drives a few tens of loads. One that drives
 # more than this has not been through the tree builder.
@@ -235,7 +236,10 @@ dict for {clock_name network} $networks {
         miss "clock $clock_name reaches no sink"
         continue
     }
-    set limited [expr {$clock_name eq $limited_clock && $mode eq $limited_mode}]
+    set limited [expr {[dict exists $clock_limits $clock_name] && $mode eq $limited_mode}]
+    if {$limited} {
+        lassign [dict get $clock_limits $clock_name] insertion_limit skew_limit
+    }
     foreach corner [dict keys $corners] {
         set latest ""
         set latest_nominal ""
@@ -278,10 +282,10 @@ dict for {clock_name network} $networks {
         puts [format "FIGURE %s_skew_ps_%s_%s %.1f" $clock_name $mode $corner $skew]
         if {$limited && $corner eq $limited_corner} {
             if {$insertion > $insertion_limit} {
-                miss [format "%s insertion %.1f ps at %s, limit %.0f ps" $clock_name $insertion $corner $insertion_limit]
+                miss [format "%s insertion %.1f ps at %s, limit %.1f ps" $clock_name $insertion $corner $insertion_limit]
             }
             if {$skew > $skew_limit} {
-                miss [format "%s skew %.1f ps at %s, limit %.0f ps" $clock_name $skew $corner $skew_limit]
+                miss [format "%s skew %.1f ps at %s, limit %.1f ps" $clock_name $skew $corner $skew_limit]
             }
         }
     }
