@@ -59,8 +59,8 @@ foreach inst [$block getInsts] {
         continue
     }
     set master [[$inst getMaster] getName]
-    if {![string match BUF* $master]} {
-        fail "[$inst getName] is a $master, not a buffer"
+    if {![string match BUF* $master] && ![string match HB* $master]} {
+        fail "[$inst getName] is a $master, not a buffer or delay cell"
     }
     dict set hold_buffers [$inst getName] $inst
 }
@@ -164,7 +164,8 @@ proc unit_of {name} {
 # Timing per endpoint
 # --------------------------------------------------------------------
 
-set hold_target    $hold_margin
+# The last repair, on the routed layout, aims at its own margin
+set hold_target    $routed_hold_margin
 set core           [$block getCoreArea]
 set grid_columns   8
 set grid_rows      6

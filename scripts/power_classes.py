@@ -59,8 +59,8 @@ def classify(instance, cell):
     if is_buffer and (instance.startswith("clkbuf_") or fnmatch.fnmatchcase(instance, MACRO_CLOCK_BUFFERS)):
         return "clock buffers", flavour
     if instance.startswith("hold"):
-        if not base.startswith("BUF"):
-            raise InputError(f"hold cell {instance} is a {cell}, not a buffer")
+        if not base.startswith(("BUF", "HB")):
+            raise InputError(f"hold cell {instance} is a {cell}, not a buffer or delay cell")
         return "hold buffers", flavour
     return "other logic", flavour
 
