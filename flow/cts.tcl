@@ -774,6 +774,105 @@ foreach inst [$block getInsts] {
 }
 
 # --------------------------------------------------------------------
+# clk_wfm tree
+# --------------------------------------------------------------------
+
+# The tree builder balances clk_wfm to its deepest path, the FIFO read
+# gate with two levels behind it, and drives the FIFO from the port
+# through a second buffer about 80 um away. Buffers are taken out or
+# sized one at a time, the move that lowers the latest sink most being
+# kept each round, while the skew stays under the bound; the timer then
+# shows each sink's late arrival on estimated parasitics.
+set wfm_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+               BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set wfm_skew_bound 12.0
+set wfm_skew_final 3.5
+
+proc wfm_arrivals {} {
+    estimate_parasitics -placement
+    set lates {}
+    set mids {}
+    foreach pin [get_pins [all_registers -clock clk_wfm -clock_pins]] {
+        with_output_to_variable text {
+            report_arrival -scene slow -digits 3 [get_full_name $pin]
+        }
+        if {[regexp {\(clk_wfm \^\) r (\S+):(\S+)} $text -> early late]} {
+            lappend lates $late
+            lappend mids [expr {($early + $late) / 2.0}]
+        }
+    }
+    return [list [tcl::mathfunc::max {*}$lates] [expr {[tcl::mathfunc::max {*}$mids] - [tcl::mathfunc::min {*}$mids]}]]
+}
+
+proc wfm_buffers {} {
+    set buffers {}
+    set queue [list [[ord::get_db_block] findNet clk_wfm]]
+    while {[llength $queue] > 0} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[string match BUF* $master]} {
+                lappend buffers $inst
+                lappend queue [[$inst findITerm Y] getNet]
+            } elseif {[string match ICG* $master]} {
+                lappend queue [[$inst findITerm GCLK] getNet]
+            }
+        }
+    }
+    return $buffers
+}
+
+lassign [wfm_arrivals] wfm_before wfm_skew_before
+set wfm_moves 0
+while {1} {
+    lassign [wfm_arrivals] base_latest base_skew
+    set best ""
+    foreach buffer [wfm_buffers] {
+        # The port keeps its buffer
+        if {[[[$buffer findITerm A] getNet] getName] ne "clk_wfm"} {
+            set bypass [bypass_buffer $buffer]
+            lassign [wfm_arrivals] latest skew
+            restore_buffer $bypass
+            if {$latest < $base_latest - 0.3 && $skew <= $wfm_skew_bound
+                && ($best eq "" || $latest < [lindex $best 0])} {
+                set best [list $latest $buffer remove]
+            }
+        }
+        set master [$buffer getMaster]
+        foreach name $wfm_sizes {
+            $buffer swapMaster [[ord::get_db] findMaster $name]
+            lassign [wfm_arrivals] latest skew
+            if {$latest < $base_latest - 0.3 && $skew <= $wfm_skew_bound
+                && ($best eq "" || $latest < [lindex $best 0])} {
+                set best [list $latest $buffer $name]
+            }
+        }
+        $buffer swapMaster $master
+    }
+    if {$best eq ""} {
+        break
+    }
+    lassign $best latest buffer move
+    if {$move eq "remove"} {
+        remove_buffer [bypass_buffer $buffer]
+    } else {
+        $buffer swapMaster [[ord::get_db] findMaster $move]
+    }
+    incr wfm_moves
+}
+lassign [wfm_arrivals] wfm_after wfm_skew_after
+puts [format "clock: clk_wfm latest sink %.1f ps, skew %.1f ps (was %.1f and %.1f ps), %d moves" \
+    $wfm_after $wfm_skew_after $wfm_before $wfm_skew_before $wfm_moves]
+if {$wfm_skew_after > max($wfm_skew_final, $wfm_skew_before)} {
+    fault [format "clock: clk_wfm skew %.1f ps after its moves" $wfm_skew_after]
+}
+
+# --------------------------------------------------------------------
 # Scan chains by clock leaf
 # --------------------------------------------------------------------
 

@@ -56,12 +56,59 @@ proc marker_nets {marker_file} {
         }
     }
     close $handle
-    return [list $count [dict values $nets]]
+    return [list $count [dict values $nets] [marker_boxes $marker_file]]
+}
+
+# Marker boxes in um, from the lines that give them
+proc marker_boxes {marker_file} {
+    set boxes {}
+    set handle [open $marker_file]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+            lappend boxes [list $x1 $y1 $x2 $y2]
+        }
+    }
+    close $handle
+    return $boxes
+}
+
+# Signal nets on pins within a distance of any marker box, so that the
+# marked nets' neighbours are routed again with them
+proc neighbour_nets {boxes distance} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set nets {}
+    foreach box $boxes {
+        lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+        set margin [expr {round($distance * $dbu)}]
+        set x1 [expr {$x1 - $margin}]
+        set y1 [expr {$y1 - $margin}]
+        set x2 [expr {$x2 + $margin}]
+        set y2 [expr {$y2 + $margin}]
+        foreach inst [$block getInsts] {
+            set inst_box [$inst getBBox]
+            if {[$inst_box xMin] > $x2 || [$inst_box xMax] < $x1 || [$inst_box yMin] > $y2 || [$inst_box yMax] < $y1} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} {
+                    continue
+                }
+                set pin_box [$iterm getBBox]
+                if {[$pin_box xMin] > $x2 || [$pin_box xMax] < $x1 || [$pin_box yMin] > $y2 || [$pin_box yMax] < $y1} {
+                    continue
+                }
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    return [dict values $nets]
 }
 
 set report_dir [file join $results_dir 5_eco]
 file mkdir $report_dir
-lassign [marker_nets [file join $results_dir 5_route markers.rpt]] markers nets
+lassign [marker_nets [file join $results_dir 5_route markers.rpt]] markers nets boxes
 puts "eco: $markers router markers on [llength $nets] signal nets after detailed route"
 
 # --------------------------------------------------------------------
@@ -70,10 +117,20 @@ puts "eco: $markers router markers on [llength $nets] signal nets after detailed
 
 # Each round takes the marked nets' wires away and routes them again
 # beside the rest. A net whose pin access failed once often takes
-# another access point when its neighbours are already in place.
+# another access point when its neighbours are already in place. Two
+# nets on neighbouring macro pins can meet again in the same place
+# round after round, so from the second round the nets on pins near
+# each marker go too, within a distance that grows by round.
+set eco_neighbour_distances {1.0 3.0}
 set round 0
 while {$markers > 0 && $round < $eco_rounds} {
     incr round
+    if {$round > 1} {
+        set distance [lindex $eco_neighbour_distances [expr {$round - 2}]]
+        set marked [llength $nets]
+        set nets [lsort -unique [concat $nets [neighbour_nets $boxes $distance]]]
+        puts "eco: round $round adds [expr {[llength $nets] - $marked}] nets on pins within $distance um of a marker"
+    }
     global_route -start_incremental
     foreach net $nets {
         puts "eco: round $round reroutes [$net getName]"
@@ -93,7 +150,7 @@ while {$markers > 0 && $round < $eco_rounds} {
         fault "routing: the router wrote no marker report"
         break
     }
-    lassign [marker_nets $marker_file] markers nets
+    lassign [marker_nets $marker_file] markers nets boxes
     puts "eco: $markers router markers after round $round"
 }
 if {$markers > 0} {
