@@ -23,7 +23,9 @@ release 1.1 plan for power and area recovery, and R-30 to R-34 from
 the analysis and runs of that release. Items R-35 to R-39 come from the
 review of the spare-cell and metal-only change plan (releases 1.2 and
 1.3), R-40 to R-42 from the trial and runs of release 1.2, and R-43 to
-R-45 from the runs of release 1.3.
+R-45 from the runs of release 1.3. Items R-46 to R-51 come from the
+review of the release 2.0 plan (all-layer revision), and R-52 to R-58
+from the runs of that release.
 
 2. Findings
 ===========
@@ -207,7 +209,8 @@ The findings and their fixes are listed below.
        repaired it to 10 ps, since sign-off reads 4.7 ps less than the
        flow's extracted report.
      - moderate
-     - The flow's hold margin is 15 ps.
+     - The flow's hold margin is 15 ps. From release 2.0 the routed
+       hold stage repairs to 12 ps on extracted parasitics (R-48).
      - Whole sign-off run 11: hold +6.9 ps.
    * - R-22
      - The project's clock check counts no clock wire, because it
@@ -246,7 +249,9 @@ The findings and their fixes are listed below.
        final layout, and sign-off finds DRC markers.
      - serious
      - No database is written from a session that extracted. Release
-       1.1 repairs hold on estimated parasitics only.
+       1.1 repairs hold on estimated parasitics only. From release 2.0
+       the routed hold stage reads a SPEF extracted in a session of its
+       own and writes its database before its own extraction.
      - Sign-off's DRC and routing checks in run 16.
    * - R-27
      - A ranking of clock gates by workload activity marks the DSP root
@@ -444,3 +449,139 @@ The findings and their fixes are listed below.
        goal on rerouted nets is 36.
      - Router markers (0) and sign-off's frozen, drc and lvs checks of
        level demb_eco1 (run 27).
+   * - R-46
+     - The 2.0 plan keeps the rule that the tree builder balances the
+       spare flops, the method that gave 328.8 ps of insertion, 61.2 ps
+       of skew and 31.9 ps of port skew in release 1.2, so the same flow
+       misses 310, 50 and 20 ps again.
+     - serious
+     - The cause was found first (runs/clock_tree_2_0.rst): the
+       always-on spare flops stretched the always-on tree by a level,
+       the tree builder padded the always-on branch by its own delay
+       model, and the coefficient gate taps added wire after balancing.
+       The always-on spare flops are now hung on the tree after it is
+       built, the trunk repeater is removed and the always-on branch
+       is balanced by the timer (specification, section 8).
+     - Own clock check and sign-off's port skew in runs 34, 35 and 37.
+   * - R-47
+     - An own check of scan-input hold in shift mode times no path into
+       the DSP chains, because the kit's clock gate passes no rising
+       edge with scan_en on its test enable, and the locked SDC's
+       BUFx2 driver stays in force under set_input_transition 0, which
+       credits 8 to 41 ps and passes a -15.1 ps path.
+     - serious
+     - The check reads the shift SDC without its set_driving_cell
+       lines, sets ideal input transitions, reads copies of the
+       sequential libraries without the gate's test-enable condition,
+       and fails unless every one of the twelve scan inputs has a timed
+       hold path. The view read-back compares the model's scan-input
+       hold arcs with the same floor.
+     - ``make check-scan-inputs`` and its copy without the delay cells,
+       which fails at both corners (runs 33 and 35);
+       ``make views-check``.
+   * - R-48
+     - Hold repair after routing is not defined against the earlier
+       repair (kept at 15 ps it inserts about 2,900 cells again), the
+       DSP fence (a new buffer on a DSP net legalized outside the fence
+       sits on VDD_AO), the coefficient read (no cell may be added) or
+       flat timing at the top, which reads block hold 4 to 6 ps worse.
+     - moderate
+     - The tree and global-route repairs aim just under 0 ps and the
+       routed stage repairs to 12 ps. New cells join the DSP fence
+       group before legalization and the stage's supply count fails on
+       a cell on the wrong side. The coefficient read is counted on the
+       final netlist. The block is one flat level, and the integration
+       notes give its hold at the ports for the top's own margin.
+     - ``make check-hold-cells`` and ``make check-coef-read``, the hold
+       stage's supply line, sign-off hold in runs 35 and 37.
+   * - R-49
+     - Ports, pins and bumps stay, but every port arc of the timing
+       model moves with the new tree (in_ready 30 ps earlier, pwr_req
+       setup 68 ps later on a trial build), more than the 8 ps hold
+       uncertainty, so a top timed with the 1.3 views is not safe.
+     - moderate
+     - The integration notes give every port arc of the 2.0 model
+       against that of 1.3 at SS and FF (``scripts/compare_views.py``)
+       and state that the top must be timed again with the 2.0 views.
+     - Integration notes, section 12, from the views of run 37.
+   * - R-50
+     - The release 2.0 targets are not in the lock, so a change that
+       raises a goal passes the lock check.
+     - moderate
+     - None in the lock, which the specification's owner keeps. The
+       targets stand as goals of ``signoff/demb.toml`` and as bounds of
+       the own checks, and the specification gives each once (sections
+       8 and 10), so a change to one shows in its commit.
+     - Sign-off goals and the own checks in run 37.
+   * - R-51
+     - The base-layer digest of 2.0 can outlive its inputs: an edit to
+       an open flow script after release makes make rebuild a different
+       base, and the next metal-only change's start check fails late.
+     - minor
+     - The digest is recorded at release with its failing copy, and
+       ``make signoff`` checks it from then on, so an edit that moves
+       the base fails at once. The tool versions are in
+       ``tools/README.rst``.
+     - ``make check-base-digest`` and its moved-cell copy in run 38.
+   * - R-52
+     - Folding the change into the RTL moved 75 of the 101 signal pins
+       along their edges, because the pin placer ordered them from the
+       netlist, although the top level expects the released pins.
+     - serious
+     - The floorplan places every pin from the shapes of release 1.3
+       (``flow/pins.txt``), and ``make check-pins`` compares a layout's
+       pins with them; a copy with clk_wfm one track higher fails.
+     - ``make check-pins`` in CI and in runs 35 and 37 (0 of 101
+       differ).
+   * - R-53
+     - With the folded RTL and the flow of release 1.3, clk_eng reached
+       355.6 ps at SS, over the specification's 350 ps (run 29).
+     - serious
+     - As R-46.
+     - Own clock check in run 37.
+   * - R-54
+     - A hold repair with a positive aim also pads ends that already meet
+       it: at global route a 0 ps aim left the worst end at +10.1 ps, and
+       on the routed layout a 9 ps aim added 1,054 cells where no end
+       was under 10.6 ps.
+     - moderate
+     - The tree and global-route repairs aim just under 0 ps, and the
+       routed stage repairs only the ends that miss its margin.
+     - Hold cell count in runs 31 and 37.
+   * - R-55
+     - Setup in bypass at SS read +16.1 ps, under the +20 ps floor, from
+       pwr_req through a hold delay cell into the sequencer, because the
+       always-on registers were late and bypass counts the budget from
+       their mean.
+     - moderate
+     - The rebalanced tree puts the always-on registers at the DSP
+       registers' mean, so both modes count from nearly one arrival.
+     - Sign-off slack in runs 34, 35 and 37.
+   * - R-56
+     - One clock tree trial hung only one flop of each spare cluster,
+       leaving 17 spare flops without a clock, and the clock check did
+       not see it, since it counts only the sinks that it reaches.
+     - moderate
+     - The tree step stops when a spare flop has no clock, and
+       sign-off's constrained check fails on an unclocked register.
+     - Tree stage log and sign-off constrained check in run 37.
+   * - R-57
+     - Three modes in one hold-repair session timed bypass at FF with
+       the slow libraries (-231 ps where a session of its own read
+       +13.6 ps).
+     - moderate
+     - The routed hold stage times func and shift only. Bypass only
+       stops the DSP clock and holds the clamps, so its hold paths are
+       those of func.
+     - Sign-off hold in bypass at FF in runs 35 and 37.
+   * - R-58
+     - The clk_wfm tree drove the FIFO read registers five cells deep
+       (138.0 ps against 127.4 ps in release 1.3), and with the new
+       placement two neighbouring register-file read pins met in the
+       same end-of-line keep-out round after round of the marker ECO.
+     - moderate
+     - A clk_wfm step after the tree takes out or sizes one buffer at a
+       time while the skew stays in bound; from its second round the
+       marker ECO also reroutes the nets on pins within 1 and then 3 um
+       of each marker.
+     - Own clock check and the ECO stage's marker count in run 37.

@@ -682,6 +682,47 @@ the gate's flops. In release 1.1 the clk_eng tree has 858 buffers for
 gates in release 1.0. From release 1.2 the 74 spare flops (section 12)
 are sinks of the tree too, and count in the insertion and skew.
 
+The trunk runs from one root buffer at the port to the DSP root gate,
+where the always-on branch forks off. The tree builder's repeater
+beside the gate is removed, and the root buffer is sized by the gate's
+arrival. The tree builder pads the always-on branch at the fork by its
+own delay model, which prices the branch's long upper nets faster than
+the timer does, so after the tree the padding is dropped from the top
+and the branch's buffers are sized until the mean arrival of the
+always-on registers meets that of the DSP registers. The 34 always-on
+spare flops stand at the ends of the strip and the top of the column,
+far from the other ungated sinks, and as sinks of the tree builder they
+stretched the always-on tree by a level (release 1.2). From release 2.0
+they are taken off clk_eng before the tree, like the macro clock pins,
+and each cluster is hung afterwards on the ungated leaf, among the 16
+nearest, that brings its flops nearest the always-on registers' mean
+without moving that leaf's own registers by more than 2 ps. A cluster
+that no leaf brings within 10 ps gets a BUFx2 to BUFx4f of its own
+beside a leaf's driver. The DSP and clk_wfm spares stay sinks of the
+tree builder.
+
+The tree builder balances clk_wfm to its deepest path, the FIFO read
+gate with two buffer levels behind it. After the tree one clk_wfm
+buffer at a time is taken out or sized, and each round keeps the move
+that lowers the latest sink most while the skew stays within 12 ps,
+until no move gains. The port keeps its buffer, and the step fails if
+the skew ends above 3.5 ps and above its starting value.
+
+The clock targets of release 2.0 are listed below. They stand inside
+the limits above and are judged at SS in func by the own clock check,
+over every sink, and by sign-off's port skew.
+
+.. table:: Clock targets of release 2.0
+
+   ==================================  ===========================
+   Figure                              Target
+   ==================================  ===========================
+   clk_eng insertion                   at most 310 ps
+   clk_eng skew                        at most 50 ps
+   port skew at clk_eng                at most 20 ps
+   clk_wfm insertion and skew          at most 127.4 ps and 3.5 ps
+   ==================================  ===========================
+
 Each macro clock pin gets a buffer beside it, which is hung on the
 register tree's net whose arrival brings the pin nearest the mean
 arrival of the registers on its tree (the DSP root gate's or the
@@ -800,6 +841,20 @@ multiplier takes two stages. Placed timing at the slow corner, with
 scan flops, clock gates, derates and uncertainty, must be within 5% of
 the period (44 ps) before routing starts.
 
+Hold is repaired in three places. After the tree and at global route
+the repair aims just under 0 ps on estimated parasitics, which mends
+the ends that miss and pads none, because a positive aim there also
+padded ends that met it narrowly and filled release 1.3 with 2,898
+hold buffers. After routing, a stage of its own extracts the layout,
+times func and shift at SS and FF from that extraction and repairs
+only the ends that miss 12 ps, which is the 3 ps floor plus the largest
+measured gap from the flow's extracted hold to sign-off's (8.1 ps, at
+the decoder registers behind in_data). The kit's delay cells
+(HB1xp67 to HB4xp67) are used by hold repair alone. The new cells are
+placed with the routed ones locked, and the wires of every changed net
+are taken up and routed again. Release 2.0 allows at most 2,000 hold
+cells, counted by ``make check-hold-cells``.
+
 11. Test
 ========
 
@@ -815,6 +870,18 @@ scan inputs need hold buffers in release 1.0. No chain crosses a domain or a clo
 on a synchronizer's first stage. A DSP chain leaves its region through
 a clamp of its own, and every scan_out is gated by scan_en, so it reads
 0 outside shift. Every clock gate takes scan_en on its test enable.
+
+The first flop of a chain is clocked later than the mean arrival from
+which the port budgets count, so an ideal top-level driver at a scan
+input missed hold (-15.1 ps at SS and -10.1 ps at FF on the release
+1.2 layout). From release 2.0 each scan input passes an HB3xp67 placed
+beside its port buffer, and both are held through every repair. Every
+scan input must keep at least +3 ps of hold in shift at SS and FF with
+ideal input transitions and a minimum input delay of 0
+(``make check-scan-inputs``). The kit's clock gate passes no rising
+edge in the timer once scan_en holds its test enable high, so the
+check reads copies of the sequential libraries without that arc's
+condition, as sign-off's timer does.
 
 12. Spare cells
 ===============
@@ -903,7 +970,8 @@ later already has a balanced clock: always-on flops hang on the
 ungated clk_eng net (clk_wfm beside and east of the FIFO read side),
 and DSP flops on the DSP root gate's output. The tree builder balances
 them with the other sinks, and the clock check counts them. Spare
-flops are on no scan chain.
+flops are on no scan chain. From release 2.0 the always-on flops on
+clk_eng are hung on the tree after it is built (section 8).
 
 12.4 Sizing by the first change
 -------------------------------
