@@ -165,7 +165,8 @@ ci:
 # runs, and the target fails if any of them failed.
 OWN_CHECKS := check-floorplan check-pins check-pins-negative check-clocks check-slvt check-coef-read \
               check-hold-cells check-hold-cells-negative \
-              check-scan-inputs check-scan-inputs-negative netsim
+              check-scan-inputs check-scan-inputs-negative netsim \
+              check-base-digest check-base-digest-negative
 
 # --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_FLAGS ?=
