@@ -192,6 +192,9 @@ or cell area.
 5. Open points
 ==============
 
+The points below were open when this trial ended. Section 7 gives how
+each stands in the release.
+
 * clk_wfm skew at the slow corner is 6.7 ps against 3.5 ps in release
   1.3, set by the clk_wfm spare flops at the strip's east end, which
   stay with the tree builder. Its insertion is lower (125.8 against
@@ -217,3 +220,17 @@ cell area, electrical, constrained, DRC, LVS and IR were not run on
 this layout. The clock check ran in all three modes on the final layout; only the
 func figures are tabled, and bypass matched them. The tree figures of the flow of 1.3 on the 2.0 database are
 estimates from placement, at the tree, and were not routed.
+
+7. In the release
+=================
+
+Joined with the released pins, the routed hold stage and the scan
+input delay, the fix gave clk_eng 292.6 ps of insertion and 44.5 ps of
+skew at SS (190.7 and 33.4 ps at FF) and a port skew of 18.7 ps in the
+clean run of release 2.0 (run 37). With the released pins clk_wfm read
+138.0 ps, over release 1.3's 127.4 ps (run 35), and a step after the
+tree now shortens that tree (runs/release_2_0.rst): 119.0 ps and
+3.2 ps at SS in run 37. The specification describes the hung spare
+flops (sections 8 and 12.3), the own clock check holds clk_eng to
+310 ps and 50 ps and clk_wfm to 127.4 ps and 3.5 ps at SS, and sign-off
+holds port skew to 20 ps as a goal.

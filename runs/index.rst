@@ -57,9 +57,26 @@ too. Area is the standard-cell area without macros.
    26    be24186  ECO, logic checks   +20.1      0         +6.4       0          0      --          eco_change.rst (change on the working build)
    27    e1cf0c0  whole sign-off      +32.1      0         +7.1       0          0      12,728      eco_change.rst (clean checkout, both levels)
    28    79d7204  release sign-off    +32.1      0         +7.1       0          0      12,728      eco_change.rst (clean checkout, --release, both levels)
+   29    ee9517e  final views, GDS    +21.7      0         +10.9      0          0      --          release_2_0.rst (folded sources, flow of 1.3)
+   30    1b957a9  final views, GDS    +22.0      0         +8.9       0          0      --          release_2_0.rst (released pins)
+   31    e65f794  sign-off subset     +16.1      0         +8.8       0          0      12,364      hold_repair_2_0.rst (trial clone, step 4)
+   32    e65f794  sign-off subset     +27.4      0         +9.7       0          0      --          clock_tree_2_0.rst (trial clone)
+   33    e65f794  sign-off subset     +29.6      0         +9.3       0          0      --          scan_inputs_2_0.rst (trial clone)
+   34    7a1c466  sign-off subset     +27.0      0         +5.0       0          0      --          release_2_0.rst (working tree, three fixes)
+   35    7a1c466  whole sign-off      +27.0      0         +5.0       0          0      12,574      release_2_0.rst (clean checkout, clk_wfm miss)
+   36    3f66fe5  sign-off subset     +39.9      0         +9.6       0          0      12,559      release_2_0.rst (working tree, clk_wfm step)
+   37    3f66fe5  whole sign-off      +39.9      0         +9.6       0          0      12,559      release_2_0.rst (clean checkout, --record)
+   38    b970afe  release sign-off    --         --        --         --         --     --          release_2_0.rst (clean checkout, --release)
    ====  =======  ==================  =========  ========  =========  =========  =====  ==========  ==================================================
 
-Runs 26 to 28 are release 1.3's metal-only change, level demb_eco1;
+Runs 29 to 38 are release 2.0. Runs 29 and 30 give the flow's own
+extracted figures; runs 31 to 33 were made in separate trial clones of
+the working tree, each with one fix, and give sign-off's slack from
+its slack check (its worst setup, in bypass at SS for run 31); runs
+34 and 36 ran sign-off's slack, clocks, power, placement and goals
+checks on the working tree. Run 35 was a whole clean run whose
+figures were not committed, since the clk_wfm target missed. Runs 26
+to 28 are release 1.3's metal-only change, level demb_eco1;
 run 26 gives the flow timer's figures after the change and ran
 sign-off's lock, design, structure, crossings, equiv, rtl and frozen
 checks only, and runs 27 and 28 give sign-off's figures of level demb_eco1

@@ -163,3 +163,14 @@ repair of release 2.0 were changed apart from this change, and every
 figure must be taken again on the layout that joins them. The
 project's clock check, run in func only, misses the 350 ps insertion
 limit on both layouts, and its other modes were not run.
+
+6. In the release
+=================
+
+On the layout of the clean run of release 2.0 (run 37), which joins
+the clock tree and hold repair of release 2.0, the worst ideal-driver
+hold at a scan input is +55.4 ps at SS and +19.9 ps at FF (both at
+``scan_in[0]``), and the copy without the delay cells reads -32.1 ps
+and -20.3 ps (both at ``scan_in[7]``). The timing model read back from
+that layout gives the scan inputs' hold arcs at least +19.9 ps at FF.
+The project's clock check passes in every mode on that layout.
