@@ -66,7 +66,7 @@ too. Area is the standard-cell area without macros.
    35    7a1c466  whole sign-off      +27.0      0         +5.0       0          0      12,574      release_2_0.rst (clean checkout, clk_wfm miss)
    36    3f66fe5  sign-off subset     +39.9      0         +9.6       0          0      12,559      release_2_0.rst (working tree, clk_wfm step)
    37    3f66fe5  whole sign-off      +39.9      0         +9.6       0          0      12,559      release_2_0.rst (clean checkout, --record)
-   38    b970afe  release sign-off    --         --        --         --         --     --          release_2_0.rst (clean checkout, --release)
+   38    b970afe  release sign-off    +39.9      0         +9.6       0          0      12,559      release_2_0.rst (clean checkout, --release)
    ====  =======  ==================  =========  ========  =========  =========  =====  ==========  ==================================================
 
 Runs 29 to 38 are release 2.0. Runs 29 and 30 give the flow's own

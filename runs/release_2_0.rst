@@ -151,7 +151,12 @@ changed stamps and rebuilt the layout from the floorplan before the
 scan-input check. The rebuilt final DEF is byte for byte the one that
 sign-off read (sha256 c5287518...), so every own check judged the
 signed-off layout, but some of them judged a rebuild of it. The
-release run (run 38) started from an empty build folder.
+release run (run 38) started from an empty build folder: from a clean
+checkout of b970afe, ``make signoff SIGNOFF_FLAGS=--release
+TOOL_THREADS=8`` ended ``SIGNOFF PASS demb`` with 29 checks, marked
+release, with the same final DEF, and every own check passed with no
+stage built twice, the base-layer digest and its moved-cell copy
+among them.
 
 6. Not checked
 ==============
