@@ -68,7 +68,7 @@ set_input_delay  {*}$outside -min 0   [get_ports out_ready]
 # unconstrained without a clocked arrival. The bound below still
 # replaces the period on that path.
 set_input_delay {*}[at_mean_arrival clk_eng] 0 [get_ports dsp_pgood]
-set_max_delay 888 -ignore_clock_latency -from [get_ports {rst_eng_n rst_wfm_n dsp_pgood}]
+set_max_delay $clk_eng_period -ignore_clock_latency -from [get_ports {rst_eng_n rst_wfm_n dsp_pgood}]
 set_false_path -hold -from [get_ports {rst_eng_n rst_wfm_n dsp_pgood}]
 
 # --------------------------------------------------------------------
@@ -79,7 +79,7 @@ set_false_path -hold -from [get_ports {rst_eng_n rst_wfm_n dsp_pgood}]
 # FIFO's Gray pointers or its reset handshake into a synchronizer. The
 # data path is held to one clk_eng period, so that the bits of a pointer
 # arrive within one sampling edge of each other, and hold is not checked.
-set_max_delay 888 -ignore_clock_latency -from [get_clocks clk_eng] -to [get_clocks clk_wfm]
+set_max_delay $clk_eng_period -ignore_clock_latency -from [get_clocks clk_eng] -to [get_clocks clk_wfm]
 set_false_path -hold -from [get_clocks clk_eng] -to [get_clocks clk_wfm]
-set_max_delay 888 -ignore_clock_latency -from [get_clocks clk_wfm] -to [get_clocks clk_eng]
+set_max_delay $clk_eng_period -ignore_clock_latency -from [get_clocks clk_wfm] -to [get_clocks clk_eng]
 set_false_path -hold -from [get_clocks clk_wfm] -to [get_clocks clk_eng]

@@ -7,6 +7,14 @@
 # Clocks
 # --------------------------------------------------------------------
 
+# The 1.125 GHz grade's periods, unless the fast grade's file has set
+# them before reading this one. They are cleared at the end, so that
+# the next file read in the same session starts from this grade again.
+if {![info exists clk_eng_period]} {
+    set clk_eng_period 888
+    set clk_wfm_period 1111
+}
+
 create_clock -name clk_eng -period 10000 [get_ports clk_eng]
 set_clock_uncertainty -setup 27 [get_clocks clk_eng]
 set_clock_uncertainty -hold  8  [get_clocks clk_eng]
@@ -48,3 +56,5 @@ set_input_delay  {*}$outside -max 4000 [get_ports {scan_in[11]}]
 set_input_delay  {*}$outside -min 0 [get_ports {scan_in[11]}]
 set_output_delay {*}$outside -max 4000 [get_ports {scan_out[11]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[11]}]
+
+unset clk_eng_period clk_wfm_period
