@@ -132,4 +132,4 @@ reason = "FIFO entries, read only once the synchronized write pointer has passed
 
 # Power
 [power]
-workload = "test=workload"
+workload = "test=workload,wfm_period_ns=1.0"

@@ -54,6 +54,8 @@ module demb_tb;
         wfm_period = 1.111;
         if (!$value$plusargs("period_ns=%f", eng_period))
             eng_period = 0.888;
+        if (!$value$plusargs("wfm_period_ns=%f", wfm_period))
+            wfm_period = 1.111;
         reset_length = (eng_period > wfm_period) ? 4.0 * eng_period : 4.0 * wfm_period;
         eng_first_edge = 0.1 + eng_period / 2.0;
         wfm_first_edge = 0.37 + wfm_period / 2.0;
