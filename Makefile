@@ -3,19 +3,29 @@
 # Cacique-DEMB build from RTL to placed layout
 # ====================================================================
 
+# Level demb is the 1.125 GHz grade, level demb_fast the 1.25 GHz
+# grade, both from the same sources
+LEVELS  := demb demb_fast
+LEVEL   ?= demb
+RESULTS := build/$(LEVEL)
+STAMPS  := $(RESULTS)/stamps
+
+export LEVEL
+
+# A level's mode constraints, and for the fast grade the 1.125 GHz
+# files that they read
+level_sdc = $(sort constraints/$(LEVEL)_$(1).sdc constraints/demb_$(1).sdc)
+
 include tools/tools.mk
 include tools/netsim.mk
 include scripts/checks.mk
-
-RESULTS := build/demb
-STAMPS  := $(RESULTS)/stamps
 
 export LAYOUT_THREADS := $(TOOL_THREADS)
 
 # A stage that fails leaves no result that a later call takes as current
 .DELETE_ON_ERROR:
 
-.PHONY: all ci signoff floorplan place trial-route check-floorplan check-floorplan-negative check-floorplan-spares-negative picture early content-force \
+.PHONY: all ci ci-level signoff signoff-level floorplan place trial-route check-floorplan check-floorplan-negative check-floorplan-spares-negative picture early content-force \
         check-pins check-pins-negative base-digest check-base-digest check-base-digest-negative
 .DEFAULT_GOAL := all
 
@@ -34,7 +44,7 @@ $(STAMPS)/$(1).sha256: content-force $(2)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-FLOW_COMMON     := flow/config.tcl flow/supplies.tcl constraints/demb_func.sdc constraints/demb_common.tcl
+FLOW_COMMON     := flow/config.tcl flow/levels/$(LEVEL).tcl flow/supplies.tcl $(call level_sdc,func) constraints/demb_common.tcl
 FLOORPLAN_FILES := $(RESULTS)/1_synth.v flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/pins.txt $(FLOW_COMMON)
 PLACE_FILES     := $(RESULTS)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(FLOW_COMMON)
 
@@ -137,20 +147,25 @@ picture: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 	python3 scripts/picture_gds.py $(RESULTS)/6_final.gds runs/img/layout_straps.png
 
 early: $(RESULTS)/3_place.def
-	signoff run signoff/demb.toml --early $(RESULTS)/3_place.def --out build/signoff-early
+	signoff run signoff/$(LEVEL).toml --early $(RESULTS)/3_place.def --out build/signoff-early/$(LEVEL)
 
 # --------------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------------
 
-# The model and its cases, the bench on the RTL with coverage and
-# mutants, the flow through placement with its own fault checks,
+# The model and its cases, the bench on the RTL of each level, with
+# coverage and mutants once since both levels share the RTL, then for
+# each level the flow through placement with its own fault checks,
 # equivalence of the placed netlist, early sign-off on the placed
 # layout, and the floorplan rules.
 ci:
 	python3 model/selfcheck.py
 	python3 model/gen_cases.py --check
-	signoff run signoff/demb.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	signoff run signoff/demb.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/demb
+	signoff run signoff/demb_fast.toml --only lock,design,bench --out build/signoff-ci/demb_fast
+	for level in $(LEVELS); do $(MAKE) LEVEL=$$level ci-level || exit 1; done
+
+ci-level:
 	$(MAKE) place
 	$(MAKE) check-floorplan check-floorplan-negative check-floorplan-spares-negative check-pins check-pins-negative
 	$(MAKE) equivalence
@@ -160,13 +175,16 @@ ci:
 # Sign-off
 # --------------------------------------------------------------------
 
-# The block from the checkout to GDS, the sign-off command, and the
+# Every level from the checkout to GDS, the sign-off command, and the
 # project's own checks of what the command does not measure. Every step
-# runs, and the target fails if any of them failed.
+# runs, and the target fails if any of them failed. LEVELS=demb_fast
+# takes one level alone.
 OWN_CHECKS := check-floorplan check-pins check-pins-negative check-clocks check-slvt check-coef-read \
               check-hold-cells check-hold-cells-negative \
-              check-scan-inputs check-scan-inputs-negative netsim \
-              check-base-digest check-base-digest-negative
+              check-scan-inputs check-scan-inputs-negative netsim
+
+# Level demb keeps release 2.0's base layers for a metal-only change
+OWN_CHECKS_demb := check-base-digest check-base-digest-negative
 
 # --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_FLAGS ?=
@@ -174,8 +192,13 @@ SIGNOFF_FLAGS ?=
 # The netlist simulations are single-threaded and run side by side
 CHECK_JOBS ?= 4
 
-signoff: $(RESULTS)/6_final.gds signoff/demb.power.toml
+signoff:
 	@status=0; \
-	signoff run signoff/demb.toml $(SIGNOFF_FLAGS) --out build/signoff/demb || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) -j $(CHECK_JOBS) $$check NETSIM_STAGE=6_final || status=1; done; \
+	for level in $(LEVELS); do $(MAKE) LEVEL=$$level signoff-level || status=1; done; \
+	exit $$status
+
+signoff-level: $(RESULTS)/6_final.gds signoff/demb.power.toml
+	@status=0; \
+	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS) --out build/signoff/$(LEVEL) || status=1; \
+	for check in $(OWN_CHECKS) $(OWN_CHECKS_$(LEVEL)); do $(MAKE) -j $(CHECK_JOBS) $$check NETSIM_STAGE=6_final || status=1; done; \
 	exit $$status

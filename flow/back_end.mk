@@ -9,7 +9,7 @@ CTS_FILES    := $(RESULTS)/3_place.odb $(RESULTS)/3_place_scan_chains.txt flow/c
 ROUTE_FILES  := $(RESULTS)/4_cts.odb flow/route.tcl $(FLOW_COMMON)
 ECO_FILES    := $(RESULTS)/5_route.odb flow/eco.tcl $(FLOW_COMMON)
 HOLD_FILES   := $(RESULTS)/5_eco.odb flow/extract.tcl flow/hold.tcl tools/pnr_hooks.tcl \
-                constraints/demb_shift.sdc $(FLOW_COMMON)
+                $(call level_sdc,shift) $(FLOW_COMMON)
 FINISH_FILES := $(RESULTS)/5_hold.odb $(RESULTS)/3_place.v flow/finish.tcl $(FLOW_COMMON)
 GDS_FILES    := $(RESULTS)/6_final.def flow/stream_gds.py
 

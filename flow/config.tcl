@@ -4,9 +4,14 @@
 # ====================================================================
 
 set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
-set results_dir  [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "build/demb"}]
+set level        [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "demb"}]
+set results_dir  [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "build/$level"}]
 set top_module   demb
 set thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 4}]
+
+# Constraints, Vt use, lower grid, margins and clock targets of the
+# level's clock grade
+source [file join [file dirname [info script]] levels $level.tcl]
 
 # --------------------------------------------------------------------
 # Libraries
@@ -84,14 +89,11 @@ set coef_macros {
 # --------------------------------------------------------------------
 
 # Straps per layer: direction, width, spacing within a pair, pitch and
-# offset from the core's lower left corner
-set supply_straps {
-    M5 vertical   0.408 0.072 5.4  0.300
-    M6 horizontal 0.288 0.096 2.7  0.513
-    M7 vertical   0.544 0.544 5.4  2.0
+# offset from the core's lower left corner. M5 to M7 are the level's.
+set supply_straps [concat $lower_straps {
     M8 horizontal 2.0   1.0   6.0  2.0
     M9 vertical   2.0   1.0   6.0  2.0
-}
+}]
 
 # --------------------------------------------------------------------
 # Pins
@@ -119,7 +121,6 @@ set scan_chain_file     [file join $results_dir scan_chains.txt]
 # --------------------------------------------------------------------
 
 set place_density      0.62
-set slow_corner_wns_limit -44.4
 
 # --------------------------------------------------------------------
 # Clock tree, routing and finishing
@@ -149,18 +150,6 @@ set clock_tree_skew          40
 set macro_clock_offset       15
 set insertion_limit          350
 set skew_limit               80
-set setup_margin             5
-
-# Hold is set on extracted parasitics after routing, to the 3 ps floor
-# plus 9 ps. The largest gap from the flow's extracted hold to
-# sign-off's FF corner was 8.1 ps, at the decoder's registers behind
-# in_data and in_valid, against 1.8 ps at the 1st percentile of all
-# ends. The tree and global-route repairs aim just under 0 ps, so they
-# mend the ends that miss on estimates and pad none. At 0 ps and above
-# the repair also pads ends that meet narrowly, up to about 10 ps at
-# global route, which doubled the hold cells.
-set hold_margin              -0.001
-set routed_hold_margin       12
 
 # The kit's delay cells, freed for hold repair alone
 set hold_cell_masters        {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

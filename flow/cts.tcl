@@ -36,7 +36,7 @@ foreach lib $fast_libs {
 set input_db [expr {[info exists ::env(INPUT_DB)] ? $::env(INPUT_DB) : [file join $results_dir 3_place.odb]}]
 read_db $input_db
 
-set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/demb_func.sdc"}]
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : [dict get $mode_constraints func]}]
 read_sdc $sdc
 source [file join $platform_dir setRC.tcl]
 
@@ -44,7 +44,6 @@ source [file join $platform_dir setRC.tcl]
 # M5, where the trunk and upper tree levels are routed.
 set_wire_rc -clock -layer $clock_wire_layer
 
-set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 set_dont_use $repair_dont_use
 # Trunk and upper tree levels run on M6 and M7, and the leaf nets on the
 # signal layers

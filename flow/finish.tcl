@@ -37,7 +37,7 @@ set input_db [expr {[info exists ::env(INPUT_DB)] ? $::env(INPUT_DB) : [file joi
 read_db $input_db
 
 set ::clock_tree_built 1
-set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/demb_func.sdc"}]
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : [dict get $mode_constraints func]}]
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 

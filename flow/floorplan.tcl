@@ -23,7 +23,7 @@ foreach lib $slow_libs {
 }
 
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : [file join $results_dir 1_synth.v]}]
-set sdc     [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/demb_func.sdc"}]
+set sdc     [expr {[info exists ::env(SDC)] ? $::env(SDC) : [dict get $mode_constraints func]}]
 read_verilog $netlist
 link_design $top_module
 read_sdc $sdc

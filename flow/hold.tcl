@@ -44,8 +44,8 @@ source [file join $platform_dir setRC.tcl]
 # fast scene with the slow views (-231 ps where a session of its own
 # read +13.6 ps).
 set ::clock_tree_built 1
-set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/demb_func.sdc"}]
-set mode_sdcs   [list func $sdc shift constraints/demb_shift.sdc]
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : [dict get $mode_constraints func]}]
+set mode_sdcs   [list func $sdc shift [dict get $mode_constraints shift]]
 set mode_scenes {func {slow fast} shift {shift_slow shift_fast}}
 foreach {mode file} $mode_sdcs {
     read_sdc -mode $mode $file
@@ -108,7 +108,6 @@ set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 set_dont_use $repair_dont_use
 
 # Only the ends that miss the margin are to be repaired, because a

@@ -32,7 +32,7 @@ foreach lib $slow_libs {
 read_db [file join $results_dir 2_floorplan.odb]
 
 # A constraint that matches nothing is only a warning to the reader
-set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/demb_func.sdc"}]
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : [dict get $mode_constraints func]}]
 with_output_to_variable sdc_messages {
     read_sdc $sdc
 }
@@ -44,8 +44,8 @@ foreach line [split $sdc_messages "\n"] {
 }
 source [file join $platform_dir setRC.tcl]
 
-# Repair keeps to RVT and LVT, since SLVT is held back for the clock tree
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
+# Repair keeps to the level's flavours
+set_dont_use $repair_dont_use
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 
 set block [ord::get_db_block]

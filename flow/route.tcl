@@ -43,12 +43,12 @@ set input_db [expr {[info exists ::env(INPUT_DB)] ? $::env(INPUT_DB) : [file joi
 read_db $input_db
 
 set ::clock_tree_built 1
-set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/demb_func.sdc"}]
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : [dict get $mode_constraints func]}]
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 source [file join $platform_dir setRC.tcl]
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
+set_dont_use $repair_dont_use
 
 set block [ord::get_db_block]
 set original_cells {}

@@ -3,16 +3,15 @@
 # Hand-off views of the routed block and their read-back
 # ====================================================================
 
-RESULTS       ?= build/demb
 VIEWS_RESULTS ?= $(RESULTS)
-VIEWS_DIR     ?= build/views
-VIEWS_WORK    ?= build/views-work
+VIEWS_DIR     ?= $(RESULTS)/views
+VIEWS_WORK    ?= $(RESULTS)/views-work
 VIEWS_BUMPS   := flow/bumps.csv
 VIEWS_CORNERS := slow typ fast
 VIEWS_MODES   := func bypass shift
 
 VIEWS_LAYOUT    := $(VIEWS_RESULTS)/6_final.odb
-VIEWS_SDC_COPY  := $(VIEWS_WORK)/sdc/demb_func.sdc $(VIEWS_WORK)/sdc/demb_common.tcl
+VIEWS_SDC_COPY  := $(addprefix $(VIEWS_WORK)/sdc/,$(notdir $(call level_sdc,func)) demb_common.tcl)
 VIEWS_LIBERTY   := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/demb_$(corner).lib)
 VIEWS_SPEF      := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/demb_$(corner).spef)
 VIEWS_SDC       := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/demb_$(mode).sdc)
@@ -68,7 +67,7 @@ $(eval $(call views_corner,fast,$(VIEWS_DIR)/demb_fast.lib $(VIEWS_DIR)/demb_fas
 # Mode constraints as the layout used them
 # --------------------------------------------------------------------
 
-$(VIEWS_SDC): $(VIEWS_DIR)/demb_%.sdc: constraints/demb_%.sdc constraints/demb_common.tcl \
+$(VIEWS_SDC): $(VIEWS_DIR)/demb_%.sdc: $(call level_sdc,%) constraints/demb_common.tcl \
               $(VIEWS_LAYOUT) flow/views.tcl flow/config.tcl
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	VIEWS_CORNER=slow VIEWS_MODE=$* $(VIEWS_ENV) $(PNR) -exit flow/views.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1 \
@@ -220,7 +219,7 @@ views-check-negative: $(VIEWS_DIR)/demb_slow.lib $(VIEWS_DIR)/demb.lef $(VIEWS_C
 
 SCAN_CORNERS     := slow fast
 SCAN_WORK        := $(VIEWS_WORK)/scan_inputs
-SCAN_SDC_COPY    := $(VIEWS_WORK)/sdc/demb_shift.sdc $(VIEWS_WORK)/sdc/demb_common.tcl
+SCAN_SDC_COPY    := $(addprefix $(VIEWS_WORK)/sdc/,$(notdir $(call level_sdc,shift)) demb_common.tcl)
 SCAN_LIBERTY_DIR := $(SCAN_WORK)/liberty
 SCAN_LIBERTY     := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS FF, \
                       $(SCAN_LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))

@@ -54,7 +54,7 @@ extract_parasitics -for_timing -ext_model_file [file join $platform_dir rcx_patt
 # writes it back with every clock propagated and every reference pin
 # of the port delays resolved on this layout.
 if {$mode ne ""} {
-    read_sdc [file join constraints demb_${mode}.sdc]
+    read_sdc [dict get $mode_constraints $mode]
     set_propagated_clock [all_clocks]
     puts [format "wns: %.1f ps (%s, %s, extracted)" [expr {1e12 * [sta::worst_slack_cmd max]}] $mode $corner]
     write_sdc -map_hpins -digits 3 [file join $views_dir demb_${mode}.sdc]
@@ -69,7 +69,7 @@ if {$mode ne ""} {
 # The model is written from a copy of the functional SDC without the
 # set_driving_cell lines, because the clock port's driver would be
 # counted into every arc.
-read_sdc [file join $sdc_dir demb_func.sdc]
+read_sdc [file join $sdc_dir [file tail [dict get $mode_constraints func]]]
 set_propagated_clock [all_clocks]
 puts [format "wns: %.1f ps (func, %s, extracted)" [expr {1e12 * [sta::worst_slack_cmd max]}] $corner]
 puts [format "hold: %.1f ps (func, %s, extracted)" [expr {1e12 * [sta::worst_slack_cmd min]}] $corner]

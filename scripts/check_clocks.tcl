@@ -8,7 +8,7 @@ source [file join flow config.tcl]
 set layout_def   $::env(LAYOUT_DEF)
 set netlist      [expr {[info exists ::env(LAYOUT_NETLIST)] ? $::env(LAYOUT_NETLIST) : ""}]
 set spef         [expr {[info exists ::env(LAYOUT_SPEF)] ? $::env(LAYOUT_SPEF) : ""}]
-set sdc          [expr {[info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : "constraints/demb_func.sdc"}]
+set sdc          [expr {[info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : [dict get $mode_constraints func]}]
 set mode         [expr {[info exists ::env(CLOCK_MODE)] ? $::env(CLOCK_MODE) : "func"}]
 set work_dir     [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : "build/checks"}]
 file mkdir $work_dir
@@ -18,14 +18,13 @@ file mkdir $work_dir
 # --------------------------------------------------------------------
 
 # Insertion and skew are judged at the slow corner in functional mode.
-# The specification allows clk_eng 350 ps and 80 ps. Release 2.0 holds
-# clk_eng to 310 ps and 50 ps, and clk_wfm to its release 1.3 figures,
-# so the check fails above those. Every other corner and mode is
-# measured and reported only.
+# The specification allows clk_eng 350 ps and 80 ps. Both grades hold
+# clk_eng to 310 ps and 50 ps, and clk_wfm to the level's own limits
+# (clock_limits in the level's settings), so the check fails above
+# those. Every other corner and mode is measured and reported only.
 set limited_clock    clk_eng
 set limited_corner   ss
 set limited_mode     func
-set clock_limits     {clk_eng {310.0 50.0} clk_wfm {127.4 3.5}}
 
 # A net of a built tree drives a few tens of loads. One that drives
 # more than this has not been through the tree builder.

@@ -51,7 +51,7 @@ read_db $layout
 # reference pin from the extracted clock arrivals.
 set ::clock_tree_built 1
 extract_parasitics -for_timing -ext_model_file [file join $platform_dir rcx_patterns.rules]
-read_sdc [file join $sdc_dir demb_shift.sdc]
+read_sdc [file join $sdc_dir [file tail [dict get $mode_constraints shift]]]
 set_propagated_clock [all_clocks]
 set_input_transition 0 [get_ports scan_in*]
 

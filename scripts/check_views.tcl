@@ -117,7 +117,7 @@ if {$role eq "layout"} {
     }
     read_db [file join $results_dir 6_final.odb]
     set ::clock_tree_built 1
-    read_sdc [file join $::env(VIEWS_SDC_DIR) demb_func.sdc]
+    read_sdc [file join $::env(VIEWS_SDC_DIR) [file tail [dict get $mode_constraints func]]]
     set_propagated_clock [all_clocks]
     read_spef $::env(VIEWS_SPEF)
 

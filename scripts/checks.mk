@@ -3,8 +3,8 @@
 # Own sign-off checks: clocks, SLVT share, coefficient read
 # ====================================================================
 
-CHECK_RESULTS ?= build/demb
-CHECK_DIR     ?= build/checks
+CHECK_RESULTS ?= $(RESULTS)
+CHECK_DIR     ?= $(RESULTS)/checks
 CHECK_THREADS ?= 4
 CHECK_MODES   ?= func bypass shift
 
@@ -45,13 +45,13 @@ check-clocks: $(addprefix check-clocks-,$(CHECK_MODES))
 $(addprefix check-clocks-,$(CHECK_MODES)): check-clocks-%:
 	$(call run_check,clocks_$*,$(CHECK_LAYOUT_DEF),$(CLOCK_LINES), \
 	    LAYOUT_DEF=$(CHECK_LAYOUT_DEF) LAYOUT_SPEF=$(CHECK_SPEF) CLOCK_MODE=$* \
-	    CLOCK_SDC=constraints/demb_$*.sdc CHECK_DIR=$(CHECK_DIR) \
+	    CLOCK_SDC=constraints/$(LEVEL)_$*.sdc CHECK_DIR=$(CHECK_DIR) \
 	    $(STA_SHELL) scripts/check_clocks.tcl)
 
 # The placed layout has no tree yet, so the check must fail on it
 check-clocks-negative:
 	@mkdir -p $(CHECK_DIR)
-	LAYOUT_DEF=$(CHECK_PLACED_DEF) CLOCK_MODE=func CLOCK_SDC=constraints/demb_func.sdc CHECK_DIR=$(CHECK_DIR) \
+	LAYOUT_DEF=$(CHECK_PLACED_DEF) CLOCK_MODE=func CLOCK_SDC=constraints/$(LEVEL)_func.sdc CHECK_DIR=$(CHECK_DIR) \
 	    $(STA_SHELL) scripts/check_clocks.tcl > $(CHECK_DIR)/clocks_negative.log 2>&1; status=$$?; \
 	    grep -E '^MISS' $(CHECK_DIR)/clocks_negative.log; \
 	    grep -q '^MISS clock tree of clk_eng is not built' $(CHECK_DIR)/clocks_negative.log && test $$status -ne 0

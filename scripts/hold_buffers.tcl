@@ -39,7 +39,7 @@ read_spef $::env(LAYOUT_SPEF)
 report_parasitic_annotation
 
 set ::clock_tree_built 1
-set sdc [expr {[info exists ::env(HOLD_SDC)] ? $::env(HOLD_SDC) : "constraints/demb_func.sdc"}]
+set sdc [expr {[info exists ::env(HOLD_SDC)] ? $::env(HOLD_SDC) : [dict get $mode_constraints func]}]
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 

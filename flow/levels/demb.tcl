@@ -1,0 +1,63 @@
+# ====================================================================
+# demb.tcl
+# Settings of the 1.125 GHz grade
+# ====================================================================
+
+# --------------------------------------------------------------------
+# Constraints
+# --------------------------------------------------------------------
+
+set mode_constraints {
+    func   constraints/demb_func.sdc
+    bypass constraints/demb_bypass.sdc
+    shift  constraints/demb_shift.sdc
+}
+
+# --------------------------------------------------------------------
+# Synthesis and placement
+# --------------------------------------------------------------------
+
+# SLVT is left to the clock tree
+set synthesis_flavours {RVT LVT}
+set repair_dont_use    {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
+
+# Placed timing at SS must be within 5% of the 888 ps period
+set placed_wns_limit   -44.4
+
+# --------------------------------------------------------------------
+# Power grid below M8
+# --------------------------------------------------------------------
+
+set lower_straps {
+    M5 vertical   0.408 0.072 5.4  0.300
+    M6 horizontal 0.288 0.096 2.7  0.513
+    M7 vertical   0.544 0.544 5.4  2.0
+}
+
+# --------------------------------------------------------------------
+# Repair margins
+# --------------------------------------------------------------------
+
+set setup_margin       5
+
+# Hold is set on extracted parasitics after routing, to the 3 ps floor
+# plus 9 ps. The largest gap from the flow's extracted hold to
+# sign-off's FF corner was 8.1 ps, at the decoder's registers behind
+# in_data and in_valid, against 1.8 ps at the 1st percentile of all
+# ends. The tree and global-route repairs aim just under 0 ps, so they
+# mend the ends that miss on estimates and pad none. At 0 ps and above
+# the repair also pads ends that meet narrowly, up to about 10 ps at
+# global route, which doubled the hold cells.
+set hold_margin        -0.001
+set routed_hold_margin 12
+
+# --------------------------------------------------------------------
+# Clock targets of the own check
+# --------------------------------------------------------------------
+
+# Insertion and skew at SS in ps. clk_wfm is held to its release 1.3
+# figures.
+set clock_limits {
+    clk_eng {310.0 50.0}
+    clk_wfm {127.4 3.5}
+}
