@@ -9,7 +9,7 @@
 
 NETSIM_STAGE  ?= 3_place
 NETSIM_SEED   ?= 1
-NETSIM_DIR    ?= build/netsim/$(NETSIM_STAGE)
+NETSIM_DIR    ?= $(TOOL_RESULTS)/netsim/$(NETSIM_STAGE)
 NETSIM_SOURCE := $(TOOL_RESULTS)/$(NETSIM_STAGE).v
 NETSIM_LAYOUT := $(TOOL_RESULTS)/$(NETSIM_STAGE).def
 NETSIM_CHAINS := $(TOOL_RESULTS)/$(if $(filter 3_place,$(NETSIM_STAGE)),3_place_scan_chains.txt,scan_chains.txt)

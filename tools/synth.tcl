@@ -3,8 +3,11 @@
 # gatesyn script for the demb block
 # ====================================================================
 
-# Run from the project root: gatesyn tools/synth.tcl [result folder]
-set result_dir [expr {[llength $argv] ? [lindex $argv 0] : "build/demb"}]
+# Run from the project root: gatesyn tools/synth.tcl [result folder],
+# with LEVEL naming the level's settings (demb by default)
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "demb"}]
+source flow/levels/$level.tcl
+set result_dir [expr {[llength $argv] ? [lindex $argv 0] : "build/$level"}]
 file mkdir $result_dir
 
 set_thread_count 4
@@ -13,9 +16,9 @@ set_thread_count 4
 # Libraries
 # --------------------------------------------------------------------
 
-# SS corner, RVT and LVT. SLVT is left to the clock tree and to repair.
+# SS corner, in the level's flavours
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {RVT LVT} {
+foreach vt $synthesis_flavours {
     foreach group {INVBUF SIMPLE AO OA SEQ} {
         read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*]
     }
@@ -55,7 +58,8 @@ set_reset_inputs {rst_eng_n rst_wfm_n}
 # Constraints
 # --------------------------------------------------------------------
 
-read_sdc -read_dir /opt/signoff constraints/demb_func.sdc
+set sdc [dict get $mode_constraints func]
+read_sdc -read_dir /opt/signoff $sdc
 
 # Clamps and clock gates stay as instantiated, also where their enable
 # is constant in one mode.
@@ -75,7 +79,8 @@ set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4 -max_bits 32
 synthesize -stages $result_dir/1_synth_stages
 
 write_netlist -flat -paths $result_dir/1_synth.v
-file copy -force constraints/demb_func.sdc $result_dir/1_synth.sdc
+file copy -force $sdc $result_dir/1_synth.sdc
+file copy -force constraints/demb_func.sdc $result_dir/demb_func.sdc
 file copy -force constraints/demb_common.tcl $result_dir/demb_common.tcl
 
 # --------------------------------------------------------------------

@@ -14,7 +14,7 @@ PNR   := laypnr -threads $(TOOL_THREADS)
 SIM   := poppy sim --threads $(TOOL_THREADS)
 EQUIV := eqcheck
 
-TOOL_RESULTS ?= build/demb
+TOOL_RESULTS ?= build/$(LEVEL)
 TOOL_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 TOOL_MACROS  := fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
 
@@ -34,8 +34,8 @@ tool_space := $(subst x,,x x)
 
 # The netlist is rebuilt when the content of an input changes, not its
 # date, so a fresh checkout does not resynthesize a current netlist.
-TOOL_SYNTH_INPUTS := $(sort $(wildcard rtl/*.v)) constraints/demb_func.sdc \
-                     constraints/demb_common.tcl tools/synth.tcl
+TOOL_SYNTH_INPUTS := $(sort $(wildcard rtl/*.v)) $(call level_sdc,func) \
+                     constraints/demb_common.tcl flow/levels/$(LEVEL).tcl tools/synth.tcl
 
 $(TOOL_RESULTS)/1_synth.inputs: tools-force
 	@mkdir -p $(@D)
