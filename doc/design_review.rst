@@ -25,7 +25,8 @@ review of the spare-cell and metal-only change plan (releases 1.2 and
 1.3), R-40 to R-42 from the trial and runs of release 1.2, and R-43 to
 R-45 from the runs of release 1.3. Items R-46 to R-51 come from the
 review of the release 2.0 plan (all-layer revision), and R-52 to R-58
-from the runs of that release.
+from the runs of that release. Items R-59 to R-62 come from the review
+of the fast-grade plan.
 
 2. Findings
 ===========
@@ -585,3 +586,54 @@ The findings and their fixes are listed below.
        marker ECO also reroutes the nets on pins within 1 and then 3 um
        of each marker.
      - Own clock check and the ECO stage's marker count in run 37.
+   * - R-59
+     - A pipeline stage added for the 1.25 GHz grade would apply to both
+       levels and move the released 1.125 GHz level: its netlist and
+       base layers change, the release 2.0 base-layer digest no longer
+       matches what the head builds, and level ``demb`` must meet its
+       2.0 bounds again with 0.35 mW of power headroom. The first draft
+       also listed the coefficient read among the candidates for a
+       stage, which the specification fixes at one cycle.
+     - serious
+     - No RTL change in the grade. Level ``demb`` rebuilds the final DEF
+       of release 2.0 byte for byte from the head, and the coefficient
+       read stays one cycle. A path class that three physical attempts
+       cannot close is recorded with its missing time, and the grade
+       stops there for a decision.
+     - Run 40 (level ``demb`` rebuilt from the head, final DEF compared
+       with that of release 2.0) and the base-layer digest check of
+       level ``demb``.
+   * - R-60
+     - With the absolute port budgets kept, the block's share of the port
+       paths falls by 16 to 20% (in_* 533 to 445 ps, out_* 556 to 445
+       ps, pwr_* 443 to 355 ps), while the periods fall by 10%. A
+       combinational path from in_data to in_ready would have
+       800 - 355 - 355 - 27 = 63 ps, less than one output buffer at SS.
+     - serious as a budget, no failing path in the RTL as built
+     - Every port stays registered, with at most the reset gate behind
+       the register of in_ready, pwr_ack, out_valid and out_data, and no
+       path runs from an input port to an output port. Port paths are
+       read as a class of their own at the first placement.
+     - Sign-off's sdc and slack checks of level ``demb_fast`` in every
+       mode (run 42) and the path classes of the trial record (run 39).
+   * - R-61
+     - The first goals did not fit the frozen outline: 13,400 um2 of
+       cells with 6,929 um2 of macros fill 56.7% of the 35,840 um2 core,
+       and 76,000 placed cells exceed the bound of 75,000 from release
+       1.1.
+     - moderate
+     - Goals of at most 13,000 um2 of cell area and 75,000 placed cells
+       for level ``demb_fast``. The own floorplan check holds the
+       utilization of the frozen outline at most 54%, spares left out,
+       at both levels.
+     - Sign-off goals and the own floorplan check of level
+       ``demb_fast`` (run 42).
+   * - R-62
+     - At 800 and 1000 ps the clocks stand in an exact ratio of 4 to 5,
+       so the testbench crosses the FIFO pointers and the reset
+       handshakes at five phases only.
+     - moderate
+     - The design file of the fast level runs the workload at a clk_wfm
+       period of 1.0 ns and every other case at 1.007 ns, within the 1%
+       that sign-off allows and on the slow side for the output stream.
+     - Design and bench checks of level ``demb_fast`` (run 42 and CI).

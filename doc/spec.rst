@@ -15,6 +15,7 @@ It reads records of a differential channel pair back from acquisition
 memory, removes the fixture's skew and crosstalk by overlap-save
 filtering in the frequency domain, and returns differential and
 common-mode samples. The block is built in ASAP7 and runs at 1.125 GHz.
+A faster grade of the same design runs at 1.25 GHz (section 5.1).
 
 The block is one flat level, ``demb`` (top module ``demb``). The DSP
 section is the instance ``u_dsp`` (module ``demb_dsp``) on the
@@ -342,6 +343,37 @@ result.
    ========  =======  ===========================  ===============================================
 
 In scan shift both clocks run at 10 ns.
+
+The block is built in two grades from the same RTL, each a sign-off
+level of its own with the top module ``demb``. The grades are listed
+below. Level ``demb`` is release 2.0.
+
+.. table:: Grades
+
+   =========  ===========  =======  =======  =====  ==========================
+   Grade      Level        clk_eng  clk_wfm  Shift  Sign-off configuration
+   =========  ===========  =======  =======  =====  ==========================
+   1.125 GHz  demb         888 ps   1111 ps  10 ns  ``signoff/demb.toml``
+   1.25 GHz   demb_fast    800 ps   1000 ps  10 ns  ``signoff/demb_fast.toml``
+   =========  ===========  =======  =======  =====  ==========================
+
+Both grades have the same ports, pin shapes, outline, bump map, UPF and
+spare set, so either fits the same slot of the chip. The uncertainties
+of the clocks table hold at both grades. Each mode file of the 1.25 GHz
+grade (``constraints/demb_fast_func.sdc``, ``demb_fast_bypass.sdc`` and
+``demb_fast_shift.sdc``) sets the periods ``clk_eng_period`` and
+``clk_wfm_period`` and then reads the 1.125 GHz file of its mode, so the
+constraints of the two grades differ in their periods alone. The bounds on the clock
+crossings and the asynchronous inputs are one clk_eng period of the
+grade (888 or 800 ps).
+
+clk_wfm must run above 937.5 MHz at the 1.25 GHz grade, because the
+output stream then carries 937.5 million beats per second, the same
+occupancy of 93.75% as at 1.125 GHz. At 800 and 1000 ps the two clocks
+repeat their phase every 4 ns, where 888 and 1111 ps drift through
+every phase. The testbench therefore runs the 1.25 GHz workload at a
+clk_wfm period of 1000 ps and every other case at 1007 ps, so that the
+FIFO pointers and the reset handshakes are crossed at every phase.
 
 5.2 Clock gates
 ---------------
@@ -854,6 +886,81 @@ the decoder registers behind in_data). The kit's delay cells
 placed with the routed ones locked, and the wires of every changed net
 are taken up and routed again. Release 2.0 allows at most 2,000 hold
 cells, counted by ``make check-hold-cells``.
+
+At the 1.25 GHz grade the same sum leaves about 525 ps for the logic
+of a flop-to-flop stage. The sums of both grades are given below, with
+the 5% taken on the whole data path, clock-to-output delay included.
+
+.. table:: Flop-to-flop stage at the slow corner (ps)
+
+   ==========================================  =========  ========
+   Item                                        1.125 GHz  1.25 GHz
+   ==========================================  =========  ========
+   clk_eng period                              888        800
+   setup                                       33         33
+   setup uncertainty                           27         27
+   skew                                        80         80
+   clock derate                                10         10
+   data path, remainder divided by 1.05        703        619
+   SDFHx1 clock to output                      93         93
+   logic                                       610        526
+   ==========================================  =========  ========
+
+Every other stage loses the same 84 ps (88 ps of period divided by
+1.05). A stage after a macro read has about 390 ps beyond its 240 ps
+derated access, against 474 ps at 1.125 GHz, and a path into a
+clock-gate enable about 365 ps. The coefficient read stays one cycle at
+both grades. Placed timing at the slow corner must be within 40 ps of
+the 800 ps period before routing starts.
+
+The port budgets keep their absolute values at the 1.25 GHz grade, so
+the block's share of each port path, which is the period less the
+outside's budget, falls by 16 to 20% while the periods fall by 10%. The
+shares are given below, before the setup uncertainty of the clock.
+
+.. table:: Block's share of the port paths (ps)
+
+   ===================  =======  ===============  =========  ========
+   Ports                Clock    Outside budget   1.125 GHz  1.25 GHz
+   ===================  =======  ===============  =========  ========
+   in_*                 clk_eng  355              533        445
+   out_*                clk_wfm  555              556        445
+   pwr_*                clk_eng  445              443        355
+   ===================  =======  ===============  =========  ========
+
+The stream and handshake outputs (in_ready, pwr_ack, out_valid and
+out_data) are therefore each driven by a register with at most the
+reset gate behind it, and no path runs from an input port to an output
+port. A combinational path from in_data to in_ready would
+have 800 - 355 - 355 - 27 = 63 ps, less than one output buffer at SS.
+
+The 1.25 GHz grade is judged against the targets below. Slack, port
+skew, power, placed cells, cell area, IR drop, throughput and die area
+are held by the sign-off configuration of level ``demb_fast``, and the
+project's own checks hold the rest on the level's own final layout.
+
+.. table:: Targets of the 1.25 GHz grade
+
+   ==================================================  ===========================
+   Figure                                              Target
+   ==================================================  ===========================
+   setup, every mode and corner                        at least +20 ps
+   hold, every mode and corner                         at least +3 ps
+   port skew at clk_eng                                at most 20 ps
+   clk_eng insertion and skew, SS, every sink          at most 310 ps and 50 ps
+   clk_wfm insertion and skew, SS                      at most 130 ps and 10 ps
+   hold cells                                          at most 2,000
+   hold at every scan input, ideal driver, SS and FF   at least +3 ps
+   SLVT share                                          at most 35% of cells
+   coefficient read                                    at most five cells
+   utilization of the frozen outline, spares left out  at most 54%
+   power at the workload, SS                           at most 120 mW
+   placed cells                                        at most 75,000
+   cell area                                           at most 13,000 um2
+   static IR drop                                      at most 2.4% on every net
+   throughput                                          750 samples per 1000 cycles
+   pins, outline, bump map, spare set                  as release 2.0
+   ==================================================  ===========================
 
 11. Test
 ========
