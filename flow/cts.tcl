@@ -785,7 +785,7 @@ foreach inst [$block getInsts] {
 set wfm_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
                BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set wfm_skew_bound 12.0
-set wfm_skew_final 3.5
+set wfm_skew_final [lindex [dict get $clock_limits clk_wfm] 1]
 
 proc wfm_arrivals {} {
     estimate_parasitics -placement
