@@ -59,8 +59,11 @@ if {abs($frozen_width - $frozen_core_width) > 0.001 || abs($frozen_height - $fro
     miss [format "core %.3f x %.3f um, frozen at %.3f x %.3f um" \
         $frozen_width $frozen_height $frozen_core_width $frozen_core_height]
 }
-if {$utilization > $target_utilization + $utilization_tolerance} {
-    miss "utilization above the band"
+# The fast grade must also fit the frozen outline at 54% itself, so
+# that the 1.125 GHz grade's outline serves both.
+set utilization_ceiling [dict get {demb 0.55 demb_fast 0.54} $level]
+if {$utilization > $utilization_ceiling} {
+    miss [format "utilization above %.0f%%" [expr {100 * $utilization_ceiling}]]
 } elseif {$utilization < $target_utilization - $utilization_tolerance} {
     if {abs($frozen_utilization - $target_utilization) > $utilization_tolerance} {
         miss "freeze figure outside the band"
