@@ -117,12 +117,6 @@ set placed_chain_file   [file join $results_dir 3_place_scan_chains.txt]
 set scan_chain_file     [file join $results_dir scan_chains.txt]
 
 # --------------------------------------------------------------------
-# Placement
-# --------------------------------------------------------------------
-
-set place_density      0.62
-
-# --------------------------------------------------------------------
 # Clock tree, routing and finishing
 # --------------------------------------------------------------------
 

@@ -63,6 +63,9 @@ foreach inst [$block getInsts] {
 # rewires nets into clamps, then set again over the chain clamps too.
 # Placement is also routability-driven, because the hold buffers that
 # the tree stage adds next to the scan flops crowd M2 to M4 there.
+foreach {pattern sites} $placement_padding {
+    set_placement_padding -instances [get_cells $pattern] -left $sites -right $sites
+}
 hold_clamps
 global_placement -timing_driven -routability_driven -density $place_density
 release_clamps

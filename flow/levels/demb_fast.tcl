@@ -21,6 +21,9 @@ set mode_constraints {
 set synthesis_flavours {RVT LVT}
 set repair_dont_use    {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 
+set place_density      0.62
+set placement_padding  {}
+
 # Placed timing at SS must be within 5% of the 800 ps period
 set placed_wns_limit   -40.0
 
