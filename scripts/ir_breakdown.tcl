@@ -79,7 +79,7 @@ while {[gets $handle line] >= 0} {
     if {[dict exists $macro_estimate $cell]} {
         set total [expr {$total + [dict get $macro_estimate $cell]}]
     }
-    psm::set_inst_power [dict get $by_name $name] [sta::cmd_scene] $total
+    set_pdnsim_inst_power -inst [[dict get $by_name $name] getName] -power $total
 }
 close $handle
 puts "power: $missing instances of the power report are not in this layout"

@@ -19,6 +19,7 @@ SOURCE_HALF_DBU = 800
 def read_deck(path):
     resistors = []
     sinks = []
+    feed_nodes = []
     with open(path) as handle:
         for line in handle:
             if line.startswith("R"):
@@ -26,8 +27,11 @@ def read_deck(path):
                 resistors.append((node_a, node_b, float(value[2:])))
             elif line.startswith("I"):
                 fields = line.split()
-                sinks.append((fields[1], float(fields[4])))
-    return resistors, sinks
+                node = fields[2] if fields[1] == "0" else fields[1]
+                sinks.append((node, float(fields[4])))
+            elif line.startswith("V"):
+                feed_nodes.append(line.split()[1])
+    return resistors, sinks, feed_nodes
 
 
 MACRO_ESTIMATE_W = {
@@ -119,7 +123,7 @@ def main():
                         help="take the sinks from the analysis's pin list and the power report")
     args = parser.parse_args()
 
-    resistors, sinks = read_deck(args.deck)
+    resistors, sinks, feed_nodes = read_deck(args.deck)
     if args.loads:
         # The grid writer keeps one sink per pin node, so pins that share
         # a node lose their current. The sinks are rebuilt from the pins.
@@ -128,9 +132,10 @@ def main():
         lost = [node for node, _ in sinks if node not in nodes]
         if lost:
             sys.exit(f"{len(lost)} pin nodes are not in the deck, first {lost[0]}")
-    # The grid writer names the feed points' nodes as pin nodes
+    # Older grid writers name the feed points' nodes as pin nodes, newer
+    # ones give each feed point a source of its own
     nodes = {node for node_a, node_b, _ in resistors for node in (node_a, node_b)}
-    sources = sorted(node for node in nodes if node.startswith("BPinNode"))
+    sources = sorted(set(feed_nodes) | {node for node in nodes if node.startswith("BPinNode")})
     if not sources:
         sys.exit("no feed point in the grid deck")
 
