@@ -864,46 +864,6 @@ while {1} {
     }
     incr wfm_moves
 }
-# The tree builder hangs the clk_wfm spare flops on an upper net of
-# that small tree, which the moves above can shorten more than the FIFO
-# registers' leaves. At 800 ps they came 23 ps before the FIFO
-# registers on the routed layout. Where the level asks for it, each
-# spare flop goes on the nearest ungated leaf that drives registers.
-if {$wfm_spares_on_leaves} {
-    set wfm_leaves {}
-    foreach net [tree_nets clk_wfm] {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [string match *DF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
-                lappend wfm_leaves $net
-                break
-            }
-        }
-    }
-    set wfm_spares 0
-    foreach net [tree_nets clk_wfm] {
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal] || ![string match spare_*_flop* [[$iterm getInst] getName]]} {
-                continue
-            }
-            lassign [iterm_location $iterm] x y
-            set nearest ""
-            foreach leaf $wfm_leaves {
-                lassign [iterm_location [$leaf getFirstOutput]] leaf_x leaf_y
-                set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-                if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-                    set nearest [list $distance $leaf]
-                }
-            }
-            if {$nearest ne "" && [lindex $nearest 1] ne $net} {
-                move_pins [list $iterm] [lindex $nearest 1]
-                incr wfm_spares
-            }
-        }
-    }
-    puts "clock: $wfm_spares clk_wfm spare flops moved onto register leaves"
-}
-
 lassign [wfm_arrivals] wfm_after wfm_skew_after
 puts [format "clock: clk_wfm latest sink %.1f ps, skew %.1f ps (was %.1f and %.1f ps), %d moves" \
     $wfm_after $wfm_skew_after $wfm_before $wfm_skew_before $wfm_moves]
