@@ -67,7 +67,33 @@ too. Area is the standard-cell area without macros.
    36    3f66fe5  sign-off subset     +39.9      0         +9.6       0          0      12,559      release_2_0.rst (working tree, clk_wfm step)
    37    3f66fe5  whole sign-off      +39.9      0         +9.6       0          0      12,559      release_2_0.rst (clean checkout, --record)
    38    b970afe  release sign-off    +39.9      0         +9.6       0          0      12,559      release_2_0.rst (clean checkout, --release)
+   39    afd498c  detailed route      +14.2      0         +5.6       1          0      --          fast_grade_trial.rst (demb_fast, 2.0 settings)
+   39a   trial    detailed route      +13.1      0         +3.1       1          0      --          fast_grade_trial.rst (u_mm padded)
+   39b   trial    detailed route      +16.6      0         +2.4       1          0      --          fast_grade_trial.rst (density 0.58)
+   39c   trial    detailed route      +14.2      0         +1.4       0          2      --          fast_grade_trial.rst (u_mm and FIFO padded)
+   39d   trial    clock tree          +4.4       0         +1.8       --         --     --          fast_grade_trial.rst (u_mm padded 2 sites)
+   39e   trial    detailed route      +16.0      0         +0.8       0          0      --          fast_grade_trial.rst (0.58, u_mm padded)
+   39f   trial    detailed route      +14.7      0         +0.2       1          0      --          fast_grade_trial.rst (0.60, u_mm padded)
+   40    afd498c  final views, GDS    +34.2      0         +11.6      0          0      --          fast_grade_trial.rst (demb rebuilt, same DEF)
+   41    b656ea3  final views, GDS    +15.8      0         +12.0      0          0      --          fast_grade_trial.rst (demb_fast)
+   42    b656ea3  whole sign-off      +22.4      0         +9.7       0          0      12,876      fast_grade_trial.rst (demb_fast, IR and record)
+   42a   trial    detailed route      +14.8      0         +1.3       2          0      --          fast_grade_trial.rst (M7 1.088 um)
+   42b   trial    detailed route      +15.7      0         +5.3       0          0      --          fast_grade_trial.rst (M6 0.416 um)
+   42c   trial    detailed route      +13.6      0         +0.1       0          0      --          fast_grade_trial.rst (M7 0.816 um)
+   42d   trial    clock tree          +18.2      0         +7.4       --         --     --          fast_grade_trial.rst (clk_wfm spares on leaves)
+   42e   trial    clock tree          +21.5      0         +7.4       --         --     --          fast_grade_trial.rst (clk_wfm spares by timer)
+   42f   trial    detailed route      +33.7      0         +0.4       0          0      --          fast_grade_trial.rst (SLVT repair, 25 ps margin)
    ====  =======  ==================  =========  ========  =========  =========  =====  ==========  ==================================================
+
+Runs 39 to 44 are the 1.25 GHz grade, level demb_fast, except runs 40
+and 44, which rebuild level demb from the head and compare its final
+DEF with release 2.0's. The trials (39a to 39f, 42a to 42f) ran from
+placement in clones of the working tree with 4 threads, and were not
+committed. Runs 39 and the trials give the flow's slack and hold
+after global-route repair (after the tree for 39d, 42d and 42e), runs
+40 and 41 the flow's extracted figures, and runs 42 and 43 sign-off's.
+Run 39's overflow is one M2 edge a track over the router's adjusted
+capacity, and its DRC count is the router's.
 
 Runs 29 to 38 are release 2.0. Runs 29 and 30 give the flow's own
 extracted figures; runs 31 to 33 were made in separate trial clones of
