@@ -271,3 +271,68 @@ taken out again, and the skew stays a miss (section 10).
 A trial of SLVT in repair with a 25 ps setup margin (run 42f) was
 stopped at detailed route once run 42 showed +22.4 ps of setup: it
 raised the SLVT share to 13.2% for 39 ps after the tree.
+
+9. Second whole sign-off (run 43)
+=================================
+
+Run 43 rebuilt the grade with the M6 grid (commit a7f431d) and ran
+``make signoff LEVELS=demb_fast SIGNOFF_FLAGS=--record TOOL_THREADS=8``
+in the working tree at commit c79b461, in 32 minutes. It ended ``SIGNOFF PASS
+demb_fast`` with 28 checks, and its figures are now the grade's rows of
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed, 510 s
+   PASS  ir           3 of 3 items passed, 1059 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS demb_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The table gives the figures that moved from run 42.
+
+.. table:: Run 42 against run 43
+
+   ===============================  ====================  ====================
+   Figure                           Run 42                Run 43
+   ===============================  ====================  ====================
+   Setup, func SS / bypass SS       +22.4 / +32.4 ps      +27.2 / +35.2 ps
+   Hold, FF                         +9.7 ps               +8.5 ps
+   Power                            114.26 mW             114.28 mW
+   Placed cells                     74,345                74,851
+   Cell area                        12,876 um2            12,903 um2
+   IR VDD_DSP                       1.95%                 2.34% (14.7 mV)
+   IR VSS                           2.45%                 2.36% (14.8 mV)
+   IR VDD_AO                        0.92%                 0.99%
+   clk_eng insertion, skew (SS)     290.4 ps, 44.7 ps     277.0 ps, 34.4 ps
+   clk_wfm insertion, skew (SS)     127.9 ps, 23.3 ps     132.1 ps, 4.8 ps
+   Hold cells                       1,000                 1,084
+   Scan-input hold SS / FF          +63.2 / +19.6 ps      +54.5 / +14.8 ps
+   SLVT share                       2.56%                 2.44%
+   Coefficient read                 4 cells               3 cells
+   ===============================  ====================  ====================
+
+VSS came down by 0.09 points, less than the 0.12 that the trial
+estimated. The worst VDD_DSP pin is now the forward FFT register
+file's write-clock buffer at the top edge (93.9, 154.7), at 2.34%
+(section 10). The pins, floorplan rules, scan shift, reset, power-cycle
+and rail-loss simulations and every copy made to fail them behaved as
+in run 42. Level ``demb`` was rebuilt from the same commit in a clean
+checkout with 8 threads (run 44): its final DEF is again release 2.0's
+(sha256 c5287518...), and its base-layer digest check passes.
+
+10. Open
+========
+
+- clk_wfm insertion is 132.1 ps at SS against 130 ps. The placed
+  layout moved the clk_wfm tree by itself: run 42 met the insertion
+  and missed the skew, run 43 the other way round, and the step that
+  shortens the tree judges on placement estimates. The planned fix is
+  to judge that step on global-route parasitics and to hang the
+  read-side spare clusters through buffers that the timer sizes.
+- VDD_DSP and VSS pass by under 0.07 points, and the placed cells by
+  149. A stronger grid at the top edge (via stacks at the macro clock
+  buffers, wider M7 where the clock trunk leaves room) is the next
+  grid step.
+- Not run for the grade: its hand-off views and their read-back, and a
+  release run. The bench is open during this change and is to be
+  locked again before closure.

@@ -83,6 +83,8 @@ too. Area is the standard-cell area without macros.
    42d   trial    clock tree          +18.2      0         +7.4       --         --     --          fast_grade_trial.rst (clk_wfm spares on leaves)
    42e   trial    clock tree          +21.5      0         +7.4       --         --     --          fast_grade_trial.rst (clk_wfm spares by timer)
    42f   trial    detailed route      +33.7      0         +0.4       0          0      --          fast_grade_trial.rst (SLVT repair, 25 ps margin)
+   43    c79b461  whole sign-off      +27.2      0         +8.5       0          0      12,903      fast_grade_trial.rst (demb_fast, M6 grid, --record)
+   44    c79b461  final views, GDS    +34.2      0         +11.6      0          0      --          fast_grade_trial.rst (demb rebuilt, same DEF)
    ====  =======  ==================  =========  ========  =========  =========  =====  ==========  ==================================================
 
 Runs 39 to 44 are the 1.25 GHz grade, level demb_fast, except runs 40

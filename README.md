@@ -116,6 +116,68 @@ are estimates.
 | Hand-off views read back | model within 5 ps of the block | every corner passes, scan-input hold arcs at least +19.9 ps | make views-check | met (estimate) |
 | About 54,000 placed cells | requirements | 63,113 synthesized, 71,103 placed | signoff synth_cells, placed_cells | 1.3 times; see runs/synth_size.rst |
 
+### Fast grade (1.25 GHz), in progress
+
+Level `demb_fast` is the same RTL for the 80 GS/s part: clk_eng at
+1.25 GHz (800 ps) and clk_wfm at 1.0 GHz, the same ports, pin shapes,
+outline, bump map, UPF and spare set, and the port budgets kept in
+absolute terms (specification, sections 5.1 and 10). It is **not
+released**. Its trial and first full pass are in
+runs/fast_grade_trial.rst; the figures below come from run 43, `make
+signoff LEVELS=demb_fast SIGNOFF_FLAGS=--record TOOL_THREADS=8` in the
+working tree at commit c79b461 (flow settings of commit a7f431d),
+which ended `SIGNOFF PASS demb_fast` with 28 checks in every mode at
+every corner. One own check misses: clk_wfm insertion.
+
+- Synthesis at 800 ps gave 68,288 cells (63,113 at 888 ps), with more
+  LVT cells in the twiddle products and the mode matrix. Placed timing
+  at SS met at +25.4 ps with no SLVT outside the clock tree, so no path
+  class failed and no RTL change was needed (runs 39 and 41).
+- After the tree one M2 edge of the mode matrix overflowed at global
+  route. The grade places at density 0.58 with a site of padding
+  beside the mode matrix cells (six placement trials, runs 39a to 39f).
+- The first whole sign-off (run 42) failed static IR on VSS (2.45%)
+  and its missing record row. The grid below M8 takes M6 straps of
+  0.416 um (three grid trials, runs 42a to 42c); VSS is now 2.36%.
+- Level `demb` still rebuilds release 2.0's final DEF byte for byte
+  (runs 40 and 44) and passes its base-layer digest check.
+
+The table gives the grade's targets against run 43.
+
+| Target | Fast grade | Run 43 | Judged by | State |
+|---|---|---|---|---|
+| Setup, every mode and corner | at least +20 ps | +27.2 ps (func, SS) | signoff slack, goals | met |
+| Hold, every mode and corner | at least +3 ps | +8.5 ps (FF) | signoff slack, goals | met |
+| Port budgets 355, 555, 445 ps at 800 / 1000 ps | SDC no easier | sdc 30 of 30, port skew 15.7 ps | signoff sdc, clocks, goals | met |
+| Throughput | at least 750 | 750 (workload at clk_wfm 1.0 ns) | signoff bench | met |
+| Power at the workload (SS) | at most 120 mW | 114.28 mW | signoff power, goal | met (estimate) |
+| Placed cells | at most 75,000 | 74,851 | signoff goal | met |
+| Cell area | at most 13,000 um2 | 12,903 um2 | signoff goal | met |
+| Static IR, every net | at most 2.4% | VDD_DSP 2.34%, VSS 2.36%, VDD_AO 0.99% | signoff ir | met (estimate) |
+| clk_eng insertion and skew, SS | at most 310 ps and 50 ps | 277.0 ps, 34.4 ps | make check-clocks | met |
+| clk_wfm insertion and skew, SS | at most 130 ps and 10 ps | 132.1 ps, 4.8 ps | make check-clocks | **missed** |
+| Hold cells | at most 2,000 | 1,084 | make check-hold-cells | met |
+| Scan-input hold, ideal driver | at least +3 ps at SS and FF | +54.5 ps, +14.8 ps | make check-scan-inputs | met |
+| SLVT share | at most 35% | 2.44% | make check-slvt | met |
+| Coefficient read | at most five cells | 3 | make check-coef-read | met |
+| Utilization, spares left out | at most 54% | 53.37% | make check-floorplan | met |
+| Pins, outline, bump map, spares | as release 2.0 | 0 of 101 pins differ; floorplan rules pass | make check-pins, check-floorplan | met |
+| Scan shift, reset, power cycle, rail loss | pass on the final netlist | pass | make netsim | met |
+
+Open for the fast grade (`signoff/pending`):
+
+- clk_wfm insertion is 132.1 ps at SS against 130 ps. The step that
+  shortens the clk_wfm tree judges on placement estimates, which read
+  2 ps low here and 15 ps of skew low in run 42 (23.3 ps routed, from
+  the spare flops). Two trials that moved the clk_wfm spare flops made
+  the tree worse. The planned fix is to judge that step on
+  global-route parasitics and to hang the read-side spare clusters
+  through buffers sized by the timer.
+- VDD_DSP (2.34%) and VSS (2.36%) pass with under 0.07 points, and
+  the placed cells with 149 to spare; the bench is to be locked again
+  before closure, and the grade needs its own hand-off views and
+  release run.
+
 ### Spare cells
 
 The spares stand in 37 clusters of regular-Vt cells, each with its own
@@ -216,19 +278,28 @@ place and route, simulation and equivalence) and the machine's
 `signoff` command, which is the project's sign-off. Results go to
 `build/`, which may be a link to a scratch disk.
 
-    make              # the block to GDS, the floorplan check and the feed points
+    make              # level demb to GDS, the floorplan check and the feed points
     make ci           # the test command: everything that CI runs
     make early        # early sign-off on the placed layout
-    make signoff      # the block to GDS, the signoff command and every own check
-    make views        # hand-off views into build/views
+    make signoff      # every level to GDS, the signoff command and every own check
+    make views        # hand-off views into build/demb/views
     make views-check  # read the views back and compare the timing model
     make picture      # layout picture, hold map, spare map and strap picture
     make check-pins   # the layout's pins against the released pin shapes
     make check-base-digest  # the final layout against the recorded base layers
 
+The block has two levels from the same sources: `demb` (1.125 GHz,
+release 2.0, `build/demb`) and `demb_fast` (1.25 GHz, `build/demb_fast`),
+each with its sign-off configuration in `signoff/` and its settings in
+`flow/levels/`. Every target above takes one level, `demb` unless make
+is given `LEVEL=demb_fast`; `make signoff` runs every level in turn,
+or those in `LEVELS`.
+
 `.ci/run` installs what it needs and runs `make ci`: the model's
 self-check and case check, `signoff run signoff/demb.toml --only
-lock,design,bench,coverage,mutants`, the flow through placement (which
+lock,design,bench,coverage,mutants` and `signoff run
+signoff/demb_fast.toml --only lock,design,bench`, then for each level
+the flow through placement (which
 fails on an unconstrained endpoint, an unmatched constraint, an illegal
 macro or an unconnected supply), the floorplan rules check with its two
 negative tests (a mirrored macro, and the always-on spares moved into a
@@ -236,24 +307,26 @@ corner), the pin check with its copy of one moved pin, equivalence of
 the placed netlist with the RTL, and `signoff run --early` on the
 placed layout.
 
-`make signoff` runs, after the command, the project's own checks of
-what the command does not measure: the floorplan rules, the pins
-against release 1.3's, clock insertion and skew over every sink with
-the macro clock pins against the 2.0 targets, the SLVT share, the
+`make signoff` runs for each level, after the command, the project's
+own checks of what the command does not measure: the floorplan rules,
+the pins against release 1.3's, clock insertion and skew over every
+sink with the macro clock pins against the level's targets, the SLVT share, the
 coefficient read's gate count, the hold cell count, scan input hold
 with an ideal driver, the scan shift, reset, power-cycle and rail-loss
-simulations on the final netlist (`tools/netsim.mk`), and the final
-layout against the recorded base layers. The pin, hold-cell,
+simulations on the final netlist (`tools/netsim.mk`), and, for level
+`demb`, the final layout against the recorded base layers. The pin, hold-cell,
 scan-input and base-layer checks and the netlist simulations also run
 on copies made to fail them (a moved pin, three times the hold cells,
 the scan delay cells taken out, one cell moved, netlist fault copies);
-the floorplan check's copies run in CI, and those of the clock, SLVT
+the floorplan check's copies run in CI (and a 53% bound failed the fast
+grade's utilization check once, run by hand), and those of the clock, SLVT
 and coefficient-read checks are targets of their own
 (`check-clocks-negative`, `check-slvt-negative`,
 `check-coef-read-negative`). The release runs used `TOOL_THREADS=8`;
 run 36, built partly with 4 and 6 threads, gave sign-off figures equal
 to run 37's.
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
-`SIGNOFF_FLAGS=--release` applies the release bars. The block is one
-flat level, so no flat-timing script across levels is needed. The integration notes for the top-level owner are in
+`SIGNOFF_FLAGS=--release` applies the release bars. Each level is the
+whole block, flat, one per clock grade, so no flat-timing script across
+levels is needed. The integration notes for the top-level owner are in
 `doc/integration.rst`.
