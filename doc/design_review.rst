@@ -600,8 +600,8 @@ The findings and their fixes are listed below.
        read stays one cycle. A path class that three physical attempts
        cannot close is recorded with its missing time, and the grade
        stops there for a decision.
-     - Run 40 (level ``demb`` rebuilt from the head, final DEF compared
-       with that of release 2.0) and the base-layer digest check of
+     - Runs 40 and 44 (level ``demb`` rebuilt from the head, final DEF
+       equal to that of release 2.0) and the base-layer digest check of
        level ``demb``.
    * - R-60
      - With the absolute port budgets kept, the block's share of the port
@@ -615,7 +615,8 @@ The findings and their fixes are listed below.
        path runs from an input port to an output port. Port paths are
        read as a class of their own at the first placement.
      - Sign-off's sdc and slack checks of level ``demb_fast`` in every
-       mode (run 42) and the path classes of the trial record (run 39).
+       mode (runs 42 and 43) and the path classes of the trial record
+       (run 41).
    * - R-61
      - The first goals did not fit the frozen outline: 13,400 um2 of
        cells with 6,929 um2 of macros fill 56.7% of the 35,840 um2 core,
@@ -627,7 +628,7 @@ The findings and their fixes are listed below.
        utilization of the frozen outline at most 54%, spares left out,
        at both levels.
      - Sign-off goals and the own floorplan check of level
-       ``demb_fast`` (run 42).
+       ``demb_fast`` (runs 42 and 43).
    * - R-62
      - At 800 and 1000 ps the clocks stand in an exact ratio of 4 to 5,
        so the testbench crosses the FIFO pointers and the reset
@@ -636,4 +637,5 @@ The findings and their fixes are listed below.
      - The design file of the fast level runs the workload at a clk_wfm
        period of 1.0 ns and every other case at 1.007 ns, within the 1%
        that sign-off allows and on the slow side for the output stream.
-     - Design and bench checks of level ``demb_fast`` (run 42 and CI).
+     - Design and bench checks of level ``demb_fast`` (runs 42 and 43,
+       and CI).

@@ -8,7 +8,7 @@ skew and crosstalk by overlap-save filtering through a 512-point FFT, a
 differential and common-mode samples on a 32-bit stream. It is built in
 ASAP7 for 1.125 GHz, with its DSP section on a supply that the chip
 switches off; a bypass then forms differential and common mode from the
-raw legs.
+raw legs. A 1.25 GHz grade of the same design is in progress.
 
 ![Final layout](doc/layout.png)
 
