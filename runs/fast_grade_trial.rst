@@ -311,6 +311,21 @@ The table gives the figures that moved from run 42.
    Coefficient read                 4 cells               3 cells
    ===============================  ====================  ====================
 
+Setup and hold of run 43 in each mode and at each corner are given
+below (ps, extracted parasitics, 5% OCV).
+
+.. table:: Run 43 slack by mode and corner (ps)
+
+   ======  ======  ======  ======  ======  ======  ======
+   Mode    Setup                   Hold
+   ------  ----------------------  ----------------------
+   \       SS      TT      FF      SS      TT      FF
+   ======  ======  ======  ======  ======  ======  ======
+   func    +27.2   +119.4  +164.5  +21.7   +15.0   +10.3
+   bypass  +35.2   +122.2  +169.1  +26.4   +15.6   +8.5
+   shift   +309.2  +471.5  +560.9  +21.7   +15.0   +10.3
+   ======  ======  ======  ======  ======  ======  ======
+
 VSS came down by 0.09 points, less than the 0.12 that the trial
 estimated. The worst VDD_DSP pin is now the forward FFT register
 file's write-clock buffer at the top edge (93.9, 154.7), at 2.34%
