@@ -797,6 +797,10 @@ net. M8 and M9 are at the deck's 2 um width limit and its 1 um spacing
 for wide metal. The rail via stacks from M2 to M5 keep two cut columns,
 so that the M3 and M4 tracks under the wide M5 straps stay free.
 
+The 1.25 GHz grade draws about 10% more power through the same bumps,
+so its M6 straps are 0.416 um wide (the next legal width), with the
+same spacing and pitch. Every other layer is as in the table.
+
 9.2 Static IR drop
 ------------------
 
