@@ -25,11 +25,14 @@ export LAYOUT_THREADS := $(TOOL_THREADS)
 # A stage that fails leaves no result that a later call takes as current
 .DELETE_ON_ERROR:
 
-.PHONY: all ci ci-level signoff signoff-level floorplan place trial-route check-floorplan check-floorplan-negative check-floorplan-spares-negative picture early content-force \
+.PHONY: all level-all ci ci-level signoff signoff-level floorplan place trial-route check-floorplan check-floorplan-negative check-floorplan-spares-negative picture early content-force \
         check-pins check-pins-negative base-digest check-base-digest check-base-digest-negative
 .DEFAULT_GOAL := all
 
-all: gds check-floorplan signoff/demb.power.toml
+all:
+	for level in $(LEVELS); do $(MAKE) LEVEL=$$level level-all || exit 1; done
+
+level-all: gds check-floorplan signoff/demb.power.toml
 
 # --------------------------------------------------------------------
 # Content stamps

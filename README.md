@@ -280,7 +280,7 @@ place and route, simulation and equivalence) and the machine's
 `signoff` command, which is the project's sign-off. Results go to
 `build/`, which may be a link to a scratch disk.
 
-    make              # level demb to GDS, the floorplan check and the feed points
+    make              # every level to GDS, the floorplan check and the feed points
     make ci           # the test command: everything that CI runs
     make early        # early sign-off on the placed layout
     make signoff      # every level to GDS, the signoff command and every own check
@@ -294,8 +294,8 @@ The block has two levels from the same sources: `demb` (1.125 GHz,
 release 2.0, `build/demb`) and `demb_fast` (1.25 GHz, `build/demb_fast`),
 each with its sign-off configuration in `signoff/` and its settings in
 `flow/levels/`. Every target above takes one level, `demb` unless make
-is given `LEVEL=demb_fast`; `make signoff` runs every level in turn,
-or those in `LEVELS`.
+is given `LEVEL=demb_fast`; `make` and `make signoff` run every level
+in turn, or those in `LEVELS`.
 
 `.ci/run` installs what it needs and runs `make ci`: the model's
 self-check and case check, `signoff run signoff/demb.toml --only
