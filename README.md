@@ -141,8 +141,8 @@ every corner. One own check misses: clk_wfm insertion.
   0.416 um (three grid trials, runs 42a to 42c); VSS is now 2.36%.
 - Level `demb` still rebuilds release 2.0's final DEF byte for byte
   (runs 40 and 44) and passes its base-layer digest check.
-- CI (`.ci/run`, empty HOME) covers both levels and passed in 13.2 min
-  at commit c39ade3.
+- CI (`.ci/run`, empty HOME) covers both levels and passed in 13.7 min
+  at commit 1a3be62 (13.2 min at c39ade3).
 
 The table gives the grade's targets against run 43.
 
