@@ -184,10 +184,15 @@ ci-level:
 # takes one level alone.
 OWN_CHECKS := check-floorplan check-pins check-pins-negative check-clocks check-slvt check-coef-read \
               check-hold-cells check-hold-cells-negative \
-              check-scan-inputs check-scan-inputs-negative netsim
+              check-scan-inputs check-scan-inputs-negative netsim \
+              views views-check views-check-negative
 
 # Level demb keeps release 2.0's base layers for a metal-only change
 OWN_CHECKS_demb := check-base-digest check-base-digest-negative
+
+# The fast grade's abstract must fit release 2.0's slot, whose views
+# level demb has built earlier in the same run
+OWN_CHECKS_demb_fast := views-compare-lef views-compare-lef-negative
 
 # --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_FLAGS ?=

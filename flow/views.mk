@@ -10,19 +10,29 @@ VIEWS_BUMPS   := flow/bumps.csv
 VIEWS_CORNERS := slow typ fast
 VIEWS_MODES   := func bypass shift
 
+# Files and libraries are named after the level, so that the two grades'
+# views can never be mixed. The cell is the top module at both levels,
+# so the top's slot takes either grade.
+VIEWS_NAME := $(LEVEL)
+
 VIEWS_LAYOUT    := $(VIEWS_RESULTS)/6_final.odb
 VIEWS_SDC_COPY  := $(addprefix $(VIEWS_WORK)/sdc/,$(notdir $(call level_sdc,func)) demb_common.tcl)
-VIEWS_LIBERTY   := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/demb_$(corner).lib)
-VIEWS_SPEF      := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/demb_$(corner).spef)
-VIEWS_SDC       := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/demb_$(mode).sdc)
-VIEWS_COPIES    := $(VIEWS_DIR)/demb.gds $(VIEWS_DIR)/demb.v $(VIEWS_DIR)/demb.upf $(VIEWS_DIR)/demb_bumps.csv
-VIEWS_ALL       := $(VIEWS_DIR)/demb.lef $(VIEWS_LIBERTY) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_COPIES) \
+VIEWS_LIBERTY   := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_NAME)_$(corner).lib)
+VIEWS_SPEF      := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_NAME)_$(corner).spef)
+VIEWS_SDC       := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(VIEWS_NAME)_$(mode).sdc)
+VIEWS_COPIES    := $(addprefix $(VIEWS_DIR)/$(VIEWS_NAME),.gds .v .upf _bumps.csv)
+VIEWS_ALL       := $(VIEWS_DIR)/$(VIEWS_NAME).lef $(VIEWS_LIBERTY) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_COPIES) \
                    $(VIEWS_DIR)/README.txt
 
 VIEWS_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC_DIR=$(VIEWS_WORK)/sdc VIEWS_BUMPS=$(VIEWS_BUMPS) \
             RESULTS_DIR=$(VIEWS_RESULTS) LAYOUT_THREADS=$(TOOL_THREADS)
 
-.PHONY: views views-check views-check-negative check-scan-inputs check-scan-inputs-negative
+# Clock periods of the level in func and bypass, as its own functional
+# constraints set them
+views_period = $(shell awk '$$1 == "set" && $$2 == "$(1)_period" {print $$3; exit}' $(firstword $(call level_sdc,func)))
+
+.PHONY: views views-check views-check-negative check-scan-inputs check-scan-inputs-negative \
+        views-compare-lef views-compare-lef-negative
 
 views: $(VIEWS_ALL)
 
@@ -33,6 +43,8 @@ views: $(VIEWS_ALL)
 # The timing model is written from these copies, because the driving
 # cell of the clock port would be counted into every arc. The scan
 # inputs are timed with them too, as an ideal top-level driver sees them.
+# A fast grade's mode file sets its periods and then reads the 1.125 GHz
+# file from its own folder, so that file is copied beside it.
 $(VIEWS_WORK)/sdc/demb_common.tcl: constraints/demb_common.tcl
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
@@ -59,15 +71,15 @@ $(2) &: $(VIEWS_LAYOUT) $(VIEWS_SDC_COPY) $(VIEWS_BUMPS) flow/views.tcl flow/con
 	echo "views $(1): $$$$(( $$$$(date +%s) - start )) s"
 endef
 
-$(eval $(call views_corner,slow,$(VIEWS_DIR)/demb_slow.lib $(VIEWS_DIR)/demb_slow.spef $(VIEWS_DIR)/demb.lef))
-$(eval $(call views_corner,typ,$(VIEWS_DIR)/demb_typ.lib $(VIEWS_DIR)/demb_typ.spef))
-$(eval $(call views_corner,fast,$(VIEWS_DIR)/demb_fast.lib $(VIEWS_DIR)/demb_fast.spef))
+$(eval $(call views_corner,slow,$(addprefix $(VIEWS_DIR)/$(VIEWS_NAME),_slow.lib _slow.spef .lef)))
+$(eval $(call views_corner,typ,$(addprefix $(VIEWS_DIR)/$(VIEWS_NAME),_typ.lib _typ.spef)))
+$(eval $(call views_corner,fast,$(addprefix $(VIEWS_DIR)/$(VIEWS_NAME),_fast.lib _fast.spef)))
 
 # --------------------------------------------------------------------
 # Mode constraints as the layout used them
 # --------------------------------------------------------------------
 
-$(VIEWS_SDC): $(VIEWS_DIR)/demb_%.sdc: $(call level_sdc,%) constraints/demb_common.tcl \
+$(VIEWS_SDC): $(VIEWS_DIR)/$(VIEWS_NAME)_%.sdc: $(call level_sdc,%) constraints/demb_common.tcl \
               $(VIEWS_LAYOUT) flow/views.tcl flow/config.tcl
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	VIEWS_CORNER=slow VIEWS_MODE=$* $(VIEWS_ENV) $(PNR) -exit flow/views.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1 \
@@ -78,48 +90,58 @@ $(VIEWS_SDC): $(VIEWS_DIR)/demb_%.sdc: $(call level_sdc,%) constraints/demb_comm
 # Copies and notes
 # --------------------------------------------------------------------
 
-$(VIEWS_DIR)/demb.gds: $(VIEWS_RESULTS)/6_final.gds
+$(VIEWS_DIR)/$(VIEWS_NAME).gds: $(VIEWS_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/demb.v: $(VIEWS_RESULTS)/6_final.v
+$(VIEWS_DIR)/$(VIEWS_NAME).v: $(VIEWS_RESULTS)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/demb.upf: constraints/demb.upf
+$(VIEWS_DIR)/$(VIEWS_NAME).upf: constraints/demb.upf
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/demb_bumps.csv: $(VIEWS_BUMPS)
+$(VIEWS_DIR)/$(VIEWS_NAME)_bumps.csv: $(VIEWS_BUMPS)
 	@mkdir -p $(@D)
 	cp $< $@
+
+# The title's rule and the table's first column follow the length of
+# the level's name, since every file name starts with it
+views_fill = $(shell printf '%s' '$(VIEWS_NAME)' | sed 's/./$(1)/g')
 
 define views_readme
-demb hand-off views
-===================
+$(VIEWS_NAME) hand-off views
+$(call views_fill,=)===============
 
 The block is the Cacique-DEMB de-embedding engine in ASAP7 (top module
 demb, 235.98 by 159.03 um). Every file here is built by make from the
 routed layout in $(VIEWS_RESULTS) and is not kept under version control.
 
-File                 Contents
--------------------  --------------------------------------------------
-demb.gds             layout, with the cells and macros merged
-demb.v               final netlist, without filler cells
-demb.lef             abstract: size, signal pins as placed, supply pins
-                     on M9 under the bump pads, obstructions over every
-                     layer in use
-demb_slow.lib        timing model, SS 0.63 V 100 C, functional mode
-demb_typ.lib         timing model, TT 0.70 V 25 C, functional mode
-demb_fast.lib        timing model, FF 0.77 V 0 C, functional mode
-demb_slow.spef       parasitics of the routed layout, slow corner
-demb_typ.spef        parasitics of the routed layout, typical corner
-demb_fast.spef       parasitics of the routed layout, fast corner
-demb_func.sdc        constraints, DSP on
-demb_bypass.sdc      constraints, DSP off, output from the bypass
-demb_shift.sdc       constraints, scan shift at 100 MHz
-demb.upf             power intent
-demb_bumps.csv       bump map: name, net, x_um, y_um (16 um pads)
+These are the views of level $(VIEWS_NAME), timed with clk_eng at $(call views_period,clk_eng) ps
+and clk_wfm at $(call views_period,clk_wfm) ps in func and bypass, and with both at 10 ns in
+shift. The file and library names give the level, and the cell is demb
+at every level, so the top's slot takes the views of either grade. The
+views of two levels must never be mixed.
+
+File$(call views_fill, )             Contents
+$(call views_fill,-)---------------  --------------------------------------------------
+$(VIEWS_NAME).gds             layout, with the cells and macros merged
+$(VIEWS_NAME).v               final netlist, without filler cells
+$(VIEWS_NAME).lef             abstract: size, signal pins as placed, supply pins
+$(call views_fill, )                 on M9 under the bump pads, obstructions over every
+$(call views_fill, )                 layer in use
+$(VIEWS_NAME)_slow.lib        timing model, SS 0.63 V 100 C, functional mode
+$(VIEWS_NAME)_typ.lib         timing model, TT 0.70 V 25 C, functional mode
+$(VIEWS_NAME)_fast.lib        timing model, FF 0.77 V 0 C, functional mode
+$(VIEWS_NAME)_slow.spef       parasitics of the routed layout, slow corner
+$(VIEWS_NAME)_typ.spef        parasitics of the routed layout, typical corner
+$(VIEWS_NAME)_fast.spef       parasitics of the routed layout, fast corner
+$(VIEWS_NAME)_func.sdc        constraints, DSP on
+$(VIEWS_NAME)_bypass.sdc      constraints, DSP off, output from the bypass
+$(VIEWS_NAME)_shift.sdc       constraints, scan shift at 100 MHz
+$(VIEWS_NAME).upf             power intent
+$(VIEWS_NAME)_bumps.csv       bump map: name, net, x_um, y_um (16 um pads)
 
 The timing models are estimates. The SRAM and register-file macros
 have typical Liberty views only, which are used at every corner with a
@@ -141,8 +163,8 @@ late clock-to-output delays read about 5 percent short.
 
 The kit has one set of extraction rules, so the three SPEF files are
 extracted from the same wires with the same rules. Each is written in
-its corner's own session, and the files differ in about 500 of their
-2.47 million lines, by small amounts on a few nets.
+its corner's own session, and the files differ in a few hundred of
+their 2.3 million lines or more, by small amounts on a few nets.
 
 The SDC files are the mode constraints read on the final layout with
 propagated clocks at the slow corner and written back, so every port
@@ -155,7 +177,7 @@ always-on strip and column, VDD_DSP and VSS elsewhere.
 endef
 
 # The notes are written by make itself, which does not make folders
-$(VIEWS_DIR)/README.txt: flow/views.mk | $(VIEWS_DIR)
+$(VIEWS_DIR)/README.txt: flow/views.mk $(firstword $(call level_sdc,func)) | $(VIEWS_DIR)
 	$(file > $@,$(views_readme))
 	@echo "views: $@"
 
@@ -167,11 +189,17 @@ $(VIEWS_DIR):
 # --------------------------------------------------------------------
 
 VIEWS_CHECK_DIR := $(VIEWS_WORK)/check
-VIEWS_CHECK_ENV  = $(VIEWS_ENV) VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR)
+
+# The wrapper's clocks are those of the level
+VIEWS_WRAPPER_SDC_demb      := tests/views/wrapper.sdc
+VIEWS_WRAPPER_SDC_demb_fast := tests/views/wrapper_fast.sdc
+VIEWS_WRAPPER_SDC           := $(VIEWS_WRAPPER_SDC_$(LEVEL))
+
+VIEWS_CHECK_ENV  = $(VIEWS_ENV) VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) VIEWS_WRAPPER_SDC=$(VIEWS_WRAPPER_SDC)
 VIEWS_CHECK_LINES := ^(VIEWS|abstract|supplies|path|port |in_|out_|pwr_|scan)
 
 # The block's own port timing on the routed layout, from the SPEF
-$(VIEWS_CHECK_DIR)/layout_%.txt: $(VIEWS_DIR)/demb_%.spef $(VIEWS_DIR)/demb.lef $(VIEWS_LAYOUT) \
+$(VIEWS_CHECK_DIR)/layout_%.txt: $(VIEWS_DIR)/$(VIEWS_NAME)_%.spef $(VIEWS_DIR)/$(VIEWS_NAME).lef $(VIEWS_LAYOUT) \
                                  $(VIEWS_SDC_COPY) scripts/check_views.tcl
 	@mkdir -p $(@D)
 	VIEWS_ROLE=layout VIEWS_CORNER=$* VIEWS_SPEF=$< $(VIEWS_CHECK_ENV) \
@@ -188,7 +216,7 @@ VIEWS_NETSIM ?= $(MAKE) netsim-handoff NETSIM_STAGE=6_final
 # The wrapper with the block's LEF and Liberty, timed per corner, and
 # the model's port figures against the block's. Every corner runs, and
 # the target fails if any of them failed.
-views-check: $(VIEWS_ALL) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK_DIR)/layout_$(corner).txt)
+views-check: $(VIEWS_ALL) $(VIEWS_WRAPPER_SDC) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK_DIR)/layout_$(corner).txt)
 	@status=0; \
 	for corner in $(VIEWS_CORNERS); do \
 	    VIEWS_ROLE=wrapper VIEWS_CORNER=$$corner $(VIEWS_CHECK_ENV) \
@@ -202,16 +230,46 @@ views-check: $(VIEWS_ALL) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK_DIR)/l
 	exit $$status
 
 # The comparison must fail on a model whose pwr_ack arc is 3% slow
-views-check-negative: $(VIEWS_DIR)/demb_slow.lib $(VIEWS_DIR)/demb.lef $(VIEWS_CHECK_DIR)/layout_slow.txt
+views-check-negative: $(VIEWS_DIR)/$(VIEWS_NAME)_slow.lib $(VIEWS_DIR)/$(VIEWS_NAME).lef $(VIEWS_CHECK_DIR)/layout_slow.txt
 	@mkdir -p $(VIEWS_WORK)/negative
-	python3 tests/views/scale_arc.py $(VIEWS_DIR)/demb_slow.lib pwr_ack 1.03 $(VIEWS_WORK)/negative/demb_slow.lib
-	@VIEWS_ROLE=wrapper VIEWS_CORNER=slow VIEWS_LIBERTY=$(VIEWS_WORK)/negative/demb_slow.lib $(VIEWS_CHECK_ENV) \
+	python3 tests/views/scale_arc.py $< pwr_ack 1.03 $(VIEWS_WORK)/negative/$(VIEWS_NAME)_slow.lib
+	@VIEWS_ROLE=wrapper VIEWS_CORNER=slow VIEWS_LIBERTY=$(VIEWS_WORK)/negative/$(VIEWS_NAME)_slow.lib $(VIEWS_CHECK_ENV) \
 	    $(PNR) -exit scripts/check_views.tcl > $(VIEWS_WORK)/negative/wrapper_slow.log 2>&1; \
 	status=$$?; \
 	grep -E '^VIEWS FAIL' $(VIEWS_WORK)/negative/wrapper_slow.log; \
 	test $$status -ne 0 && grep -q '^VIEWS FAIL pwr_ack' $(VIEWS_WORK)/negative/wrapper_slow.log \
 	    && ! grep '^VIEWS FAIL' $(VIEWS_WORK)/negative/wrapper_slow.log | grep -v -e '^VIEWS FAIL pwr_ack' -e '^VIEWS FAIL slow' \
 	    || { echo "views-check-negative: the scaled arc was not found"; exit 1; }
+
+# --------------------------------------------------------------------
+# Abstract against release 2.0
+# --------------------------------------------------------------------
+
+# Every grade takes the slot of release 2.0, so its outline, signal pins
+# and bump-layer supply pins must equal those of level demb's abstract.
+# Other differences are listed and pass.
+VIEWS_REFERENCE_LEF := build/demb/views/demb.lef
+
+ifneq ($(VIEWS_NAME),demb)
+$(VIEWS_REFERENCE_LEF):
+	$(MAKE) LEVEL=demb views
+endif
+
+views-compare-lef: $(VIEWS_REFERENCE_LEF) $(VIEWS_DIR)/$(VIEWS_NAME).lef scripts/compare_lef.py
+	python3 scripts/compare_lef.py $(VIEWS_REFERENCE_LEF) $(VIEWS_DIR)/$(VIEWS_NAME).lef
+
+# The compare must fail on this copy, whose clk_wfm pin stands one M4
+# track higher
+views-compare-lef-negative: $(VIEWS_REFERENCE_LEF) $(VIEWS_DIR)/$(VIEWS_NAME).lef scripts/compare_lef.py
+	@mkdir -p $(VIEWS_WORK)/negative
+	perl -0pe 's/(PIN clk_wfm\n.*?RECT\s+)(\S+) (\S+) (\S+) (\S+)/sprintf("%s%s %.3f %s %.3f", $$1, $$2, $$3 + 0.048, $$4, $$5 + 0.048)/se' \
+	    $(VIEWS_DIR)/$(VIEWS_NAME).lef > $(VIEWS_WORK)/negative/$(VIEWS_NAME)_pin_moved.lef
+	! cmp -s $(VIEWS_DIR)/$(VIEWS_NAME).lef $(VIEWS_WORK)/negative/$(VIEWS_NAME)_pin_moved.lef
+	@python3 scripts/compare_lef.py $(VIEWS_REFERENCE_LEF) $(VIEWS_WORK)/negative/$(VIEWS_NAME)_pin_moved.lef \
+	    > $(VIEWS_WORK)/negative/compare_lef.log; \
+	status=$$?; grep -E '^LEF (DIFF|FAIL)' $(VIEWS_WORK)/negative/compare_lef.log; \
+	test $$status -ne 0 && grep -q '^LEF DIFF pin clk_wfm ' $(VIEWS_WORK)/negative/compare_lef.log \
+	    || { echo "views-compare-lef-negative: the moved pin was not found"; exit 1; }
 
 # --------------------------------------------------------------------
 # Scan input hold with an ideal driver

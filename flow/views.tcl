@@ -12,6 +12,9 @@ set views_dir $::env(VIEWS_DIR)
 set sdc_dir   $::env(VIEWS_SDC_DIR)
 set mode      [expr {[info exists ::env(VIEWS_MODE)] ? $::env(VIEWS_MODE) : ""}]
 
+# Files and libraries take the level's name, the cell the top module's
+set prefix    $level
+
 # --------------------------------------------------------------------
 # Libraries of the corner
 # --------------------------------------------------------------------
@@ -57,8 +60,8 @@ if {$mode ne ""} {
     read_sdc [dict get $mode_constraints $mode]
     set_propagated_clock [all_clocks]
     puts [format "wns: %.1f ps (%s, %s, extracted)" [expr {1e12 * [sta::worst_slack_cmd max]}] $mode $corner]
-    write_sdc -map_hpins -digits 3 [file join $views_dir demb_${mode}.sdc]
-    puts "views: demb_${mode}.sdc at the $corner corner"
+    write_sdc -map_hpins -digits 3 [file join $views_dir ${prefix}_${mode}.sdc]
+    puts "views: ${prefix}_${mode}.sdc at the $corner corner"
     exit 0
 }
 
@@ -74,10 +77,10 @@ set_propagated_clock [all_clocks]
 puts [format "wns: %.1f ps (func, %s, extracted)" [expr {1e12 * [sta::worst_slack_cmd max]}] $corner]
 puts [format "hold: %.1f ps (func, %s, extracted)" [expr {1e12 * [sta::worst_slack_cmd min]}] $corner]
 
-write_spef [file join $views_dir demb_${corner}.spef]
+write_spef [file join $views_dir ${prefix}_${corner}.spef]
 
-set model [file join $views_dir demb_${corner}.lib]
-write_timing_model -library_name demb_${corner} -cell_name $top_module $model
+set model [file join $views_dir ${prefix}_${corner}.lib]
+write_timing_model -library_name ${prefix}_${corner} -cell_name $top_module $model
 
 # The macros have a typical view only, so every figure of the model
 # that passes a macro is an estimate at the slow and fast corners.
@@ -93,7 +96,7 @@ puts $handle "/* $top_module timing model, $corner corner, functional mode */"
 puts $handle "/* $caveat */"
 puts -nonewline $handle $text
 close $handle
-puts "views: demb_${corner}.lib and demb_${corner}.spef"
+puts "views: ${prefix}_${corner}.lib and ${prefix}_${corner}.spef"
 
 if {$corner ne "slow"} {
     exit 0
@@ -154,5 +157,5 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
-write_abstract_lef -bloat_occupied_layers [file join $views_dir demb.lef]
-puts "views: demb.lef with $bump_count bump pins"
+write_abstract_lef -bloat_occupied_layers [file join $views_dir ${prefix}.lef]
+puts "views: ${prefix}.lef with $bump_count bump pins"

@@ -10,7 +10,9 @@ set role      $::env(VIEWS_ROLE)
 set corner    $::env(VIEWS_CORNER)
 set views_dir $::env(VIEWS_DIR)
 set work_dir  $::env(VIEWS_CHECK_DIR)
-set model     [expr {[info exists ::env(VIEWS_LIBERTY)] ? $::env(VIEWS_LIBERTY) : [file join $views_dir demb_${corner}.lib]}]
+set abstract  [file join $views_dir ${level}.lef]
+set model     [expr {[info exists ::env(VIEWS_LIBERTY)] ? $::env(VIEWS_LIBERTY) : [file join $views_dir ${level}_${corner}.lib]}]
+set wrapper_constraints [expr {[info exists ::env(VIEWS_WRAPPER_SDC)] ? $::env(VIEWS_WRAPPER_SDC) : [file join tests views wrapper.sdc]}]
 set figures_file [file join $work_dir layout_${corner}.txt]
 file mkdir $work_dir
 
@@ -170,7 +172,7 @@ if {$role eq "layout"} {
     # ----------------------------------------------------------------
 
     set block [ord::get_db_block]
-    read_lef [file join $views_dir demb.lef]
+    read_lef $abstract
     set master [[ord::get_db] findMaster $top_module]
     set die [$block getDieArea]
     if {[$master getWidth] != [$die dx] || [$master getHeight] != [$die dy]} {
@@ -250,7 +252,7 @@ if {$role eq "layout"} {
     # Wrapper with the block's views
     # ----------------------------------------------------------------
 
-    read_lef [file join $views_dir demb.lef]
+    read_lef $abstract
     read_liberty $model
     read_verilog [file join tests views wrapper.v]
     link_design wrapper
@@ -282,7 +284,7 @@ if {$role eq "layout"} {
         }
     }
 
-    read_sdc [file join tests views wrapper.sdc]
+    read_sdc $wrapper_constraints
     set_propagated_clock [all_clocks]
 
     # One path into the block and one out of it

@@ -3,8 +3,15 @@
 # Clocks and loads of the read-back wrapper
 # ====================================================================
 
-create_clock -name clk_eng -period 888 [get_ports clk_eng]
-create_clock -name clk_wfm -period 1111 [get_ports clk_wfm]
+# The 1.125 GHz grade's periods, unless a fast grade's wrapper file has
+# set them before reading this one
+if {![info exists clk_eng_period]} {
+    set clk_eng_period 888
+    set clk_wfm_period 1111
+}
+
+create_clock -name clk_eng -period $clk_eng_period [get_ports clk_eng]
+create_clock -name clk_wfm -period $clk_wfm_period [get_ports clk_wfm]
 set_clock_groups -asynchronous -group clk_eng -group clk_wfm
 
 # The model was written with test and scan shift off
@@ -20,3 +27,5 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
+
+unset clk_eng_period clk_wfm_period
