@@ -782,11 +782,17 @@ foreach inst [$block getInsts] {
 # sized one at a time, the move that lowers the latest sink most being
 # kept each round, while the skew stays under the bound; the timer then
 # shows each sink's late arrival on estimated parasitics.
+#
+# Where several branches end at the latest sink, no one move lowers it.
+# With wfm_mean_moves a move may instead lower the mean late arrival
+# without raising the latest sink, and the read gate may be sized, alone
+# or with the buffer behind it taken out (wfm_gate_sizes).
 set wfm_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
                BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-set wfm_skew_bound 12.0
 set wfm_skew_final [lindex [dict get $clock_limits clk_wfm] 1]
 
+# Latest late arrival, skew between midway arrivals, and mean late
+# arrival over every clk_wfm sink
 proc wfm_arrivals {} {
     estimate_parasitics -placement
     set lates {}
@@ -800,11 +806,14 @@ proc wfm_arrivals {} {
             lappend mids [expr {($early + $late) / 2.0}]
         }
     }
-    return [list [tcl::mathfunc::max {*}$lates] [expr {[tcl::mathfunc::max {*}$mids] - [tcl::mathfunc::min {*}$mids]}]]
+    return [list [tcl::mathfunc::max {*}$lates] [expr {[tcl::mathfunc::max {*}$mids] - [tcl::mathfunc::min {*}$mids]}] \
+                 [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}]]
 }
 
-proc wfm_buffers {} {
+# Buffers and clock gates of the tree, from the port down
+proc wfm_cells {} {
     set buffers {}
+    set gates {}
     set queue [list [[ord::get_db_block] findNet clk_wfm]]
     while {[llength $queue] > 0} {
         set net   [lindex $queue 0]
@@ -819,50 +828,111 @@ proc wfm_buffers {} {
                 lappend buffers $inst
                 lappend queue [[$inst findITerm Y] getNet]
             } elseif {[string match ICG* $master]} {
+                lappend gates $inst
                 lappend queue [[$inst findITerm GCLK] getNet]
             }
         }
     }
-    return $buffers
+    return [list $buffers $gates]
+}
+
+# Whether a trial result beats the base and the best move so far
+proc wfm_better {result best base} {
+    global wfm_skew_bound wfm_mean_moves
+    lassign $result latest skew mean
+    lassign $base base_latest base_skew base_mean
+    if {$skew > $wfm_skew_bound} {
+        return 0
+    }
+    if {!$wfm_mean_moves} {
+        return [expr {$latest < $base_latest - 0.3 && ($best eq "" || $latest < [lindex $best 0])}]
+    }
+    if {$latest > $base_latest || ($latest >= $base_latest - 0.3 && $mean >= $base_mean - 0.3)} {
+        return 0
+    }
+    lassign $best best_latest best_skew best_mean
+    return [expr {$best eq "" || $latest < $best_latest || ($latest == $best_latest && $mean < $best_mean)}]
+}
+
+proc swap_master {inst name} {
+    $inst swapMaster [[ord::get_db] findMaster $name]
 }
 
 lassign [wfm_arrivals] wfm_before wfm_skew_before
 set wfm_moves 0
 while {1} {
-    lassign [wfm_arrivals] base_latest base_skew
+    set base [wfm_arrivals]
     set best ""
-    foreach buffer [wfm_buffers] {
+    lassign [wfm_cells] buffers gates
+    foreach buffer $buffers {
+        set input_net [[$buffer findITerm A] getNet]
+
         # The port keeps its buffer
-        if {[[[$buffer findITerm A] getNet] getName] ne "clk_wfm"} {
+        if {[$input_net getName] ne "clk_wfm"} {
             set bypass [bypass_buffer $buffer]
-            lassign [wfm_arrivals] latest skew
-            restore_buffer $bypass
-            if {$latest < $base_latest - 0.3 && $skew <= $wfm_skew_bound
-                && ($best eq "" || $latest < [lindex $best 0])} {
-                set best [list $latest $buffer remove]
+            set result [wfm_arrivals]
+            if {[wfm_better $result $best $base]} {
+                set best   $result
+                set move   [list remove $buffer]
             }
+            foreach gate $gates {
+                if {[[$gate findITerm GCLK] getNet] ne $input_net} {
+                    continue
+                }
+                set master [$gate getMaster]
+                foreach name $wfm_gate_sizes {
+                    swap_master $gate $name
+                    set result [wfm_arrivals]
+                    if {[wfm_better $result $best $base]} {
+                        set best   $result
+                        set move   [list remove $buffer $gate $name]
+                    }
+                }
+                $gate swapMaster $master
+            }
+            restore_buffer $bypass
         }
         set master [$buffer getMaster]
         foreach name $wfm_sizes {
-            $buffer swapMaster [[ord::get_db] findMaster $name]
-            lassign [wfm_arrivals] latest skew
-            if {$latest < $base_latest - 0.3 && $skew <= $wfm_skew_bound
-                && ($best eq "" || $latest < [lindex $best 0])} {
-                set best [list $latest $buffer $name]
+            swap_master $buffer $name
+            set result [wfm_arrivals]
+            if {[wfm_better $result $best $base]} {
+                set best   $result
+                set move   [list size $buffer $name]
             }
         }
         $buffer swapMaster $master
     }
+    foreach gate $gates {
+        set master [$gate getMaster]
+        foreach name $wfm_gate_sizes {
+            swap_master $gate $name
+            set result [wfm_arrivals]
+            if {[wfm_better $result $best $base]} {
+                set best   $result
+                set move   [list size $gate $name]
+            }
+        }
+        $gate swapMaster $master
+    }
     if {$best eq ""} {
         break
     }
-    lassign $best latest buffer move
-    if {$move eq "remove"} {
-        remove_buffer [bypass_buffer $buffer]
+    lassign $move kind inst name gate_name
+    if {$kind eq "size"} {
+        set text "[$inst getName] to $name"
+        swap_master $inst $name
+    } elseif {$name eq ""} {
+        set text "[$inst getName] taken out"
+        remove_buffer [bypass_buffer $inst]
     } else {
-        $buffer swapMaster [[ord::get_db] findMaster $move]
+        set text "[$inst getName] taken out, [$name getName] to $gate_name"
+        remove_buffer [bypass_buffer $inst]
+        swap_master $name $gate_name
     }
     incr wfm_moves
+    puts [format "clock: clk_wfm move %d, %s, latest %.1f ps, skew %.1f ps, mean %.1f ps" \
+        $wfm_moves $text {*}$best]
 }
 lassign [wfm_arrivals] wfm_after wfm_skew_after
 puts [format "clock: clk_wfm latest sink %.1f ps, skew %.1f ps (was %.1f and %.1f ps), %d moves" \

@@ -55,6 +55,15 @@ set hold_margin        -0.001
 set routed_hold_margin 12
 
 # --------------------------------------------------------------------
+# clk_wfm tree
+# --------------------------------------------------------------------
+
+# A move after the tree is taken only where it lowers the latest sink
+set wfm_skew_bound 12.0
+set wfm_mean_moves 0
+set wfm_gate_sizes {}
+
+# --------------------------------------------------------------------
 # Clock targets of the own check
 # --------------------------------------------------------------------
 

@@ -62,6 +62,19 @@ set hold_margin        -0.001
 set routed_hold_margin 12
 
 # --------------------------------------------------------------------
+# clk_wfm tree
+# --------------------------------------------------------------------
+
+# The read gate's branch and the ungated branches ended within 1 ps of
+# each other at 130 ps, so no one move lowered the latest sink (run 43).
+# Moves that lower the mean late arrival are taken too, and the read
+# gate is sized. The skew bound leaves 3 ps for legalization and routing.
+set wfm_skew_bound 7.0
+set wfm_mean_moves 1
+set wfm_gate_sizes {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL
+                    ICGx5_ASAP7_75t_SL}
+
+# --------------------------------------------------------------------
 # Clock targets of the own check
 # --------------------------------------------------------------------
 
