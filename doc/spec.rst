@@ -740,6 +740,14 @@ that lowers the latest sink most while the skew stays within 12 ps,
 until no move gains. The port keeps its buffer, and the step fails if
 the skew ends above 3.5 ps and above its starting value.
 
+At the 1.25 GHz grade the read gate's branch and the ungated branches
+ended within 1 ps of each other, so no single move lowered the latest
+sink and the step stopped at 130 ps. There it also takes a move that
+lowers the mean late arrival without raising the latest sink, and it
+sizes the FIFO read gate (ICGx1 to ICGx5), alone or with the buffer
+behind it taken out. The skew bound is 7 ps there, which leaves 3 ps of
+the grade's 10 ps for legalization and routing.
+
 The clock targets of release 2.0 are listed below. They stand inside
 the limits above and are judged at SS in func by the own clock check,
 over every sink, and by sign-off's port skew.
