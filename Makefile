@@ -25,7 +25,7 @@ export LAYOUT_THREADS := $(TOOL_THREADS)
 # A stage that fails leaves no result that a later call takes as current
 .DELETE_ON_ERROR:
 
-.PHONY: all level-all ci ci-level signoff signoff-level floorplan place trial-route check-floorplan check-floorplan-negative check-floorplan-spares-negative picture early content-force \
+.PHONY: all level-all ci ci-level signoff signoff-level $(addprefix layout-,$(LEVELS)) floorplan place trial-route check-floorplan check-floorplan-negative check-floorplan-spares-negative picture level-pictures early content-force \
         check-pins check-pins-negative base-digest check-base-digest check-base-digest-negative
 .DEFAULT_GOAL := all
 
@@ -149,6 +149,18 @@ picture: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 	python3 scripts/picture_layout.py --mark spare_ $< runs/img/spares.png
 	python3 scripts/picture_gds.py $(RESULTS)/6_final.gds runs/img/layout_straps.png
 
+# The layout picture of a level and its drop maps from the level's last
+# sign-off run, red at the 2.4% limit of the 0.63 V supplies (15.12 mV)
+IR_NETS := VDD_DSP VDD_AO VSS
+
+level-pictures: $(RESULTS)/6_final.def
+	python3 scripts/picture_layout.py $< runs/img/layout_$(LEVEL).png
+	for net in $(IR_NETS); do \
+	    supply=0.63; test $$net = VSS && supply=0; \
+	    python3 scripts/ir_map.py build/signoff/$(LEVEL)/ir/$$net.voltage.csv runs/img/ir_$(LEVEL)_$$net.png \
+	        --supply $$supply --die 235.98 159.03 --full-scale 15.12 || exit 1; \
+	done
+
 early: $(RESULTS)/3_place.def
 	signoff run signoff/$(LEVEL).toml --early $(RESULTS)/3_place.def --out build/signoff-early/$(LEVEL)
 
@@ -200,10 +212,16 @@ SIGNOFF_FLAGS ?=
 # The netlist simulations are single-threaded and run side by side
 CHECK_JOBS ?= 4
 
+# The levels' layouts are built side by side first, since each stage
+# runs on a pinned thread count and gives the same result either way
 signoff:
 	@status=0; \
+	$(MAKE) -j $(words $(LEVELS)) $(addprefix layout-,$(LEVELS)) || status=1; \
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level signoff-level || status=1; done; \
 	exit $$status
+
+$(addprefix layout-,$(LEVELS)): layout-%:
+	$(MAKE) LEVEL=$* gds
 
 signoff-level: $(RESULTS)/6_final.gds signoff/demb.power.toml
 	@status=0; \

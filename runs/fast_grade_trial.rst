@@ -335,19 +335,152 @@ in run 42. Level ``demb`` was rebuilt from the same commit in a clean
 checkout with 8 threads (run 44): its final DEF is again release 2.0's
 (sha256 c5287518...), and its base-layer digest check passes.
 
-10. Open
-========
+10. Grid trial at the top edge (runs 44a and 44b)
+=================================================
 
-- clk_wfm insertion is 132.1 ps at SS against 130 ps. The placed
+On run 43's placed layout the flow's solver put the worst VDD_DSP pin
+at the forward FFT's 64x64 register file (16.8 mV) and the worst VSS
+pin at the inverse one (13.2 mV). One M5 pair of each net crosses the
+forward file, 3.8 um from its west edge, so current from the far end
+of its M4 supply bars runs 4.2 um along them to the strap. Those bars,
+their cuts and the one M5 strap took 6.7 mV of the VDD_DSP path. On
+the layout after the tree the macro clock buffers stood as high
+(16.5 mV at the forward file's clock buffers, the pin that sign-off
+also named). The rows end at the macro halo, where these buffers
+stand, and the VDD_DSP strap beside that halo crosses no row there,
+so each buffer drew its current along 4.5 um of M1 rail to the next
+rail stack, 9.5 mV in rail and stack.
+
+Run 44a added three things to the grid below M8 of the fast grade
+only, all drawn after the grid builder with the vias that it made for
+the same layers, since the grid builder leaves a macro grid with
+straps of its own empty.
+
+- A second M5 pair in each free gap over the four FFT register files,
+  0.6 um or more from their pin columns (two pairs on each file).
+- A second M7 pair in each free gap over every DSP macro, where no
+  clock trunk runs (18 pairs). Added pairs rather than wider straps
+  keep the pairs at their own spacing.
+- At each DSP macro clock pin, an M5 strap from the rails beside the
+  pin up to the nearest M6 strap of the net, with the grid's own rail
+  stack at each rail, for every net that has no stack within 1.5 um
+  (10 stacks).
+
+The grid script draws none of these at level ``demb``, whose floorplan
+database was rebuilt byte for byte. Run 44b put the same shapes on run
+43's placed layout, to part the cost of the grid from that of a new
+placement. The table below gives the flow's solver with run 42's
+instance power and the macro estimates. The macro clock buffers exist
+only after the tree, so their rows give the layout after the tree.
+
+.. table:: Drop from the flow's solver (mV)
+
+   ===================================================  ======  =======  =======
+   Net or pin                                           Run 43  Run 44a  Run 44b
+   ===================================================  ======  =======  =======
+   VSS, placed                                          13.2    10.9     10.9
+   VDD_DSP, placed                                      16.8    9.4      9.4
+   VDD_AO, placed                                       5.78    5.77     5.78
+   VDD_DSP, forward 64x64 file's write-clock buffer     16.5    8.3      8.2
+   VSS, inverse 128x64 file's write-clock buffer        13.3    8.7      8.7
+   ===================================================  ======  =======  =======
+
+The worst paths of both nets now lie almost wholly in M8 and M9 (9.5 of
+10.9 mV on VSS, 6.6 of 9.4 mV on VDD_DSP), which this trial leaves
+unchanged. After the tree of run 44a the solver's worst VDD_DSP pins
+were five leaf clock buffers on the lowest row of the region (12.7 mV
+at (216.5, 42.9) um), fed through one rail stack. Their power is that
+of run 42's cells of the same names, so the figure is uncertain, but
+such a cluster can become the worst pin at sign-off.
+
+The routing cost at global route is given below, against run 43.
+
+.. table:: Routing cost at global route
+
+   ======================  ==========  ==========  =========
+   Figure                  Run 43      Run 44a     Change
+   ======================  ==========  ==========  =========
+   M5 capacity (tracks)    832,396     824,776     -0.9%
+   M7 capacity (tracks)    594,125     572,575     -3.6%
+   M2 to M4 capacity       1,972,658   1,972,534   -124
+   Wire length             575,674 um  567,893 um  -1.4%
+   Overflow (gcell edges)  0           1           --
+   ======================  ==========  ==========  =========
+
+The timing and clock figures of run 44a missed, as below.
+
+.. table:: Timing of the trial (ps; clocks from the tree stage, SS)
+
+   ==============================  ===========  ===========  ===========
+   Figure                          Run 43       Run 44a      Run 44b
+   ==============================  ===========  ===========  ===========
+   Placed WNS                      +29.1        +27.5        +29.1
+   WNS after the tree              +20.9        +6.4         +20.9
+   WNS at global route, repaired   +15.7        +4.8         +15.1
+   Hold at global route, repaired  +5.3         +6.3         +5.2
+   clk_eng latest, skew            262.4, 33.5  267.5, 47.3  262.4, 33.5
+   clk_wfm latest, skew            130.0, 4.6   147.6, 5.6   130.0, 4.6
+   Overflow at global route        0            1            0
+   ==============================  ===========  ===========  ===========
+
+Run 44a missed the clk_wfm target of 130 ps and overflowed one M2 edge
+by a track in the FIFO strip (104.3, 17.1 um), on the FIFO's gated
+clock nets, and its worst path after the tree was pwr_req into the
+sequencer's reset register. All three lie in the always-on strip, far
+from every added shape. The new grid changes the routing capacity that
+global placement sees, so every cell moved (the median move of each
+unit was 0.7 to 3.6 um), as each earlier grid trial did. On run 43's
+placement (run 44b) the tree came out identical to run 43's, global
+route had no overflow and lost 0.6 ps, and the layout routed with no
+router marker. Its final database has +20.4 ps of setup and +11.4 ps
+of hold on extracted parasitics (run 43: +21.6 and +11.7 ps) and 1,085
+hold cells (1,084).
+
+Sign-off's drop check ran on the routed layout of run 44b, at the same
+114.28 mW of workload power as run 43. Its lines were:
+
+.. code-block:: text
+
+   pass drop/VDD_AO: 0.99397 % (at most 2.4), 6.26 mV at u_coef.u_set1.u_macro.clk_clock_buffer (47.25, 156.33)
+   pass drop/VDD_DSP: 1.3973 % (at most 2.4), 8.8 mV at u_dsp.u_fwd.u_delay128.u_macro (100.492, 142.752)
+   pass drop/VSS: 1.7552 % (at most 2.4), 11.1 mV at u_dsp.u_inv.u_delay128.u_macro (226.972, 142.752)
+
+.. table:: Sign-off drop, run 43 against run 44b
+
+   =======  ================  ================
+   Net      Run 43            Run 44b
+   =======  ================  ================
+   VDD_DSP  2.34% (14.7 mV)   1.40% (8.8 mV)
+   VSS      2.36% (14.8 mV)   1.76% (11.1 mV)
+   VDD_AO   0.99%             0.99% (6.3 mV)
+   =======  ================  ================
+
+Sign-off's routing and DRC checks also passed on that layout (no
+router marker, open or short, and no marker of a rule that stock
+blocks keep). Its DRC deck ran on 77 of the die's 384 windows of
+10 um. Ten of them hold parts of the added M5 and M7 pairs, and none
+holds the rail stacks in the top rows, which therefore have no DRC
+check of their own yet.
+
+The trial was not adopted, because the placement that the flow builds
+on it misses clk_wfm and overflows. The shapes cost little routing
+and no timing on an unchanged placement, so they are worth taking
+with the next placement that must be closed anyway, or drawn after
+placement.
+
+11. Open after this record
+==========================
+
+The items below were open at the end of this record. Release 2.1
+(runs/release_2_1.rst) closed the clk_wfm target and built and read
+back the grade's views, and the bench and constraints were locked again.
+
+- clk_wfm insertion was 132.1 ps at SS against 130 ps. The placed
   layout moved the clk_wfm tree by itself: run 42 met the insertion
-  and missed the skew, run 43 the other way round, and the step that
-  shortens the tree judges on placement estimates. The planned fix is
-  to judge that step on global-route parasitics and to hang the
-  read-side spare clusters through buffers that the timer sizes.
+  and missed the skew, run 43 the other way round.
 - VDD_DSP and VSS pass by under 0.07 points, and the placed cells by
-  149. A stronger grid at the top edge (via stacks at the macro clock
-  buffers, wider M7 where the clock trunk leaves room) is the next
-  grid step.
+  149. The grid of section 10 gives the margin but moves the
+  placement, which must then be closed again for clk_wfm and the FIFO
+  strip.
 - Not run for the grade: its hand-off views and their read-back, and a
-  release run. The bench is open during this change and is to be
-  locked again before closure.
+  release run.

@@ -85,13 +85,18 @@ too. Area is the standard-cell area without macros.
    42f   trial    detailed route      +33.7      0         +0.4       0          0      --          fast_grade_trial.rst (SLVT repair, 25 ps margin)
    43    c79b461  whole sign-off      +27.2      0         +8.5       0          0      12,903      fast_grade_trial.rst (demb_fast, M6 grid, --record)
    44    c79b461  final views, GDS    +34.2      0         +11.6      0          0      --          fast_grade_trial.rst (demb rebuilt, same DEF)
+   44a   trial    global route        +4.8       0         +6.3       1          --     --          fast_grade_trial.rst (M5, M7 pairs and rail stacks)
+   44b   trial    sign-off subset     +20.4      0         +11.4      0          0      --          fast_grade_trial.rst (44a's grid on run 43's placement)
    ====  =======  ==================  =========  ========  =========  =========  =====  ==========  ==================================================
 
 Runs 39 to 44 are the 1.25 GHz grade, level demb_fast, except runs 40
 and 44, which rebuild level demb from the head and compare its final
-DEF with release 2.0's. The trials (39a to 39f, 42a to 42f) ran from
-placement in clones of the working tree with 4 threads, and were not
-committed. Runs 39 and the trials give the flow's slack and hold
+DEF with release 2.0's. The trials (39a to 39f, 42a to 42f, 44a) ran
+from placement (44a from the floorplan) in clones of the working tree
+with 4 threads, and were not committed. Run 44b added 44a's grid to
+run 43's placed layout and ran from the tree to the final database and
+sign-off's drop, routing and DRC checks, and its slack and hold are the
+flow's extracted figures. Runs 39 and the trials give the flow's slack and hold
 after global-route repair (after the tree for 39d, 42d and 42e), runs
 40 and 41 the flow's extracted figures, and runs 42 and 43 sign-off's.
 Run 39's overflow is one M2 edge a track over the router's adjusted
