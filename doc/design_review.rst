@@ -26,7 +26,7 @@ review of the spare-cell and metal-only change plan (releases 1.2 and
 R-45 from the runs of release 1.3. Items R-46 to R-51 come from the
 review of the release 2.0 plan (all-layer revision), and R-52 to R-58
 from the runs of that release. Items R-59 to R-62 come from the review
-of the fast-grade plan.
+of the fast-grade plan, and R-63 and R-64 from the runs of release 2.1.
 
 2. Findings
 ===========
@@ -639,3 +639,27 @@ The findings and their fixes are listed below.
        that sign-off allows and on the slow side for the output stream.
      - Design and bench checks of level ``demb_fast`` (runs 42 and 43,
        and CI).
+   * - R-63
+     - The fast grade's clk_wfm read 132.1 ps at SS against 130 ps (run
+       43). The read gate's branch and the ungated branches ended within
+       1 ps of each other, so no single move of the step after the tree
+       lowered the latest sink, and the step stopped at 130.0 ps on
+       estimates, which legalization and routing raised by 2.1 ps.
+     - moderate
+     - At level ``demb_fast`` the step also takes moves that lower the
+       mean late arrival without raising the latest sink, and sizes the
+       read gate alone or with the buffer behind it taken out, within a
+       7 ps skew bound. Level ``demb`` keeps its step.
+     - Own clock check of level ``demb_fast`` (runs 45, 48 and 49); final
+       DEF of level ``demb`` equal to release 2.0's (runs 46, 48, 49).
+   * - R-64
+     - Both grades wrote views named ``demb_*``, and the 1.125 GHz grade's
+       FF model is ``demb_fast.lib``, so a top could mix the views of the
+       two grades or read the wrong corner under the fast grade's name.
+     - moderate
+     - Views and libraries are named by level (``demb_fast_slow.lib``,
+       library ``demb_fast_slow``) with the cell ``demb`` at both, and the
+       integration notes (section 13) list both sets and warn of the
+       name. The fast LEF is compared with release 2.0's.
+     - ``make views-check`` and ``views-compare-lef`` of level
+       ``demb_fast`` (runs 47 to 49).

@@ -87,11 +87,17 @@ too. Area is the standard-cell area without macros.
    44    c79b461  final views, GDS    +34.2      0         +11.6      0          0      --          fast_grade_trial.rst (demb rebuilt, same DEF)
    44a   trial    global route        +4.8       0         +6.3       1          --     --          fast_grade_trial.rst (M5, M7 pairs and rail stacks)
    44b   trial    sign-off subset     +20.4      0         +11.4      0          0      --          fast_grade_trial.rst (44a's grid on run 43's placement)
+   45    31e9d94  final views, GDS    +22.6      0         +11.8      0          0      --          release_2_1.rst (demb_fast, clk_wfm step)
+   46    31e9d94  final views, GDS    +34.2      0         +11.6      0          0      --          release_2_1.rst (demb rebuilt, same DEF)
+   47    2f35fa2  whole sign-off      +28.4      0         +8.8       0          0      12,887      release_2_1.rst (demb_fast, working tree)
+   48    c876722  whole sign-off      +28.4      0         +8.8       0          0      12,887      release_2_1.rst (both levels, clean checkout, --record)
    ====  =======  ==================  =========  ========  =========  =========  =====  ==========  ==================================================
 
-Runs 39 to 44 are the 1.25 GHz grade, level demb_fast, except runs 40
-and 44, which rebuild level demb from the head and compare its final
-DEF with release 2.0's. The trials (39a to 39f, 42a to 42f, 44a) ran
+Runs 39 to 47 are the 1.25 GHz grade, level demb_fast, except runs
+40, 44 and 46, which rebuild level demb from the head and compare its
+final DEF with release 2.0's. Runs 48 and 49 are release 2.1, both
+levels from a clean checkout; their rows give level demb_fast, and
+level demb's figures are run 37's. The trials (39a to 39f, 42a to 42f, 44a) ran
 from placement (44a from the floorplan) in clones of the working tree
 with 4 threads, and were not committed. Run 44b added 44a's grid to
 run 43's placed layout and ran from the tree to the final database and

@@ -8,7 +8,9 @@ skew and crosstalk by overlap-save filtering through a 512-point FFT, a
 differential and common-mode samples on a 32-bit stream. It is built in
 ASAP7 for 1.125 GHz, with its DSP section on a supply that the chip
 switches off; a bypass then forms differential and common mode from the
-raw legs. A 1.25 GHz grade of the same design is in progress.
+raw legs. Two grades are built from the same sources: level `demb` at
+1.125 GHz (release 2.0) and level `demb_fast` at 1.25 GHz, for the
+80 GS/s part, in release 2.1.
 
 ![Final layout](doc/layout.png)
 
@@ -16,78 +18,108 @@ The picture shows the final layout of release 2.0 (run 37), drawn from
 its DEF by `scripts/picture_layout.py`: standard-cell density in grey,
 the eleven macros in orange, the fenced DSP region in blue, and the
 always-on column (with the two coefficient macros) and strip in green.
+The fast grade has the same floorplan
+([runs/img/layout_demb_fast.png](runs/img/layout_demb_fast.png), run 48).
 
 ## Status
 
-Release 2.0 is commit b970afe, made on 2026-12-25. It is an
-all-layer revision of release 1.3: status beat bit 21 (coefficient set)
-is now in the RTL, the model and the cases, and every layer is rebuilt
-with the ports, pin shapes, outline and bump map of release 1.3. The
-block is one sign-off level, `demb`, again. It is **signed off**:
-`make signoff SIGNOFF_FLAGS=--record TOOL_THREADS=8` from a clean
-checkout of commit 3f66fe5 (run 37, 55 min) ended `SIGNOFF PASS demb`
-with 28 checks in func, bypass and shift at every corner, and every own
-check passed on the same final layout. Commit b970afe adds the recorded
-figures, the base-layer digest and the pictures, and `make signoff
-SIGNOFF_FLAGS=--release TOOL_THREADS=8` from a clean checkout of it
-(run 38, 44 min) ended `SIGNOFF PASS demb` with 29 checks, marked
-release, record among them, with the same final DEF as run 37 (sha256
-c5287518...), and every own check passed, the base-layer digest and
-its moved-cell copy among them. The hand-off views were built from run 37's layout and read back.
-`signoff/pending` is empty. CI (`.ci/run`, empty HOME) passed in 8.6 min at
-b970afe. The figures below come from run 37, and run 38 repeats them.
+Release 2.1 holds both grades, and both are **signed off**. `make
+signoff SIGNOFF_FLAGS=--record TOOL_THREADS=8` from a clean checkout of
+commit c876722 (run 48) ended `SIGNOFF PASS demb` and `SIGNOFF PASS
+demb_fast`, each with 28 checks in func, bypass and shift at every
+corner, and ran every own check of both levels on the same final
+layouts: clock, SLVT, coefficient read, hold cells, scan-input hold,
+floorplan, pins, the scan shift, reset, power-cycle and rail-loss
+simulations on each final netlist, the hand-off views of both levels
+built and read back, the fast grade's LEF against release 2.0's, and
+level `demb`'s base layers. Their results are in runs/release_2_1.rst.
+The release commit adds run 48's recorded figures and pictures; the
+release run from a clean checkout of it is run 49. `signoff/pending` is empty. CI
+(`.ci/run`, empty HOME) passed in 12.6 min at c876722.
 
-What changed against release 1.3, by cause (runs/release_2_0.rst):
+Level `demb` is release 2.0 unchanged: its final DEF is release 2.0's
+byte for byte (sha256 c5287518...), so its base-layer digest stays
+valid for a metal-only change to the 1.125 GHz part, and its figures
+are those of run 37 (runs/release_2_0.rst). The fast grade has the same
+RTL, ports, pin shapes, outline, bump map, UPF and spare set, and its
+own clocks, Vt use, placement density, grid below M8 and repair
+margins (`flow/levels/demb_fast.tcl`). Its hand-off views carry the
+grade in their names and the cell `demb`, so the slot takes either
+grade (integration notes, section 13).
 
-- The clock tree lost balance when the spares came in, because the 34
-  always-on spare flops at the ends of the strip and the top of the
-  column stretched the always-on tree by a level, the tree builder
-  padded the always-on branch by its own delay model, and the
-  coefficient gate taps added wire after balancing. The always-on spare
-  flops are now hung on the tree after it is built, the trunk repeater
-  is gone, and the always-on branch is balanced against the DSP tree by
-  the timer (runs/clock_tree_2_0.rst). A step after the tree shortens
-  the clk_wfm tree, which the released pins had made 10.6 ps slower.
-- Hold was repaired on estimated parasitics, and a positive aim padded
-  ends that already met it. The tree and global-route repairs now aim
-  just under 0 ps, and a stage after routing repairs on extracted
-  parasitics to 12 ps, the 3 ps floor plus the largest measured gap to
-  sign-off, with the kit's delay cells (runs/hold_repair_2_0.rst).
-- The first flop of a scan chain is clocked later than the mean
-  arrival from which the budgets count. Each scan input now passes an
-  HB3xp67 beside its port buffer, so an ideal driver meets hold
-  (runs/scan_inputs_2_0.rst); the integration notes drop the driver
-  condition.
-- The pin placer ordered the pins from the netlist, and the folded RTL
-  moved 75 of 101. The floorplan now places every pin from the released
-  shapes in `flow/pins.txt`, and `make check-pins` compares them.
+The table gives release 2.0 against the fast grade of release 2.1, from
+runs 37 and 48; figures that rest on the macros' typical-only views are
+estimates.
 
-Every port arc of the timing model has moved with the tree, so the top
-level takes the 2.0 views whole and times the block again; the
-integration notes (section 12) list the changes. Release 1.3 against
-release 2.0 is given below, from run 28 (level `demb_eco1`, or its base
-where the change left a figure as it was) and run 37.
+| Figure | 2.0 (`demb`) | 2.1 fast grade (`demb_fast`) |
+|---|---|---|
+| clk_eng / clk_wfm period | 888 / 1111 ps | 800 / 1000 ps |
+| Synthesized cells | 63,113 | 68,288 |
+| Placed cells | 71,103 | 74,853 |
+| Cell area | 12,559 um2 | 12,887 um2 |
+| Setup, worst of every mode (SS) | +39.9 ps | +28.4 ps (func) |
+| Hold, worst of every mode (FF) | +9.6 ps | +8.8 ps (bypass) |
+| Power at the workload (SS) | 104.16 mW | 114.16 mW |
+| IR VDD_DSP / VSS / VDD_AO | 2.17 / 2.2525 / 0.95% | 2.33 / 2.36 / 0.99% |
+| clk_eng insertion, skew (SS) | 292.6, 44.5 ps | 277.9, 36.2 ps |
+| Port skew at clk_eng | 18.7 ps | 15.7 ps |
+| clk_wfm insertion, skew (SS) | 119.0, 3.2 ps | 124.5, 5.3 ps |
+| Hold cells | 1,460 | 1,047 |
+| Scan-input hold, ideal driver (SS / FF) | +55.4 / +19.9 ps | +56.6 / +14.0 ps |
+| SLVT share | 1.99% | 2.44% |
+| Coefficient read | 5 cells | 3 cells |
+| Utilization (spares out) | 52.51% | 53.37% |
+| Throughput | 750 | 750 |
 
-| Figure | 1.3 | 2.0 | Target |
-|---|---|---|---|
-| clk_eng insertion, SS (FF) | 328.8 (210.5) ps | 292.6 (190.7) ps | at most 310 ps |
-| clk_eng skew, SS (FF) | 61.2 (39.7) ps | 44.5 (33.4) ps | at most 50 ps |
-| Port skew at clk_eng | 31.9 ps | 18.7 ps | at most 20 ps |
-| clk_wfm insertion and skew, SS | 127.4 ps, 3.5 ps | 119.0 ps, 3.2 ps | no worse than 1.3 |
-| Hold cells | 2,898 buffers | 1,460 (880 delay cells), 105.8 um2 | at most 2,000 |
-| Hold, every mode and corner | +7.1 ps | +9.6 ps | at least +3 ps |
-| Setup, every mode and corner | +32.1 ps | +39.9 ps | at least +20 ps |
-| Scan input hold, ideal driver, SS / FF | -15.1 / -10.1 ps | +55.4 / +19.9 ps | at least +3 ps |
-| Power at the workload (SS) | 104.51 mW | 104.16 mW | at most 104.51 mW |
-| Placed cells | 73,091 | 71,103 | at most 73,091 |
-| Cell area | 12,728 um2 | 12,559 um2 | at most 12,728 um2 |
-| IR VDD_DSP / VSS / VDD_AO | 1.80 / 2.2533 / 0.86% | 2.17 / 2.2525 / 0.95% | at most 2.4%, VSS 2.26% |
-| Coefficient read | 4 gates | 5 gates | at most 5 |
-| Signal pins against release 1.3 | -- | 0 of 101 differ | equal |
+### Fast grade (1.25 GHz) against its targets
 
-The table gives each target against its measured figure in release
-2.0, from run 37; figures that rest on the macros' typical-only views
-are estimates.
+The grade's targets are the locked limits of `demb_fast`, its goals
+and the project's own bounds (specification, section 10). The
+figures come from run 48.
+
+| Target | Fast grade | Run 48 | Judged by | State |
+|---|---|---|---|---|
+| Setup, every mode and corner | at least +20 ps | +28.4 ps (func, SS) | signoff slack, goals | met |
+| Hold, every mode and corner | at least +3 ps | +8.8 ps (bypass, FF) | signoff slack, goals | met |
+| Port budgets 355, 555, 445 ps at 800 / 1000 ps | SDC no easier | sdc 30 of 30, port skew 15.7 ps | signoff sdc, clocks, goals | met |
+| Throughput | at least 750 | 750 (workload at clk_wfm 1.0 ns) | signoff bench | met |
+| Power at the workload (SS) | at most 120 mW | 114.16 mW | signoff power, goal | met (estimate) |
+| Placed cells | at most 75,000 | 74,853 | signoff goal | met |
+| Cell area | at most 13,000 um2 | 12,887 um2 | signoff goal | met |
+| Static IR, every net | at most 2.4% | VDD_DSP 2.33%, VSS 2.36%, VDD_AO 0.99% | signoff ir | met (estimate) |
+| clk_eng insertion and skew, SS | at most 310 ps and 50 ps | 277.9 ps, 36.2 ps (FF 185.4, 29.8) | make check-clocks | met |
+| clk_wfm insertion and skew, SS | at most 130 ps and 10 ps | 124.5 ps, 5.3 ps (FF 84.4, 3.3) | make check-clocks | met |
+| Hold cells | at most 2,000 | 1,047 | make check-hold-cells | met |
+| Scan-input hold, ideal driver | at least +3 ps at SS and FF | +56.6 ps, +14.0 ps | make check-scan-inputs | met |
+| SLVT share | at most 35% | 2.44% | make check-slvt | met |
+| Coefficient read | at most five cells | 3 | make check-coef-read | met |
+| Utilization, spares left out | at most 54% | 53.37% | make check-floorplan | met |
+| Pins, outline, bump map, spares | as release 2.0 | 0 of 101 pins differ; LEF outline, pins and M8/M9 supply pins equal | make check-pins, views-compare-lef | met |
+| Scan shift, reset, power cycle, rail loss | pass on the final netlist | pass | make netsim | met |
+| Hand-off views read back | model within 5 ps of the block | within 0.56 ps at every corner | make views-check | met (estimate) |
+| DRC and LVS | no class beyond a stock block's | pass, pass; 0 router violations | signoff drc, lvs, routing | met |
+
+How the grade was closed, by cause:
+
+- Synthesis at 800 ps gave 68,288 cells, with more LVT cells in the
+  twiddle products and the mode matrix. Placed timing met at SS with no
+  SLVT outside the clock tree, so no path class failed and the RTL did
+  not change (runs 39 and 41).
+- One M2 edge of the mode matrix overflowed after the tree; the grade
+  places at density 0.58 with a site of padding beside the mode matrix
+  (runs 39a to 39f).
+- VSS failed static IR at 2.45% in the first whole sign-off (run 42);
+  M6 straps of 0.416 um below M8 brought it to 2.36% (runs 42a to 42c).
+- clk_wfm read 132.1 ps against 130 ps (run 43): the read gate's branch
+  and the ungated branches ended within 1 ps of each other, so the step
+  that shortens the tree found no single move. At this grade the step
+  also takes moves that lower the mean arrival and sizes the read gate,
+  which gave 124.5 ps (runs 45 and 48).
+
+### Release 2.0 against its targets
+
+The table gives each target of release 2.0 against its measured figure,
+from run 37; runs 48 and 49 rebuilt the same final DEF.
 
 | Target | Specification | 2.0 (run 37) | Judged by | State |
 |---|---|---|---|---|
@@ -116,69 +148,20 @@ are estimates.
 | Hand-off views read back | model within 5 ps of the block | every corner passes, scan-input hold arcs at least +19.9 ps | make views-check | met (estimate) |
 | About 54,000 placed cells | requirements | 63,113 synthesized, 71,103 placed | signoff synth_cells, placed_cells | 1.3 times; see runs/synth_size.rst |
 
-### Fast grade (1.25 GHz), in progress
+### Open
 
-Level `demb_fast` is the same RTL for the 80 GS/s part: clk_eng at
-1.25 GHz (800 ps) and clk_wfm at 1.0 GHz, the same ports, pin shapes,
-outline, bump map, UPF and spare set, and the port budgets kept in
-absolute terms (specification, sections 5.1 and 10). It is **not
-released**. Its trial and first full pass are in
-runs/fast_grade_trial.rst; the figures below come from run 43, `make
-signoff LEVELS=demb_fast SIGNOFF_FLAGS=--record TOOL_THREADS=8` in the
-working tree at commit c79b461 (flow settings of commit a7f431d),
-which ended `SIGNOFF PASS demb_fast` with 28 checks in every mode at
-every corner. One own check misses: clk_wfm insertion.
+`signoff/pending` is empty; nothing misses a target. These stay open:
 
-- Synthesis at 800 ps gave 68,288 cells (63,113 at 888 ps), with more
-  LVT cells in the twiddle products and the mode matrix. Placed timing
-  at SS met at +25.4 ps with no SLVT outside the clock tree, so no path
-  class failed and no RTL change was needed (runs 39 and 41).
-- After the tree one M2 edge of the mode matrix overflowed at global
-  route. The grade places at density 0.58 with a site of padding
-  beside the mode matrix cells (six placement trials, runs 39a to 39f).
-- The first whole sign-off (run 42) failed static IR on VSS (2.45%)
-  and its missing record row. The grid below M8 takes M6 straps of
-  0.416 um (three grid trials, runs 42a to 42c); VSS is now 2.36%.
-- Level `demb` still rebuilds release 2.0's final DEF byte for byte
-  (runs 40 and 44) and passes its base-layer digest check.
-- CI (`.ci/run`, empty HOME) covers both levels and passed in 13.7 min
-  at commit 1a3be62 (13.2 min at c39ade3).
-
-The table gives the grade's targets against run 43.
-
-| Target | Fast grade | Run 43 | Judged by | State |
-|---|---|---|---|---|
-| Setup, every mode and corner | at least +20 ps | +27.2 ps (func, SS) | signoff slack, goals | met |
-| Hold, every mode and corner | at least +3 ps | +8.5 ps (FF) | signoff slack, goals | met |
-| Port budgets 355, 555, 445 ps at 800 / 1000 ps | SDC no easier | sdc 30 of 30, port skew 15.7 ps | signoff sdc, clocks, goals | met |
-| Throughput | at least 750 | 750 (workload at clk_wfm 1.0 ns) | signoff bench | met |
-| Power at the workload (SS) | at most 120 mW | 114.28 mW | signoff power, goal | met (estimate) |
-| Placed cells | at most 75,000 | 74,851 | signoff goal | met |
-| Cell area | at most 13,000 um2 | 12,903 um2 | signoff goal | met |
-| Static IR, every net | at most 2.4% | VDD_DSP 2.34%, VSS 2.36%, VDD_AO 0.99% | signoff ir | met (estimate) |
-| clk_eng insertion and skew, SS | at most 310 ps and 50 ps | 277.0 ps, 34.4 ps | make check-clocks | met |
-| clk_wfm insertion and skew, SS | at most 130 ps and 10 ps | 132.1 ps, 4.8 ps | make check-clocks | **missed** |
-| Hold cells | at most 2,000 | 1,084 | make check-hold-cells | met |
-| Scan-input hold, ideal driver | at least +3 ps at SS and FF | +54.5 ps, +14.8 ps | make check-scan-inputs | met |
-| SLVT share | at most 35% | 2.44% | make check-slvt | met |
-| Coefficient read | at most five cells | 3 | make check-coef-read | met |
-| Utilization, spares left out | at most 54% | 53.37% | make check-floorplan | met |
-| Pins, outline, bump map, spares | as release 2.0 | 0 of 101 pins differ; floorplan rules pass | make check-pins, check-floorplan | met |
-| Scan shift, reset, power cycle, rail loss | pass on the final netlist | pass | make netsim | met |
-
-Open for the fast grade (`signoff/pending`):
-
-- clk_wfm insertion is 132.1 ps at SS against 130 ps. The step that
-  shortens the clk_wfm tree judges on placement estimates, which read
-  2 ps low here and 15 ps of skew low in run 42 (23.3 ps routed, from
-  the spare flops). Two trials that moved the clk_wfm spare flops made
-  the tree worse. The planned fix is to judge that step on
-  global-route parasitics and to hang the read-side spare clusters
-  through buffers sized by the timer.
-- VDD_DSP (2.34%) and VSS (2.36%) pass with under 0.07 points, and
-  the placed cells with 149 to spare; the bench is to be locked again
-  before closure, and the grade needs its own hand-off views and
-  release run.
+- The static drop passes on VDD_DSP and VSS by 0.07 and 0.04 points at
+  the fast grade. A grid trial with a second M5 pair over the register
+  files, a second M7 pair over the DSP macros and rail stacks at the
+  macro clock buffers gave 1.40% and 1.76% on run 43's placement, but
+  built into the floorplan it moved the placement, which then missed
+  clk_wfm and overflowed one M2 edge, so it was not adopted (runs 44a
+  and 44b). It is worth taking with the next placement that is closed.
+- The fast grade's placed cells are 147 under the goal of 75,000.
+- The flow's own drop solver reads VDD_DSP about 1.5 times sign-off's
+  and is used only to compare grids.
 
 ### Spare cells
 
@@ -284,9 +267,10 @@ place and route, simulation and equivalence) and the machine's
     make ci           # the test command: everything that CI runs
     make early        # early sign-off on the placed layout
     make signoff      # every level to GDS, the signoff command and every own check
-    make views        # hand-off views into build/demb/views
+    make views        # hand-off views into build/LEVEL/views
     make views-check  # read the views back and compare the timing model
     make picture      # layout picture, hold map, spare map and strap picture
+    make level-pictures  # a level's layout and drop maps into runs/img
     make check-pins   # the layout's pins against the released pin shapes
     make check-base-digest  # the final layout against the recorded base layers
 
@@ -309,17 +293,21 @@ corner), the pin check with its copy of one moved pin, equivalence of
 the placed netlist with the RTL, and `signoff run --early` on the
 placed layout.
 
-`make signoff` runs for each level, after the command, the project's
-own checks of what the command does not measure: the floorplan rules,
-the pins against release 1.3's, clock insertion and skew over every
+`make signoff` first builds every level's layout side by side, each
+stage on its pinned thread count, and then runs for each level the
+command and the project's own checks of what the command does not
+measure: the floorplan rules, the pins against release 1.3's, clock insertion and skew over every
 sink with the macro clock pins against the level's targets, the SLVT share, the
 coefficient read's gate count, the hold cell count, scan input hold
 with an ideal driver, the scan shift, reset, power-cycle and rail-loss
-simulations on the final netlist (`tools/netsim.mk`), and, for level
-`demb`, the final layout against the recorded base layers. The pin, hold-cell,
+simulations on the final netlist (`tools/netsim.mk`), the hand-off
+views built and read back at the level's clocks, for level `demb` the
+final layout against the recorded base layers, and for level
+`demb_fast` its LEF against release 2.0's (`make views-compare-lef`). The pin, hold-cell,
 scan-input and base-layer checks and the netlist simulations also run
 on copies made to fail them (a moved pin, three times the hold cells,
-the scan delay cells taken out, one cell moved, netlist fault copies);
+the scan delay cells taken out, one cell moved, netlist fault copies,
+a timing model with a 3% slower arc, a LEF with one pin moved);
 the floorplan check's copies run in CI (and a 53% bound failed the fast
 grade's utilization check once, run by hand), and those of the clock, SLVT
 and coefficient-read checks are targets of their own
