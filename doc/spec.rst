@@ -346,7 +346,8 @@ In scan shift both clocks run at 10 ns.
 
 The block is built in two grades from the same RTL, each a sign-off
 level of its own with the top module ``demb``. The grades are listed
-below. Level ``demb`` is release 2.0.
+below. Level ``demb`` is release 2.0, and release 2.1 adds level
+``demb_fast``.
 
 .. table:: Grades
 

@@ -150,8 +150,35 @@ c5287518...), and level ``demb_fast``'s equals that of run 47 (sha256
 3eb60398...). Sign-off's figures of level ``demb_fast`` equal run 47's,
 except the control mutants (19 of 20 caught against 18 of 20, from the
 mutants that the command draws). The recorded figures of run 48 are
-``runs/signoff.csv``. The own checks of both levels and the release run
-(run 49) follow.
+``runs/signoff.csv``. Run 48 took 102 minutes, of which 20 built the
+two layouts side by side.
+
+Every own check of both levels passed in run 48 on the same final
+layouts, and every copy made to fail a check failed. Their figures are
+given below.
+
+.. table:: Own checks of run 48
+
+   ==========================================  ==================  ==================
+   Check                                       ``demb``            ``demb_fast``
+   ==========================================  ==================  ==================
+   clk_eng insertion, skew, SS (FF)            292.6, 44.5 ps      277.9, 36.2 ps
+                                               (190.7, 33.4)       (185.4, 29.8)
+   clk_wfm insertion, skew, SS (FF)            119.0, 3.2 ps       124.5, 5.3 ps
+                                               (76.8, 3.8)         (84.4, 3.3)
+   SLVT share                                  1.99%               2.44%
+   coefficient read                            5 cells             3 cells
+   hold cells                                  1,460               1,047
+   scan-input hold, ideal driver, SS / FF      +55.4 / +19.9 ps    +56.6 / +14.0 ps
+   utilization, spares left out                52.51%              53.37%
+   signal pins against the released shapes     0 of 101 differ     0 of 101 differ
+   scan, reset, power-cycle, rail-loss sims    pass                pass
+   views read back, worst model to block       0.59 ps             0.56 ps
+   LEF against release 2.0                     --                  equal
+   base-layer digest                           pass                --
+   ==========================================  ==================  ==================
+
+The release run (run 49) follows.
 
 .. code-block:: text
 

@@ -195,6 +195,16 @@ own files.
 
 Known weaknesses, as found by the runs and their analysis:
 
+- At the fast grade the clk_wfm tree meets its target by 5.5 ps, with
+  the step after the tree judging on placement estimates; the read side
+  stands 60 to 140 um from the clk_wfm pin, and its root net is routed
+  as a leaf net, partly on M4 (runs/release_2_1.rst, section 2). The
+  earliest clk_wfm sink is a spare flop, within the 10 ps skew target.
+- The fast grade's placed cells stand 147 under the goal, and the
+  setup repairs after the tree added 42 buffers when the clk_wfm tree
+  changed (runs/release_2_1.rst, section 3).
+- The fast grade's views read back within 0.56 ps of the block, but
+  its model, like release 2.0's, rests on typical-only macro views.
 - Four mutants survive in run 37 (28 of 30 caught, and 18 of 20 in
   control logic with one more proved equivalent): a stuck
   power-sequencer state bit that keeps the DSP clock running while off,
