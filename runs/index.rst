@@ -91,6 +91,7 @@ too. Area is the standard-cell area without macros.
    46    31e9d94  final views, GDS    +34.2      0         +11.6      0          0      --          release_2_1.rst (demb rebuilt, same DEF)
    47    2f35fa2  whole sign-off      +28.4      0         +8.8       0          0      12,887      release_2_1.rst (demb_fast, working tree)
    48    c876722  whole sign-off      +28.4      0         +8.8       0          0      12,887      release_2_1.rst (both levels, clean checkout, --record)
+   49    23bf78a  release sign-off    +28.4      0         +8.8       0          0      12,887      release_2_1.rst (both levels, clean checkout, --release)
    ====  =======  ==================  =========  ========  =========  =========  =====  ==========  ==================================================
 
 Runs 39 to 47 are the 1.25 GHz grade, level demb_fast, except runs

@@ -178,7 +178,31 @@ given below.
    base-layer digest                           pass                --
    ==========================================  ==================  ==================
 
-The release run (run 49) follows.
+Commit 23bf78a adds run 48's recorded figures. ``make signoff
+SIGNOFF_FLAGS=--release TOOL_THREADS=8`` from a clean checkout of it
+(run 49, 89 minutes) ended ``SIGNOFF PASS demb`` and ``SIGNOFF PASS
+demb_fast``, each with 29 checks, marked release, the record check
+among them, with the same final DEF of each level as run 48, and
+every own check of both levels passed again with the same figures.
+Sign-off's figures equal run 48's but for the control mutants, where
+the command's proofs settled one survivor more or one less (19 and 18
+of 20 caught at ``demb`` and ``demb_fast``, against 18 and 19 in run
+48; 28 of 30 in every run).
+
+.. code-block:: text
+
+   SIGNOFF PASS demb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS demb_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+7. Not checked
+==============
+
+The flat timing of a top level with the fast grade's views was not run,
+since the block has no top here. The grid of section 4 was judged by
+the flow's solver and sign-off's drop on run 43's placement, and its
+rail stacks in the top rows had no DRC window of their own. The out_*
+port slacks of section 2 are the flow timer's, since sign-off reports
+the worst paths only.
 
 .. code-block:: text
 

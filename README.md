@@ -6,9 +6,9 @@ back from acquisition memory on a 32-bit stream, removes the fixture's
 skew and crosstalk by overlap-save filtering through a 512-point FFT, a
 2x2 complex mode matrix per bin and an inverse FFT, and returns 16-bit
 differential and common-mode samples on a 32-bit stream. It is built in
-ASAP7 for 1.125 GHz, with its DSP section on a supply that the chip
-switches off; a bypass then forms differential and common mode from the
-raw legs. Two grades are built from the same sources: level `demb` at
+ASAP7, with its DSP section on a supply that the chip switches off; a
+bypass then forms differential and common mode from the raw legs. Two
+grades are built from the same sources: level `demb` at
 1.125 GHz (release 2.0) and level `demb_fast` at 1.25 GHz, for the
 80 GS/s part, in release 2.1.
 
@@ -23,19 +23,24 @@ The fast grade has the same floorplan
 
 ## Status
 
-Release 2.1 holds both grades, and both are **signed off**. `make
-signoff SIGNOFF_FLAGS=--record TOOL_THREADS=8` from a clean checkout of
-commit c876722 (run 48) ended `SIGNOFF PASS demb` and `SIGNOFF PASS
+Release 2.1 is commit 23bf78a, made on 2026-12-25. It holds both
+grades, and both are **signed off**. `make signoff
+SIGNOFF_FLAGS=--record TOOL_THREADS=8` from a clean checkout of commit
+c876722 (run 48, 102 min) ended `SIGNOFF PASS demb` and `SIGNOFF PASS
 demb_fast`, each with 28 checks in func, bypass and shift at every
-corner, and ran every own check of both levels on the same final
+corner, and every own check of both levels passed on the same final
 layouts: clock, SLVT, coefficient read, hold cells, scan-input hold,
 floorplan, pins, the scan shift, reset, power-cycle and rail-loss
 simulations on each final netlist, the hand-off views of both levels
 built and read back, the fast grade's LEF against release 2.0's, and
-level `demb`'s base layers. Their results are in runs/release_2_1.rst.
-The release commit adds run 48's recorded figures and pictures; the
-release run from a clean checkout of it is run 49. `signoff/pending` is empty. CI
-(`.ci/run`, empty HOME) passed in 12.6 min at c876722.
+level `demb`'s base layers. Commit 23bf78a adds run 48's recorded
+figures and pictures, and `make signoff SIGNOFF_FLAGS=--release
+TOOL_THREADS=8` from a clean checkout of it (run 49, 89 min) ended
+`SIGNOFF PASS demb` and `SIGNOFF PASS demb_fast` with 29 checks each,
+marked release, record among them, with the same final DEF of each
+level, and every own check passed again. `signoff/pending` is empty.
+CI (`.ci/run`, empty HOME) passed in 12.6 min at c876722. The records
+are runs/release_2_1.rst and runs/fast_grade_trial.rst.
 
 Level `demb` is release 2.0 unchanged: its final DEF is release 2.0's
 byte for byte (sha256 c5287518...), so its base-layer digest stays
