@@ -38,9 +38,12 @@ figures and pictures, and `make signoff SIGNOFF_FLAGS=--release
 TOOL_THREADS=8` from a clean checkout of it (run 49, 89 min) ended
 `SIGNOFF PASS demb` and `SIGNOFF PASS demb_fast` with 29 checks each,
 marked release, record among them, with the same final DEF of each
-level, and every own check passed again. `signoff/pending` is empty.
-CI (`.ci/run`, empty HOME) passed in 12.6 min at c876722. The records
-are runs/release_2_1.rst and runs/fast_grade_trial.rst.
+level, and every own check passed again. `signoff/pending` is empty,
+and the lock, which holds the testbench and every constraints file of
+both grades again, passes at the head. CI (`.ci/run`, empty HOME)
+passed in 10.2 min at c02e888 (12.6 min at c876722); the last commit
+adds only this to the README. The records are runs/release_2_1.rst and
+runs/fast_grade_trial.rst.
 
 Level `demb` is release 2.0 unchanged: its final DEF is release 2.0's
 byte for byte (sha256 c5287518...), so its base-layer digest stays
