@@ -26,7 +26,7 @@ export LAYOUT_THREADS := $(TOOL_THREADS)
 .DELETE_ON_ERROR:
 
 .PHONY: all level-all ci ci-level signoff signoff-level $(addprefix layout-,$(LEVELS)) floorplan place trial-route check-floorplan check-floorplan-negative check-floorplan-spares-negative picture level-pictures early content-force \
-        check-pins check-pins-negative base-digest check-base-digest check-base-digest-negative
+        check-pins check-pins-negative base-digest check-base-digest check-base-digest-negative check-drop check-drop-negative
 .DEFAULT_GOAL := all
 
 all:
@@ -128,13 +128,29 @@ check-pins-negative:
 # --------------------------------------------------------------------
 
 # Every cell's name, master, place and orientation, fill included
-BASE_DIGEST ?= signoff/demb_base.digest
+BASE_DIGEST ?= signoff/$(LEVEL)_base.digest
 
 base-digest: $(RESULTS)/6_final.def
 	python3 scripts/base_digest.py write $< $(BASE_DIGEST) --source "$(DIGEST_SOURCE)"
 
 check-base-digest: $(RESULTS)/6_final.def
 	python3 scripts/base_digest.py check $< $(BASE_DIGEST)
+
+# --------------------------------------------------------------------
+# Static drop per net
+# --------------------------------------------------------------------
+
+DROP_REPORT := build/signoff/$(LEVEL)/report.json
+
+check-drop:
+	python3 scripts/check_drop.py $(DROP_REPORT) $(DROP_GOALS_$(LEVEL))
+
+# The check must fail on this copy of the report, which lacks the
+# ground net's line
+check-drop-negative:
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); items = report["checks"]["ir"]["items"]; report["checks"]["ir"]["items"] = [item for item in items if item["name"] != "drop/VSS"]; json.dump(report, open(sys.argv[2], "w"))' \
+	    $(DROP_REPORT) $(RESULTS)/report_without_vss.json
+	! python3 scripts/check_drop.py $(RESULTS)/report_without_vss.json $(DROP_GOALS_$(LEVEL))
 
 # The check must fail on this copy, whose first tracker cell stands
 # one site to the east
@@ -199,12 +215,14 @@ OWN_CHECKS := check-floorplan check-pins check-pins-negative check-clocks check-
               check-scan-inputs check-scan-inputs-negative netsim \
               views views-check views-check-negative
 
-# Level demb keeps release 2.0's base layers for a metal-only change
-OWN_CHECKS_demb := check-base-digest check-base-digest-negative
+# Each level keeps its release's base layers for a metal-only change
+OWN_CHECKS += check-base-digest check-base-digest-negative
 
 # The fast grade's abstract must fit release 2.0's slot, whose views
-# level demb has built earlier in the same run
-OWN_CHECKS_demb_fast := views-compare-lef views-compare-lef-negative
+# level demb has built earlier in the same run. Its drop goals per net
+# are read from the sign-off report, which gives one figure for all.
+OWN_CHECKS_demb_fast := views-compare-lef views-compare-lef-negative check-drop check-drop-negative
+DROP_GOALS_demb_fast := VDD_DSP=2.0 VSS=2.0 VDD_AO=1.2
 
 # --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_FLAGS ?=

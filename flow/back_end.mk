@@ -3,10 +3,17 @@
 # Clock tree, routing, finishing and GDS rules
 # ====================================================================
 
-.PHONY: cts route eco hold finish gds
+.PHONY: cts grid-margin route eco hold finish gds
+
+# Levels whose grid takes second macro straps and rail stacks at the
+# macro clock buffers after the tree; the others route the tree's
+# database as it is
+GRID_MARGIN_LEVELS := demb_fast
+ROUTE_INPUT := $(if $(filter $(LEVEL),$(GRID_MARGIN_LEVELS)),4_grid,4_cts)
 
 CTS_FILES    := $(RESULTS)/3_place.odb $(RESULTS)/3_place_scan_chains.txt flow/cts.tcl flow/scan_reorder.tcl $(FLOW_COMMON)
-ROUTE_FILES  := $(RESULTS)/4_cts.odb flow/route.tcl $(FLOW_COMMON)
+GRID_FILES   := $(RESULTS)/4_cts.odb flow/pdn_margin.tcl $(FLOW_COMMON)
+ROUTE_FILES  := $(RESULTS)/$(ROUTE_INPUT).odb flow/route.tcl $(FLOW_COMMON)
 ECO_FILES    := $(RESULTS)/5_route.odb flow/eco.tcl $(FLOW_COMMON)
 HOLD_FILES   := $(RESULTS)/5_eco.odb flow/extract.tcl flow/hold.tcl tools/pnr_hooks.tcl \
                 $(call level_sdc,shift) $(FLOW_COMMON)
@@ -14,6 +21,7 @@ FINISH_FILES := $(RESULTS)/5_hold.odb $(RESULTS)/3_place.v flow/finish.tcl $(FLO
 GDS_FILES    := $(RESULTS)/6_final.def flow/stream_gds.py
 
 $(eval $(call content_stamp,cts,$(CTS_FILES)))
+$(eval $(call content_stamp,grid,$(GRID_FILES)))
 $(eval $(call content_stamp,route,$(ROUTE_FILES)))
 $(eval $(call content_stamp,eco,$(ECO_FILES)))
 $(eval $(call content_stamp,hold,$(HOLD_FILES)))
@@ -30,11 +38,20 @@ $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.def &: $(STAMPS)/cts.sha256
 	@grep -E "^(macro clock|slvt|wns|tns|hold|fence|supplies):" $(RESULTS)/4_cts.log
 
 # --------------------------------------------------------------------
+# Grid margin after the tree
+# --------------------------------------------------------------------
+
+$(RESULTS)/4_grid.odb $(RESULTS)/4_grid.def &: $(STAMPS)/grid.sha256
+	$(PNR) -exit flow/pdn_margin.tcl > $(RESULTS)/4_grid.log 2>&1 \
+	    || { tail -20 $(RESULTS)/4_grid.log; exit 1; }
+	@grep -E "^(grid: [0-9]|supplies:)" $(RESULTS)/4_grid.log
+
+# --------------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------------
 
 $(RESULTS)/5_route.odb $(RESULTS)/5_route.def &: $(STAMPS)/route.sha256
-	$(PNR) -exit flow/route.tcl > $(RESULTS)/5_route.log 2>&1 \
+	INPUT_DB=$(RESULTS)/$(ROUTE_INPUT).odb $(PNR) -exit flow/route.tcl > $(RESULTS)/5_route.log 2>&1 \
 	    || { tail -20 $(RESULTS)/5_route.log; exit 1; }
 	@grep -E "^(overflow|markers|wns|tns|hold|fence|supplies):" $(RESULTS)/5_route.log
 
@@ -73,6 +90,7 @@ $(RESULTS)/6_final.gds: $(STAMPS)/gds.sha256
 	python3 flow/stream_gds.py $(RESULTS)/6_final.def $@
 
 cts: $(RESULTS)/4_cts.odb
+grid-margin: $(RESULTS)/4_grid.odb
 route: $(RESULTS)/5_route.odb
 eco: $(RESULTS)/5_eco.odb
 hold: $(RESULTS)/5_hold.odb

@@ -12,6 +12,14 @@ synth = "build/demb_fast/1_synth.v"
 def   = "build/demb_fast/6_final.def"
 gds   = "build/demb_fast/6_final.gds"
 
+# Release 2.2 goal: static drop at most 2.0% on the worst net, which
+# leaves 0.4 points of the specification's 2.4% for the macro power
+# estimates. The command gives one figure for all nets, so the goals
+# per net (VDD_AO at most 1.2%) are an own check of its report lines.
+[[goal]]
+figure = "ir_drop_pct"
+max    = 2.0
+
 # Modes
 [[mode]]
 name = "func"
