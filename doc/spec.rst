@@ -810,6 +810,31 @@ The 1.25 GHz grade draws about 10% more power through the same bumps,
 so its M6 straps are 0.416 um wide (the next legal width), with the
 same spacing and pitch. Every other layer is as in the table.
 
+From release 2.2 the 1.25 GHz grade also takes a grid margin, drawn by
+a stage of its own on the database after the clock tree, so that the
+floorplan, placement and tree stay those of release 2.1. Straps drawn
+in the floorplan take tracks from the routability-driven placement,
+which then moves every cell. The margin holds three parts.
+
+- A second M5 pair half a pitch from a pair of the grid in each free
+  gap over the four FFT register files, at least 0.6 um from their pin
+  columns. The files draw their current along their M4 supply bars to
+  the nearest M5 strap.
+- A second M7 pair half a pitch from a pair of the grid in each free
+  gap over every DSP macro, unless a clock net must cross the macro
+  there.
+- A rail stack at each macro clock buffer whose net has no stack
+  within 1.5 um: a short M5 strap over the buffer's rails up to the
+  nearest M6 strap of the net, at the two coefficient macros on VDD_AO
+  too. The rows end at the macro halo, where these buffers stand, so
+  their current otherwise runs along several microns of M1 rail.
+
+The pairs are drawn by the grid builder as macro grids, and the stacks
+take the grid builder's own rail and strap connections (two cut
+columns from M2 to M5, and M5 to M6). Cuts that those connection rules
+add elsewhere in the built grid are taken out again, so the rest of the
+grid stays as the floorplan drew it.
+
 9.2 Static IR drop
 ------------------
 
@@ -948,9 +973,13 @@ port. A combinational path from in_data to in_ready would
 have 800 - 355 - 355 - 27 = 63 ps, less than one output buffer at SS.
 
 The 1.25 GHz grade is judged against the targets below. Slack, port
-skew, power, placed cells, cell area, IR drop, throughput and die area
-are held by the sign-off configuration of level ``demb_fast``, and the
-project's own checks hold the rest on the level's own final layout.
+skew, power, placed cells, cell area, IR drop on the worst net,
+throughput and die area are held by the sign-off configuration of
+level ``demb_fast``, and the project's own checks hold the rest on the
+level's own final layout. The drop targets below 2.4% are the
+project's own from release 2.2, and leave about 0.4 points of the
+specification's limit for the typical-only macro views and the macro
+power estimates.
 
 .. table:: Targets of the 1.25 GHz grade
 
@@ -970,7 +999,9 @@ project's own checks hold the rest on the level's own final layout.
    power at the workload, SS                           at most 120 mW
    placed cells                                        at most 75,000
    cell area                                           at most 13,000 um2
-   static IR drop                                      at most 2.4% on every net
+   static IR drop, VDD_DSP and VSS                     at most 2.0% (limit 2.4%)
+   static IR drop, VDD_AO                              at most 1.2% (limit 2.4%)
+   global route overflow, router violations            none
    throughput                                          750 samples per 1000 cycles
    pins, outline, bump map, spare set                  as release 2.0
    ==================================================  ===========================

@@ -427,6 +427,11 @@ foreach key [dict keys $shapes_before] {
 }
 
 set new_straps $stack_boxes
+set shape_lines {}
+foreach strap $stack_boxes {
+    lassign $strap net_name low high bottom top
+    lappend shape_lines [format "stack %s M5 %.3f %.3f %.3f %.3f" $net_name [um $low] [um $bottom] [um $high] [um $top]]
+}
 set new_vias {}
 foreach shape [grid_shapes] {
     lassign $shape net_name box
@@ -440,6 +445,8 @@ foreach shape [grid_shapes] {
         exit 1
     } else {
         lappend new_straps [list $net_name [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        lappend shape_lines [format "pair %s %s %.3f %.3f %.3f %.3f" $net_name [[$box getTechLayer] getName] \
+            [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
     }
 }
 set kept_vias {}
@@ -489,6 +496,15 @@ foreach strap $stack_boxes {
 foreach net {VDD_AO VDD_DSP VSS} {
     check_power_grid -net $net
 }
+
+# New straps for the record, which lists the sign-off DRC windows that
+# hold them
+set handle [open [file join $results_dir 4_grid_shapes.txt] w]
+puts $handle "# part net layer x_min y_min x_max y_max (um)"
+foreach line $shape_lines {
+    puts $handle $line
+}
+close $handle
 
 write_db [file join $results_dir 4_grid.odb]
 write_def [file join $results_dir 4_grid.def]
