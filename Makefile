@@ -131,7 +131,7 @@ check-pins-negative:
 BASE_DIGEST ?= signoff/$(LEVEL)_base.digest
 
 base-digest: $(RESULTS)/6_final.def
-	python3 scripts/base_digest.py write $< $(BASE_DIGEST) --source "$(DIGEST_SOURCE)"
+	python3 scripts/base_digest.py write $< $(BASE_DIGEST) --level $(LEVEL) --source "$(DIGEST_SOURCE)"
 
 check-base-digest: $(RESULTS)/6_final.def
 	python3 scripts/base_digest.py check $< $(BASE_DIGEST)
