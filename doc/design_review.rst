@@ -27,6 +27,8 @@ R-45 from the runs of release 1.3. Items R-46 to R-51 come from the
 review of the release 2.0 plan (all-layer revision), and R-52 to R-58
 from the runs of that release. Items R-59 to R-62 come from the review
 of the fast-grade plan, and R-63 and R-64 from the runs of release 2.1.
+Items R-65 to R-68 come from the review of the release 2.2 plan for the
+fast grade's grid margin, and R-69 from its runs.
 
 2. Findings
 ===========
@@ -663,3 +665,57 @@ The findings and their fixes are listed below.
        name. The fast LEF is compared with release 2.0's.
      - ``make views-check`` and ``views-compare-lef`` of level
        ``demb_fast`` (runs 47 to 49).
+   * - R-65
+     - Both ways of drawing the grid margin place the block again. The
+       placement is routability-driven and the new M5 and M7 pairs take
+       7,620 and 21,550 tracks, so pairs drawn in the floorplan move
+       every cell. Run 44a's placement read clk_wfm 147.6 ps after the
+       tree, +4.8 ps of setup at global route, 47.3 ps of clk_eng skew
+       and one M2 overflow.
+     - serious
+     - The whole margin is drawn by a stage after the tree and before
+       global route, at level ``demb_fast`` only. Floorplan, placement
+       and tree stay those of release 2.1.
+     - Placed layout equal to release 2.1's (runs 52 and 53); sign-off
+       and own clock checks of level ``demb_fast`` (runs 53 and 54).
+   * - R-66
+     - A new placement uses more than the 147 placed cells of room under
+       75,000. The grade's last grid change that moved placement added
+       506 cells.
+     - serious
+     - The placement is kept (R-65), and the cells are counted by the
+       step that added them against run 48.
+     - Sign-off's placed-cell goal of level ``demb_fast`` (runs 53 and
+       54).
+   * - R-67
+     - A VDD_AO goal of 1.0% sits 0.04 mV above the measured drop
+       (0.994%, 6.26 mV at a coefficient macro's clock buffer), and
+       pairs and stacks on the DSP macros alone do not touch VDD_AO.
+     - serious
+     - Rail stacks at the two coefficient macros' clock buffers as well,
+       and the VDD_AO goal at 1.2%.
+     - Own drop check of level ``demb_fast`` on sign-off's report lines
+       (runs 53 and 54).
+   * - R-68
+     - Sign-off's DRC runs on 77 of the die's 384 windows of 10 um. In
+       run 44b ten held parts of the pairs and none held a stack, so
+       copied cuts and short straps could carry a spacing or enclosure
+       error that no window sees.
+     - moderate
+     - The stacks take the grid builder's own rail and strap
+       connections, and the pairs are macro grids of the grid builder.
+       The record lists the windows that held the new straps.
+     - Sign-off's drc and lvs (runs 53 and 54); window list in the
+       release 2.2 record.
+   * - R-69
+     - The first rule of the stage kept the new M7 pairs clear of the
+       macros' pin columns as well as the M5 pairs. Global route then
+       ended one M2 edge a track over the adjusted capacity in the mode
+       matrix (run 50). Each variant of the shapes moved or removed that
+       edge, so it came from the order of negotiation, not from the
+       capacity at the shapes.
+     - moderate
+     - Only the M5 pairs, whose cuts reach the macros' M4 pins, keep
+       0.6 um from the pin columns. The M7 pairs follow the pitch alone,
+       as in the trial (18 pairs), and global route has no overflow.
+     - Flow fault on overflow at global route (runs 51 to 54).

@@ -1173,4 +1173,5 @@ release 1.2: 16 always-on spares wired through 36 nets, routed with
 every other net held, and signed off as a level of its own with its
 frozen base layers (the run record of that change gives the mapping
 and figures). Release 1.2 drives 0 in bit 21. Each of these releases
-is rebuilt from its own commit, as the README describes.
+is rebuilt from its own commit, as the Cacique-DEMB Release History
+describes in section 1.
