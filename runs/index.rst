@@ -92,6 +92,10 @@ too. Area is the standard-cell area without macros.
    47    2f35fa2  whole sign-off      +28.4      0         +8.8       0          0      12,887      release_2_1.rst (demb_fast, working tree)
    48    c876722  whole sign-off      +28.4      0         +8.8       0          0      12,887      release_2_1.rst (both levels, clean checkout, --record)
    49    23bf78a  release sign-off    +28.4      0         +8.8       0          0      12,887      release_2_1.rst (both levels, clean checkout, --release)
+   50    trial    detailed route      +13.9      0         +5.3       1          0      --          release_2_2.rst (grid margin, first rule)
+   51    trial    sign-off subset     +29.3      0         +9.7       0          0      --          release_2_2.rst (grid margin, adopted rule)
+   52    472f40f  final views, GDS    +22.1      0         +11.7      0          0      --          release_2_2.rst (demb_fast, working tree)
+   53    fad7c24  whole sign-off      +28.3      0         +9.1       0          0      12,887      release_2_2.rst (both levels, clean checkout, --record)
    ====  =======  ==================  =========  ========  =========  =========  =====  ==========  ==================================================
 
 Runs 39 to 47 are the 1.25 GHz grade, level demb_fast, except runs
@@ -107,7 +111,16 @@ flow's extracted figures. Runs 39 and the trials give the flow's slack and hold
 after global-route repair (after the tree for 39d, 42d and 42e), runs
 40 and 41 the flow's extracted figures, and runs 42 and 43 sign-off's.
 Run 39's overflow is one M2 edge a track over the router's adjusted
-capacity, and its DRC count is the router's.
+capacity, and its DRC count is the router's. Runs 50 to 53 are release 2.2's grid margin of level demb_fast,
+drawn after release 2.1's tree. Run 50 ran the first rule of the
+stage from the tree to the final database in a scratch folder, and
+its slack and hold are the flow's after global-route repair; its
+variants ran global route only and are in the record. Run 51 ran the
+adopted rule to GDS in a scratch folder and sign-off's ir, drc,
+routing and slack checks, whose figures it gives. Run 52 built level
+demb_fast in the working tree by make, with the flow's extracted
+figures, and run 53 is the clean whole run of both levels, whose row
+gives level demb_fast.
 
 Runs 29 to 38 are release 2.0. Runs 29 and 30 give the flow's own
 extracted figures; runs 31 to 33 were made in separate trial clones of

@@ -218,15 +218,15 @@ grade's layout picture were drawn by ``scripts/ir_map.py`` and
 ``scripts/picture_layout.py`` from run 48's sign-off output and final
 DEF, as ``make level-pictures`` draws them.
 
-.. figure:: img/ir_demb_fast_VDD_DSP.png
+.. figure:: img/ir_demb_fast_VDD_DSP_2_1.png
 
    VDD_DSP, level demb_fast, run 48
 
-.. figure:: img/ir_demb_fast_VSS.png
+.. figure:: img/ir_demb_fast_VSS_2_1.png
 
    VSS, level demb_fast, run 48
 
-.. figure:: img/ir_demb_fast_VDD_AO.png
+.. figure:: img/ir_demb_fast_VDD_AO_2_1.png
 
    VDD_AO, level demb_fast, run 48
 
@@ -242,6 +242,6 @@ DEF, as ``make level-pictures`` draws them.
 
    VDD_AO, level demb, run 48
 
-.. figure:: img/layout_demb_fast.png
+.. figure:: img/layout_demb_fast_2_1.png
 
    Final layout of level demb_fast, run 48
