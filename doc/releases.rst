@@ -28,7 +28,7 @@ of each.
    1.3      79d7204        demb, demb_eco1   metal-only change, bit 21    27, 28                  Release 1.3 Metal-Only Change
    2.0      b970afe        demb              all-layer revision           37, 38                  Release 2.0 Revision
    2.1      23bf78a        demb, demb_fast   1.25 GHz grade               48, 49                  Release 2.1 (Fast Grade and Release)
-   2.2      (section 4)    demb, demb_fast   fast grade's grid margin     53, 54                  Release 2.2 (Grid Margin of Fast Grade)
+   2.2      1efd218        demb, demb_fast   fast grade's grid margin     53, 54                  Release 2.2 (Grid Margin of Fast Grade)
    =======  =============  ================  ===========================  ======================  ====================================
 
 Each release is rebuilt by ``make signoff`` from a clean checkout of
@@ -426,7 +426,13 @@ demb`` and ``SIGNOFF PASS demb_fast``, each with 28 checks in func,
 bypass and shift at every corner, and every own check of both levels
 passed on the same final layouts, the fast grade's drop per net and
 both base digests among them. The release commit records run 53's
-figures. @@R54@@
+figures and is the release commit, 1efd218. ``make signoff
+SIGNOFF_FLAGS=--release TOOL_THREADS=8`` from a clean checkout of it
+(run 54, 63 min) ended ``SIGNOFF PASS demb`` and ``SIGNOFF PASS
+demb_fast`` with 29 checks each, marked release and the record check
+among them, with the same final DEF of each level, and every own check
+passed again. The pending list was empty and the lock passed. CI
+passed in 10.2 min at 1efd218.
 
 4.1 Results
 -----------

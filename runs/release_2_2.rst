@@ -380,7 +380,54 @@ back with the 3%-slow copy, the fast LEF against release 2.0's with
 the moved-pin copy, both base digests with their moved-cell copies,
 and the fast grade's drop per net with its copy without the VSS line.
 
-@@RELEASE@@
+Commit 1efd218 records run 53's figures, pictures and this record.
+``make signoff SIGNOFF_FLAGS=--release TOOL_THREADS=8`` from a clean
+checkout of it (run 54, 63 min) ended ``SIGNOFF PASS demb`` and
+``SIGNOFF PASS demb_fast`` with 29 checks each, marked release and the
+record check among them, with the same final DEF of each level (sha256
+c5287518... and 68c72139...), and every own check of both levels
+passed again with the same figures. CI (``.ci/run`` with an empty home
+folder) passed in 10.2 min at 1efd218.
+
+The lines of run 54's sign-off report for level ``demb_fast`` that
+hold its slack in every mode and corner, its drop per net and its
+goals are below. Run 53's are the same.
+
+.. code-block:: text
+
+   pass setup/func/SS : 0.028288 ns (at least 0), u_dsp.u_mm.pass1[1]$_DFF_P_/QN to u_dsp.u_mm.g_multiply[3].u_q.upper[22]$_DFF_P_/D
+   pass hold/func/SS : 0.037516 ns (at least 0), in_data[31] to u_dec.spare_beat[31]$_SDFFE_PP0P_/D
+   pass setup/func/TT : 0.12001 ns (at least 0), pwr_req to u_seq.reset_register$_SDFF_PP1_/D
+   pass hold/func/TT : 0.019604 ns (at least 0), in_data[12] to u_dec.head_beat[12]$_SDFFE_PP0P_/D
+   pass setup/func/FF : 0.16488 ns (at least 0), pwr_req to u_seq.reset_register$_SDFF_PP1_/D
+   pass hold/func/FF : 0.010153 ns (at least 0), u_dsp.u_fwd.u_stage1.out_data[11]$_DFFE_PP_/QN to u_dsp.u_sep.u_bank1.u_macro/wd_in[43]
+   pass setup/bypass/SS : 0.034908 ns (at least 0), pwr_req to u_seq.reset_register$_SDFF_PP1_/D
+   pass hold/bypass/SS : 0.038773 ns (at least 0), in_data[31] to u_dec.spare_beat[31]$_SDFFE_PP0P_/D
+   pass setup/bypass/TT : 0.123 ns (at least 0), pwr_req to u_seq.reset_register$_SDFF_PP1_/D
+   pass hold/bypass/TT : 0.020356 ns (at least 0), in_data[12] to u_dec.head_beat[12]$_SDFFE_PP0P_/D
+   pass setup/bypass/FF : 0.16956 ns (at least 0), pwr_req to u_seq.reset_register$_SDFF_PP1_/D
+   pass hold/bypass/FF : 0.009052 ns (at least 0), in_data[12] to u_dec.head_beat[12]$_SDFFE_PP0P_/D
+   pass setup/shift/SS : 0.31295 ns (at least 0), u_fifo.storage[74][1]$_DFFE_PP_/QN to u_fifo.data_register[1]$_SDFFE_PP0P_/D
+   pass hold/shift/SS : 0.037516 ns (at least 0), in_data[31] to u_dec.spare_beat[31]$_SDFFE_PP0P_/D
+   pass setup/shift/TT : 0.47497 ns (at least 0), u_fifo.storage[74][1]$_DFFE_PP_/QN to u_fifo.data_register[1]$_SDFFE_PP0P_/D
+   pass hold/shift/TT : 0.019604 ns (at least 0), in_data[12] to u_dec.head_beat[12]$_SDFFE_PP0P_/D
+   pass setup/shift/FF : 0.56239 ns (at least 0), u_fifo.storage[74][1]$_DFFE_PP_/QN to u_fifo.data_register[1]$_SDFFE_PP0P_/D
+   pass hold/shift/FF : 0.010153 ns (at least 0), u_dsp.u_fwd.u_stage1.out_data[11]$_DFFE_PP_/QN to u_dsp.u_sep.u_bank1.u_macro/wd_in[43]
+
+   pass drop/VDD_AO : 0.64222 % (at most 2.4), 4.05 mV at clkbuf_spare_ao_15 (47.493, 92.07)
+   pass drop/VDD_DSP : 1.4519 % (at most 2.4), 9.15 mV at u_dsp.u_fwd.u_delay128.u_macro (100.492, 142.752)
+   pass drop/VSS : 1.8052 % (at most 2.4), 11.4 mV at u_dsp.u_inv.u_delay256.u_macro.rclk_clock_buffer (214.65, 155.52)
+
+   pass bench_samples_per_kcycle : 750 (at least 750)
+   pass die_area_um2/min : 37528 (at least 37490)
+   pass die_area_um2/max : 37528 (at most 37566)
+   pass power_mw : 114.16 (at most 120)
+   pass placed_cells : 74860 (at most 75000)
+   pass cell_area_um2 : 12887 (at most 13000)
+   pass setup_slack_ns : 0.028288 (at least 0.02)
+   pass hold_slack_ns : 0.009052 (at least 0.003)
+   pass port_skew_ns : 0.015658 (at most 0.02)
+   pass ir_drop_pct : 1.8052 (at most 2)
 
 11. Not checked
 ===============

@@ -26,13 +26,13 @@ column and strip in green. Level `demb_fast` has the same floorplan.
 The table gives each target against the measured figures of both
 grades. Where the targets differ, the one of `demb_fast` follows the
 slash. Level `demb` is release 2.0 byte for byte, so its figures are
-those of run 37, and runs 48 and 53 rebuilt the same final DEF. The
-figures of `demb_fast` come from run 53. The static drop limit
+those of run 37, and runs 53 and 54 rebuilt the same final DEF. The
+figures of `demb_fast` come from run 54 (run 53 read the same). The static drop limit
 is the specification's 2.4% on every net, and the lower drop targets
 are the project's own. Power and drop rest on typical-only macro views
 and are estimates.
 
-| Figure | Target | `demb`, run 37 | `demb_fast`, run 53 |
+| Figure | Target | `demb`, run 37 | `demb_fast`, run 54 |
 |---|---|---|---|
 | Setup slack, worst mode (SS) | at least +20 ps | +39.9 ps (func) | +28.3 ps (func) |
 | Hold slack, worst mode (FF) | at least +3 ps | +9.6 ps | +9.1 ps (bypass) |
@@ -55,11 +55,12 @@ and are estimates.
 
 ## Status
 
-Release 2.2 is the commit that records run 53, and both levels are
-signed off. `make signoff` from a clean checkout of fad7c24 (run 53)
-ended `SIGNOFF PASS demb` and `SIGNOFF PASS demb_fast`, and every own
-check of both levels passed. Its `--release` repeat from a clean
-checkout of the release commit is run 54. `signoff/pending`
+Release 2.2 is commit 1efd218, and both levels are signed off.
+`make signoff` from a clean checkout of fad7c24 (run 53) ended
+`SIGNOFF PASS demb` and `SIGNOFF PASS demb_fast`, and every own check
+of both levels passed. Its `--release` repeat from a clean checkout of
+1efd218 (run 54) ended the same, with the same final DEFs. CI passed
+in 10.2 min at 1efd218. `signoff/pending`
 is empty. Level `demb` keeps release 2.0's final DEF byte for byte
 (sha256 c5287518...). The release history, how each grade was closed
 and the spare cells are in `doc/releases.rst`.
