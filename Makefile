@@ -218,10 +218,13 @@ OWN_CHECKS := check-floorplan check-pins check-pins-negative check-clocks check-
 # Each level keeps its release's base layers for a metal-only change
 OWN_CHECKS += check-base-digest check-base-digest-negative
 
-# The fast grade's abstract must fit release 2.0's slot, whose views
-# level demb has built earlier in the same run. Its drop goals per net
-# are read from the sign-off report, which gives one figure for all.
-OWN_CHECKS_demb_fast := views-compare-lef views-compare-lef-negative check-drop check-drop-negative
+# Every grade's abstract must fit release 2.0's slot
+OWN_CHECKS += views-compare-lef views-compare-lef-negative
+
+# Drop goals per net, read from the sign-off report, which holds every
+# net to one figure. Level demb keeps release 2.0's VSS margin.
+OWN_CHECKS += check-drop check-drop-negative
+DROP_GOALS_demb      := VDD_DSP=2.4 VSS=2.26 VDD_AO=2.4
 DROP_GOALS_demb_fast := VDD_DSP=2.0 VSS=2.0 VDD_AO=1.2
 
 # --record renews runs/signoff.csv, --release applies the release bars
@@ -244,5 +247,5 @@ $(addprefix layout-,$(LEVELS)): layout-%:
 signoff-level: $(RESULTS)/6_final.gds signoff/demb.power.toml
 	@status=0; \
 	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS) --out build/signoff/$(LEVEL) || status=1; \
-	for check in $(OWN_CHECKS) $(OWN_CHECKS_$(LEVEL)); do $(MAKE) -j $(CHECK_JOBS) $$check NETSIM_STAGE=6_final || status=1; done; \
+	for check in $(OWN_CHECKS); do $(MAKE) -j $(CHECK_JOBS) $$check NETSIM_STAGE=6_final || status=1; done; \
 	exit $$status

@@ -32,7 +32,7 @@ VIEWS_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC_DIR=$(VIEWS_WORK)/sdc VIEWS_BUMPS=$
 views_period = $(shell awk '$$1 == "set" && $$2 == "$(1)_period" {print $$3; exit}' $(firstword $(call level_sdc,func)))
 
 .PHONY: views views-check views-check-negative check-scan-inputs check-scan-inputs-negative \
-        views-compare-lef views-compare-lef-negative
+        views-compare-lef views-compare-lef-negative views-reference
 
 views: $(VIEWS_ALL)
 
@@ -246,26 +246,28 @@ views-check-negative: $(VIEWS_DIR)/$(VIEWS_NAME)_slow.lib $(VIEWS_DIR)/$(VIEWS_N
 # --------------------------------------------------------------------
 
 # Every grade takes the slot of release 2.0, so its outline, signal pins
-# and bump-layer supply pins must equal those of level demb's abstract.
-# Other differences are listed and pass.
-VIEWS_REFERENCE_LEF := build/demb/views/demb.lef
+# and bump-layer supply pins must equal those of release 2.0's abstract,
+# which is kept as a generated reference beside the base digests
+VIEWS_REFERENCE        := signoff/release_2_0.abstract
+VIEWS_REFERENCE_SOURCE ?= demb.lef of release 2.0's final layout
 
-ifneq ($(VIEWS_NAME),demb)
-$(VIEWS_REFERENCE_LEF):
-	$(MAKE) LEVEL=demb views
-endif
+views-compare-lef: $(VIEWS_REFERENCE) $(VIEWS_DIR)/$(VIEWS_NAME).lef scripts/compare_lef.py
+	python3 scripts/compare_lef.py compare $(VIEWS_REFERENCE) $(VIEWS_DIR)/$(VIEWS_NAME).lef
 
-views-compare-lef: $(VIEWS_REFERENCE_LEF) $(VIEWS_DIR)/$(VIEWS_NAME).lef scripts/compare_lef.py
-	python3 scripts/compare_lef.py $(VIEWS_REFERENCE_LEF) $(VIEWS_DIR)/$(VIEWS_NAME).lef
+# Writes the reference from level demb's LEF, which is release 2.0's
+# as long as the level's base digest holds
+views-reference: $(VIEWS_DIR)/$(VIEWS_NAME).lef scripts/compare_lef.py
+	test $(LEVEL) = demb
+	python3 scripts/compare_lef.py abstract $< --source "$(VIEWS_REFERENCE_SOURCE)" > $(VIEWS_REFERENCE)
 
 # The compare must fail on this copy, whose clk_wfm pin stands one M4
 # track higher
-views-compare-lef-negative: $(VIEWS_REFERENCE_LEF) $(VIEWS_DIR)/$(VIEWS_NAME).lef scripts/compare_lef.py
+views-compare-lef-negative: $(VIEWS_REFERENCE) $(VIEWS_DIR)/$(VIEWS_NAME).lef scripts/compare_lef.py
 	@mkdir -p $(VIEWS_WORK)/negative
 	perl -0pe 's/(PIN clk_wfm\n.*?RECT\s+)(\S+) (\S+) (\S+) (\S+)/sprintf("%s%s %.3f %s %.3f", $$1, $$2, $$3 + 0.048, $$4, $$5 + 0.048)/se' \
 	    $(VIEWS_DIR)/$(VIEWS_NAME).lef > $(VIEWS_WORK)/negative/$(VIEWS_NAME)_pin_moved.lef
 	! cmp -s $(VIEWS_DIR)/$(VIEWS_NAME).lef $(VIEWS_WORK)/negative/$(VIEWS_NAME)_pin_moved.lef
-	@python3 scripts/compare_lef.py $(VIEWS_REFERENCE_LEF) $(VIEWS_WORK)/negative/$(VIEWS_NAME)_pin_moved.lef \
+	@python3 scripts/compare_lef.py compare $(VIEWS_REFERENCE) $(VIEWS_WORK)/negative/$(VIEWS_NAME)_pin_moved.lef \
 	    > $(VIEWS_WORK)/negative/compare_lef.log; \
 	status=$$?; grep -E '^LEF (DIFF|FAIL)' $(VIEWS_WORK)/negative/compare_lef.log; \
 	test $$status -ne 0 && grep -q '^LEF DIFF pin clk_wfm ' $(VIEWS_WORK)/negative/compare_lef.log \
