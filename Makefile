@@ -25,7 +25,7 @@ export LAYOUT_THREADS := $(TOOL_THREADS)
 # A stage that fails leaves no result that a later call takes as current
 .DELETE_ON_ERROR:
 
-.PHONY: all level-all ci ci-level signoff signoff-level $(addprefix layout-,$(LEVELS)) floorplan place trial-route check-floorplan check-floorplan-negative check-floorplan-spares-negative picture level-pictures early content-force \
+.PHONY: all level-all ci ci-level signoff signoff-level $(addprefix layout-,$(LEVELS)) floorplan place trial-route check-floorplan check-floorplan-negative check-floorplan-spares-negative picture level-pictures bump-currents early content-force \
         check-pins check-pins-negative base-digest check-base-digest check-base-digest-negative check-drop check-drop-negative
 .DEFAULT_GOAL := all
 
@@ -176,6 +176,26 @@ level-pictures: $(RESULTS)/6_final.def
 	    python3 scripts/ir_map.py build/signoff/$(LEVEL)/ir/$$net.voltage.csv runs/img/ir_$(LEVEL)_$$net.png \
 	        --supply $$supply --die 235.98 159.03 --full-scale 15.12 || exit 1; \
 	done
+
+# Current of each bump and the worst path by layer, from the flow's own
+# solve of the final grid with the power report of the level's last
+# sign-off run. Sign-off gives the drop at each pin, but not the current
+# of each bump. The layout tool's own drop analysis reads up to 44% above
+# sign-off's on the same inputs, so the open tool solves the grid here.
+BREAKDOWN_DIR   := $(RESULTS)/ir_breakdown
+BREAKDOWN_POWER := build/signoff/$(LEVEL)/power/instances.tsv
+GRID_SOLVER     := openroad -threads $(TOOL_THREADS)
+
+bump-currents: $(addprefix $(BREAKDOWN_DIR)/,$(addsuffix .txt,$(IR_NETS)))
+	grep -h -A 30 ' mA from ' $^ | grep -E '^(net|  [A-F][0-9] )'
+
+$(BREAKDOWN_DIR)/%.txt: $(RESULTS)/6_final.def $(BREAKDOWN_POWER) signoff/demb.power.toml scripts/ir_breakdown.tcl scripts/ir_path.py
+	@mkdir -p $(BREAKDOWN_DIR)/$*
+	LAYOUT_DEF=$< POWER_TSV=$(BREAKDOWN_POWER) FEED_TOML=signoff/demb.power.toml NET=$* OUT_DIR=$(BREAKDOWN_DIR) \
+	    $(GRID_SOLVER) -exit scripts/ir_breakdown.tcl > $(BREAKDOWN_DIR)/$*.log 2>&1 || { tail -20 $(BREAKDOWN_DIR)/$*.log; exit 1; }
+	python3 scripts/ir_path.py $(BREAKDOWN_DIR)/$*.sp $* --work $(BREAKDOWN_DIR)/$* --bumps flow/bumps.csv \
+	    --loads $(BREAKDOWN_DIR)/$*.voltage.csv $(BREAKDOWN_POWER) > $@.new
+	mv $@.new $@
 
 early: $(RESULTS)/3_place.def
 	signoff run signoff/$(LEVEL).toml --early $(RESULTS)/3_place.def --out build/signoff-early/$(LEVEL)
