@@ -28,7 +28,9 @@ review of the release 2.0 plan (all-layer revision), and R-52 to R-58
 from the runs of that release. Items R-59 to R-62 come from the review
 of the fast-grade plan, and R-63 and R-64 from the runs of release 2.1.
 Items R-65 to R-68 come from the review of the release 2.2 plan for the
-fast grade's grid margin, and R-69 from its runs.
+fast grade's grid margin, and R-69 from its runs. Items R-70 to R-72
+come from the review of a plan that ran the same stage at level
+``demb``, which was not adopted (release 2.2.1).
 
 2. Findings
 ===========
@@ -719,3 +721,40 @@ The findings and their fixes are listed below.
        0.6 um from the pin columns. The M7 pairs follow the pitch alone,
        as in the trial (18 pairs), and global route has no overflow.
      - Flow fault on overflow at global route (runs 51 to 54).
+   * - R-70
+     - At level ``demb`` the grid margin stage replaces the base layers
+       of release 2.0. On an unchanged placement and tree the same stage
+       added cells at the fast grade in both runs (1,085 against 1,084
+       hold cells in run 44b, 1,054 against 1,047 in run 52), because
+       global route's repairs and the routed hold stage act on the new
+       routes. The base digest of release 2.0 (561,864 cells) would then
+       fail, and a metal-only change to the 1.125 GHz part could no
+       longer start from the head. The grade passes its limits (VSS
+       2.2525% against 2.4%).
+     - serious
+     - The stage is not run at level ``demb``. Release 2.0 stays, and
+       its margin stays listed.
+     - Base digest check and final DEF of level ``demb`` (runs 55 and
+       56).
+   * - R-71
+     - A metal-only form of the stage at level ``demb`` has no way to
+       correct the bounds that sit at their limits. A full global route
+       reroutes every clock net. clk_wfm skew is 3.2 ps against 3.5 ps,
+       and the fast grade's reroute moved clk_wfm insertion by 0.5 ps.
+       The coefficient read is at its five-cell bound.
+     - moderate
+     - As R-70.
+     - As R-70.
+   * - R-72
+     - The fast grade's LEF was compared with the LEF that level
+       ``demb`` builds in the same run, which is release 2.0's only
+       while level ``demb`` is unchanged. A change of an M8 or M9 supply
+       pin or of the outline at level ``demb`` would then pass at both
+       levels, and no abstract of release 2.0 was kept.
+     - moderate
+     - The abstract of release 2.0 (outline, signal pins, M8 and M9
+       supply pins) is kept as a generated reference, and the LEF of
+       each level is compared with it, each with a moved-pin copy that
+       must fail.
+     - ``make views-compare-lef`` and its failing copy at both levels
+       (runs 55 and 56).

@@ -491,15 +491,17 @@ the level's targets, the SLVT share, the coefficient read's gate count,
 the hold cell count, scan-input hold with an ideal driver, the scan
 shift, reset, power-cycle and rail-loss simulations on the final
 netlist, and the hand-off views built and read back at the level's
-clocks. For level ``demb`` it also checks the final layout against the
-recorded base layers, and for level ``demb_fast`` its LEF against
-release 2.0's (``make views-compare-lef``).
+clocks, the final layout against the level's recorded base layers, the
+LEF against the committed abstract of release 2.0
+(``signoff/release_2_0.abstract``, ``make views-compare-lef``), and the
+drop of each net against the level's own bound, read from the sign-off
+report (``make check-drop``).
 
 The pin, hold-cell, scan-input and base-layer checks and the netlist
 simulations also run on copies made to fail them: a moved pin, three
 times the hold cells, the scan delay cells taken out, one cell moved,
-netlist fault copies, a timing model with a 3% slower arc and a LEF
-with one pin moved. The floorplan check's failing copies run in CI,
+netlist fault copies, a timing model with a 3% slower arc, a LEF
+with one pin moved and a sign-off report without the VSS line. The floorplan check's failing copies run in CI,
 and a 53% bound, run by hand, failed the fast grade's utilization check
 once. The failing copies of the clock, SLVT and coefficient-read checks
 are targets of their own (``check-clocks-negative``,
