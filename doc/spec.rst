@@ -346,8 +346,9 @@ In scan shift both clocks run at 10 ns.
 
 The block is built in two grades from the same RTL, each a sign-off
 level of its own with the top module ``demb``. The grades are listed
-below. Level ``demb`` is release 2.0, and release 2.1 adds level
-``demb_fast``.
+below. Level ``demb`` ships the layout of release 2.0 unchanged. Level
+``demb_fast`` was added in release 2.1 and ships the layout of release
+2.2, which adds a grid margin (section 9.1).
 
 .. table:: Grades
 
@@ -390,8 +391,10 @@ gates, each gating at most 32 bits, which is one word of a delay line
 or a pipeline register. Release 1.0 left the gate size to synthesis,
 which stopped at five or six flops a gate, and its 2,942 gates loaded
 the tree with more clock-pin capacitance than the flops behind them.
-Release 1.1 has 575 gates. The DSP root gate and the two coefficient
-macros' gates belong to the power sequence and stay as instantiated.
+The 32-bit bound came with release 1.1, where it gave 575 gates (run
+record Release 1.1 Power Recovery, section 2). The DSP root gate and
+the two coefficient macros' gates belong to the power sequence and stay
+as instantiated.
 
 5.3 Resets
 ----------
@@ -624,8 +627,8 @@ The outline is a 3:2 rectangle, wide east-west, sized for a
 utilization of 54%: standard-cell area after scan insertion plus macro
 area, over the core area. The floorplan script derives it from the
 synthesized netlist, counting the growth of every flop into its scan
-twin. The table gives the derivation for the netlist of the placement
-record.
+twin. The table gives the derivation for the netlist of run 6, before
+RTL freeze (run record First Placements).
 
 .. table:: Outline derivation
 
@@ -640,17 +643,21 @@ record.
    die (2.16 um margin)                235.33 x 158.76 um
    ==================================  ===========
 
-The outline followed the netlist until RTL freeze. It is now fixed at
-a core of 231.66 by 154.71 um in a die of 235.98 by 159.03 um
-(37,528 um2), and the floorplan sets it as these numbers.
+The outline followed the netlist until RTL freeze (commit 2ea3a4e),
+where 12,421 um2 of standard cells after scan (17,752 flops) and
+6,929 um2 of macros gave a core of 231.66 by 154.71 um in a die of
+235.98 by 159.03 um (37,528 um2). The floorplan now sets the outline as
+these numbers.
 
 The 54% target holds at RTL freeze, where the placed design measured
-54.07% and set the outline. Release 1.1 removes about 2,400 clock gates
-from the synthesized netlist, which lowers the placed figure to 52.53%
-of the same core. Below the band of one point the floorplan check
-keeps the frozen outline and the freeze figure as its rule and reports
-the current figure beside them. A figure above 55% still fails it.
-Cells are never added to raise the figure.
+54.07% and set the outline. Release 1.1 removed about 2,400 clock gates
+from the synthesized netlist, which lowered the placed figure to 52.53%
+of the same core (run 16). Below the band of one point the floorplan
+check keeps the frozen outline and the freeze figure as its rule and
+reports the current figure beside them. A figure above 55% still fails
+it. Cells are never added to raise the figure. With the spares left
+out, the released layouts measure 52.51% at level ``demb`` (release
+2.0, run 37) and 53.37% at level ``demb_fast`` (release 2.2, run 53).
 
 7.2 Regions
 -----------
@@ -664,8 +671,8 @@ Stacked in the column they would need 168 um, more than the core's
 height. The DSP region is the fenced rectangle east of the column and
 north of the strip. Its boundaries lie on VSS rails, with a 0.54 um gap
 between the rows of the two domains, so each keeps its own supply rail.
-The always-on region is placed at about a third of its area and the DSP
-region near 69%.
+In the first placements (run 6) the always-on region was placed at
+about a third of its area and the DSP region near 69%.
 
 The nine DSP macros stand upright along the north edge in data-flow
 order (overlap buffer, forward 256 and 128 delays, separator banks,
@@ -710,7 +717,7 @@ macro tree and hung on the register tree near their registers. clk_wfm
 has a small local tree at the east end.
 
 The tree builder places one buffer behind each clock gate, which drives
-the gate's flops. In release 1.1 the clk_eng tree has 858 buffers for
+the gate's flops. In release 1.1 the clk_eng tree had 858 buffers for
 575 gates and about 430 ungated sinks, against 1,570 buffers for 2,942
 gates in release 1.0. From release 1.2 the 74 spare flops (section 12)
 are sinks of the tree too, and count in the insertion and skew.
@@ -741,13 +748,16 @@ that lowers the latest sink most while the skew stays within 12 ps,
 until no move gains. The port keeps its buffer, and the step fails if
 the skew ends above 3.5 ps and above its starting value.
 
-At the 1.25 GHz grade the read gate's branch and the ungated branches
-ended within 1 ps of each other, so no single move lowered the latest
-sink and the step stopped at 130 ps. There it also takes a move that
-lowers the mean late arrival without raising the latest sink, and it
-sizes the FIFO read gate (ICGx1 to ICGx5), alone or with the buffer
-behind it taken out. The skew bound is 7 ps there, which leaves 3 ps of
-the grade's 10 ps for legalization and routing.
+At the 1.25 GHz grade in run 43, before release 2.1, the read gate's
+branch and the ungated branches ended within 1 ps of each other, so no
+single move lowered the latest sink and the step stopped at 130 ps on
+placement estimates (132.1 ps on the routed layout). At that grade the
+step therefore also takes a move that lowers the mean late arrival
+without raising the latest sink, and it sizes the FIFO read gate (ICGx1
+to ICGx5), alone or with the buffer behind it taken out. The skew bound
+is 7 ps there, which leaves 3 ps of the grade's 10 ps for legalization
+and routing. The released tree of the grade reads 125.0 ps of
+insertion and 5.3 ps of skew at SS (release 2.2, run 53).
 
 The clock targets of release 2.0 are listed below. They stand inside
 the limits above and are judged at SS in func by the own clock check,
@@ -800,11 +810,13 @@ and one VSS strap.
    =====  ===========  ==========  =====================  =========
 
 The macros' supply pins are horizontal M4 bars, which the M5 straps
-cross. M5 is at the deck's widest legal width below 0.48 um because
-the register files draw up to 12 mA through one or two straps of each
-net. M8 and M9 are at the deck's 2 um width limit and its 1 um spacing
-for wide metal. The rail via stacks from M2 to M5 keep two cut columns,
-so that the M3 and M4 tracks under the wide M5 straps stay free.
+cross. M5 is at the deck's widest legal width below 0.48 um because a
+register file drew 12.2 mA through one or two straps of each net in
+the first whole sign-off (run 10, run record Power Grid Rework for IR
+Drop, section 2). M8 and M9 are at the deck's 2 um width limit and its
+1 um spacing for wide metal. The rail via stacks from M2 to M5 keep two
+cut columns, so that the M3 and M4 tracks under the wide M5 straps stay
+free.
 
 The 1.25 GHz grade draws about 10% more power through the same bumps,
 so its M6 straps are 0.416 um wide (the next legal width), with the
@@ -847,57 +859,95 @@ are estimates. Each bump joins every M9 strap of its net under its
 16 um pad, and sign-off feeds each supply at points that tile those
 straps.
 
-The drop at sign-off is given below, at 113.3 mW of workload power of
-which 71.8 mW is macro power, from the clean sign-off run of release
-1.0 (run 12, commit 80d42fb), whose figures equal those of run 11
-(commit e9c7238). The worst point of both DSP supplies is a 64x64
-register file at an end of the macro row, where the drop lies in the
-macro's own M4 pins and the M5 straps over it.
+The released layouts' drop at sign-off is given below. Level ``demb``
+ships release 2.0's final layout and level ``demb_fast`` release 2.2's,
+and both final DEFs were made by run 53 (run 37 first made level
+``demb``'s). Runs 54 and 55 rebuilt both byte for byte and read the
+same figures. The workload power is 104.16 mW at level ``demb``, of
+which 71.77 mW is macro power, and 114.16 mW at level ``demb_fast``, of
+which 77.16 mW is macro power.
 
-.. table:: Static drop at the workload's power
+.. table:: Static drop of the released layouts at the workload's power, run 53
 
-   =======  ========  =======  =========================================
-   Net      Drop      mV       Worst point
-   =======  ========  =======  =========================================
-   VDD_DSP  1.81%     11.4     u_dsp.u_fwd.u_delay128 macro (100.5, 142.8)
-   VSS      2.26%     14.2     u_dsp.u_inv.u_delay128 macro (227.0, 142.8)
-   VDD_AO   0.74%     4.7      clock buffer of u_coef.u_set1 (47.1, 156.3)
-   =======  ========  =======  =========================================
+   ===========  =======  =======  =====  ==========================================================
+   Level        Net      Drop     mV     Worst point (um)
+   ===========  =======  =======  =====  ==========================================================
+   demb         VDD_DSP  2.17%    13.7   write-clock buffer of u_dsp.u_fwd.u_delay128 (93.9, 154.7)
+   demb         VSS      2.2525%  14.2   u_dsp.u_inv.u_delay128 macro (227.0, 142.8)
+   demb         VDD_AO   0.95%    6.0    clock buffer of u_coef.u_set1 (47.3, 156.3)
+   demb_fast    VDD_DSP  1.45%    9.15   u_dsp.u_fwd.u_delay128 macro (100.5, 142.8)
+   demb_fast    VSS      1.81%    11.4   read-clock buffer of u_dsp.u_inv.u_delay256 (214.7, 155.5)
+   demb_fast    VDD_AO   0.64%    4.05   always-on spare clock buffer clkbuf_spare_ao_15 (47.5, 92.1)
+   ===========  =======  =======  =====  ==========================================================
 
-The current of each bump is listed below, west to east in each row. VSS bump D3, beside four
-DSP macros, carries the most. The drop along each worst path by layer
-is in the run record Power Grid Rework for IR Drop, section 4.
+Level ``demb`` is held to 2.26% on VSS by its own check and to the
+specification's 2.4% on the other nets. Level ``demb_fast`` is held to
+2.0% on VDD_DSP and VSS and to 1.2% on VDD_AO (section 9.1). The worst
+points lie at the FFTs' 64x64 register files, where the drop lies in
+the macro's own M4 pins and the M5 straps over it, and at clock
+buffers, whose current runs along the M1 rails to the nearest rail
+stack.
 
-.. table:: Bump currents at the workload's power (mA)
+Sign-off gives the drop at each pin but not the current of each bump.
+The bump currents below come from a solve of the same grid with
+sign-off's resistances, the power report of run 55 and the bump feed
+points (``make bump-currents``). That solve reads the worst drop within
+0.6 mV of sign-off, and the currents of each net add up to its share of
+the workload power. The current of each bump is listed below, west to
+east in each row. VSS bump D3, beside four DSP macros, carries the
+most at both levels.
 
-   ===  =======  ======  ===  =======  ======  ===  =======  ======
-   Row  Net      mA      Row  Net      mA      Row  Net      mA
-   ===  =======  ======  ===  =======  ======  ===  =======  ======
-   A    VDD_AO   3.2     B    VSS      9.2     C    VDD_AO   18.2
-        VSS      4.4          VDD_DSP  10.4         VSS      17.8
-        VDD_AO   4.5          VSS      13.8         VDD_DSP  19.7
-        VSS      7.3          VDD_DSP  15.8         VSS      21.5
-        VDD_AO   2.3          VSS      11.7         VDD_DSP  23.4
-        VSS      2.9          VDD_DSP  8.3          VSS      19.3
-   ===  =======  ======  ===  =======  ======  ===  =======  ======
+.. table:: Bump currents of the released layouts at the workload's power, run 55 (mA)
 
-Row D (VSS, VDD_DSP, VSS, VDD_DSP, VSS, VDD_DSP from west to east)
-carries 16.2, 28.1, 31.4, 23.7, 24.4 and 22.4 mA. The maps below give
-the worst drop in each 1.5 um square, blue at none and red at the
-15.1 mV limit, grey where the net has no pin. Each macro's current
-enters the analysis at one point, so the macros show as grey blocks.
+   ===  ======================================  ======================================
+   Row  ``demb``, west to east                  ``demb_fast``, west to east
+   ===  ======================================  ======================================
+   A    3.30  3.57  2.84  4.65  0.67  1.92      3.46  3.98  3.25  5.30  0.88  2.24
+   B    8.77  8.03  11.38 13.26 9.26  6.15      9.32  8.75  12.61 14.78 10.66 7.11
+   C    18.25 16.81 18.43 19.90 21.38 17.85     19.39 17.54 19.13 21.09 23.25 19.16
+   D    16.14 27.72 31.04 23.20 24.04 22.11     17.20 30.64 34.63 26.01 27.49 24.58
+   ===  ======================================  ======================================
 
-.. figure:: ../runs/img/ir_VDD_DSP.png
+The nets of the bumps are, west to east, VDD_AO and VSS in turn in row
+A, VSS and VDD_DSP in turn in rows B and D, and VDD_AO, VSS, VDD_DSP,
+VSS, VDD_DSP and VSS in row C. Each net's bumps carry 140.3 mA
+(VDD_DSP), 165.3 mA (VSS) and 25.1 mA (VDD_AO) at level ``demb``, and
+154.2, 181.2 and 27.0 mA at level ``demb_fast``.
 
-   VDD_DSP drop, run 12
+The maps below give the worst drop in each 1.5 um square, from sign-off's
+pin voltages, blue at none and red at the 15.1 mV limit, with the scale
+in mV under each map. Squares where the net has no pin are grey. Each
+macro's current enters the analysis at one point, so the macros show as
+grey blocks. The maps were drawn from run 55, and each equals pixel for
+pixel the map drawn earlier from the same layout (run 48 at level
+``demb``, run 53 at level ``demb_fast``).
 
-.. figure:: ../runs/img/ir_VSS.png
+.. figure:: ../runs/img/ir_demb_VDD_DSP.png
 
-   VSS drop, run 12
+   VDD_DSP drop, level ``demb``, run 55
 
-.. figure:: ../runs/img/ir_VDD_AO.png
+.. figure:: ../runs/img/ir_demb_VSS.png
 
-   VDD_AO drop, run 12
+   VSS drop, level ``demb``, run 55
+
+.. figure:: ../runs/img/ir_demb_VDD_AO.png
+
+   VDD_AO drop, level ``demb``, run 55
+
+.. figure:: ../runs/img/ir_demb_fast_VDD_DSP.png
+
+   VDD_DSP drop, level ``demb_fast``, run 55
+
+.. figure:: ../runs/img/ir_demb_fast_VSS.png
+
+   VSS drop, level ``demb_fast``, run 55
+
+.. figure:: ../runs/img/ir_demb_fast_VDD_AO.png
+
+   VDD_AO drop, level ``demb_fast``, run 55
+
+Release 1.0's drop (run 12, 113.3 mW) and the drop along each worst path
+by layer are in the run record Power Grid Rework for IR Drop.
 
 10. Timing budget
 =================
@@ -918,8 +968,9 @@ padded ends that met it narrowly and filled release 1.3 with 2,898
 hold buffers. After routing, a stage of its own extracts the layout,
 times func and shift at SS and FF from that extraction and repairs
 only the ends that miss 12 ps, which is the 3 ps floor plus the largest
-measured gap from the flow's extracted hold to sign-off's (8.1 ps, at
-the decoder registers behind in_data). The kit's delay cells
+measured gap from the flow's extracted hold to sign-off's (8.1 ps at
+the decoder registers behind in_data, in the hold trial of release 2.0,
+run record Release 2.0 Hold Repair, section 4). The kit's delay cells
 (HB1xp67 to HB4xp67) are used by hold repair alone. The new cells are
 placed with the routed ones locked, and the wires of every changed net
 are taken up and routed again. Release 2.0 allows at most 2,000 hold
@@ -1065,9 +1116,9 @@ with a letter after the kind where a cluster holds several
 
 Each cluster takes the emptiest place near its grid point or unit,
 judged from the cell area after global placement, so legalization
-pushes the least logic aside: within 10 um in the DSP region, which is
-placed near 69%, and within 2 um in the always-on region, which is
-placed near a third. Every always-on unit (the
+pushes the least logic aside: within 10 um in the densely placed DSP
+region and within 2 um in the sparsely placed always-on region
+(section 7.2). Every always-on unit (the
 packet decoder, tracker, bypass, output FIFO, sequencer, and each of
 the two clamp rows) has a cluster within 20 um of its centre, and the
 floorplan check holds the placed design to that rule.
@@ -1104,11 +1155,12 @@ the four clusters at the tracker hold that change twice over.
    ==========  =========================  =========  ==========
 
 The set has 22 always-on clusters (528 cells, 44 flops) and 15 DSP
-clusters (315 cells, 30 flops), 843 cells in all, about 1.2% of the
-placed cells. Spares count in the placed cells, the cell area and the
-power, and apart in the size figures. The floorplan check leaves them
-out of the utilization figure, as it leaves out the layout's other
-added cells.
+clusters (315 cells, 30 flops), 843 cells in all. That is 1.2% of the
+71,103 placed cells of level ``demb`` (run 37) and 1.1% of the 74,860
+of level ``demb_fast`` (run 53). Spares count in the placed cells, the
+cell area and the power, and apart in the size figures. The floorplan
+check leaves them out of the utilization figure, as it leaves out the
+layout's other added cells.
 
 12.3 Ties and clocks
 --------------------
@@ -1145,10 +1197,14 @@ final DEF by ``scripts/base_digest.py`` into
 ``signoff/demb_base.digest``. ``make check-base-digest`` compares a
 rebuilt layout with it and fails on any difference, and
 ``make check-base-digest-negative`` shows that it fails on a copy with
-one cell moved. The digest of release 2.0 is recorded at its release,
-for the next metal-only change. Once such a change is planned, the
-base's RTL and layout inputs stay as released, so that make rebuilds
-these base layers, and the change is a script on the base database.
+one cell moved. The digest of level ``demb`` holds the 561,864 cells of
+release 2.0 (run 38). Release 2.2 records the base layers of level
+``demb_fast`` in ``signoff/demb_fast_base.digest`` the same way
+(554,449 cells, from run 52's final layout, which runs 53 and 54
+rebuilt byte for byte), so that either grade can take a metal-only
+change. Once such a change is planned, the base's RTL and layout inputs
+stay as released, so that make rebuilds these base layers, and the
+change is a script on the base database.
 
 13. Coefficient-set status bit
 ==============================
