@@ -29,6 +29,7 @@ of each.
    2.0      b970afe        demb              all-layer revision           37, 38                  Release 2.0 Revision
    2.1      23bf78a        demb, demb_fast   1.25 GHz grade               48, 49                  Release 2.1 (Fast Grade and Release)
    2.2      1efd218        demb, demb_fast   fast grade's grid margin     53, 54                  Release 2.2 (Grid Margin of Fast Grade)
+   2.2.1    (section 4.2)  demb, demb_fast   hand-off checks, documents   55, 56                  Release 2.2.1 (Hand-off Checks)
    =======  =============  ================  ===========================  ======================  ====================================
 
 Each release is rebuilt by ``make signoff`` from a clean checkout of
@@ -468,6 +469,46 @@ The run record Release 2.2 (Grid Margin of Fast Grade) gives the stage,
 the ways that failed, the routing cost, the drop per net with its worst
 pin and the DRC windows that held the new shapes.
 
+4.2 Release 2.2.1
+-----------------
+
+Release 2.2.1 changes neither layout. It adds two own checks to
+``make signoff`` and brings the documents to the released figures.
+Level ``demb``'s drop per net is now held by an own check as the fast
+grade's is, at 2.4% on VDD_DSP and VDD_AO and 2.26% on VSS, and the LEF
+of each level is compared with a committed abstract of release 2.0
+(``signoff/release_2_0.abstract``) instead of the LEF that level
+``demb`` builds in the same run. The grid margin stage is not run at
+level ``demb`` (review items R-70 to R-72).
+
+``make signoff SIGNOFF_FLAGS=--record TOOL_THREADS=8`` from a clean
+checkout of commit a05d1d9 (run 55, 64 min) ended ``SIGNOFF PASS demb``
+and ``SIGNOFF PASS demb_fast`` with 28 checks each. Both final DEFs are
+release 2.2's byte for byte (level ``demb`` c5287518..., level
+``demb_fast`` 68c72139...), the recorded sign-off figures did not
+change, and every own check of both levels passed, the new ones among
+them, each also failing on its copy as it must. The results of the new
+checks are given below.
+
+.. table:: New own checks, run 55
+
+   ===========  ==============================  ==============================  ===================
+   Level        Drop VDD_DSP / VSS / VDD_AO     LEF against release 2.0         Failing copies
+   ===========  ==============================  ==============================  ===================
+   demb         2.17 / 2.2525 / 0.95%           equal (101 signal, 3 supply)    both fail
+                (bounds 2.4 / 2.26 / 2.4)
+   demb_fast    1.45 / 1.81 / 0.64%             equal (101 signal, 3 supply)    both fail
+                (bounds 2.0 / 2.0 / 1.2)
+   ===========  ==============================  ==============================  ===================
+
+The specification's static drop section now gives both released
+layouts' drop per net, bump currents and maps, whose scale is printed
+in mV. The bump currents come from the flow's own grid solve, which now
+runs on the open layout tool because the layout tool's own drop
+analysis read VDD_DSP 36% and VDD_AO 44% above sign-off on the same
+inputs. The run record Release 2.2.1 (Hand-off Checks) gives the
+details and the release run.
+
 5. Release runs
 ===============
 
@@ -549,7 +590,7 @@ The items below are what remains, each with its cause.
 
 1. The requirements name about 54,000 placed cells. Level ``demb``
    synthesizes to 63,113 cells and places 71,103, 1.3 times that
-   figure, and the fast grade synthesizes to 68,288 and places 74,853.
+   figure, and the fast grade synthesizes to 68,288 and places 74,860.
    Only the 512-point transform reaches the throughput goal, and the
    design stays within the specification's limit of 108,000 cells (run
    record First Synthesis: Cell Count and FFT Length, section 2).
@@ -569,8 +610,12 @@ The items below are what remains, each with its cause.
    straps two lay in a drawn window (and passed), so the other 11 rest
    on the grid builder's own via rules (run record Release 2.2 (Grid
    Margin of Fast Grade), section 8).
-4. The flow's own drop solver reads within 3% of sign-off on run 53,
-   and that remainder was not traced.
+4. The flow's own grid solve reads within 3% of sign-off on the
+   released layouts, and that remainder was not traced. Run on the
+   layout tool's own drop analysis, as before release 2.2.1, it read
+   VDD_DSP 36% and VDD_AO 44% above sign-off on the same inputs, which
+   fits the readings of about 1.5 times sign-off's in earlier records
+   (Implementation Tools, section 5).
 
 7.3 Known weaknesses
 --------------------
@@ -607,7 +652,9 @@ The runs and their analysis found the weaknesses below.
 6. VSS passes static IR at 2.2525% in release 2.0, inside the 2.26%
    bound by under 0.01 points, and VDD_DSP rose from 1.80% to 2.17% at
    a macro clock buffer at the top of the core (run record Release 2.0
-   Revision, section 4).
+   Revision, section 4). From release 2.2.1 an own check holds level
+   ``demb`` to that bound. The fast grade's grid margin is not drawn
+   there, because it would replace release 2.0's base layers.
 7. The coefficient read has five cells on the 2.0 placement, which is
    the bound (four on the way out).
 8. The routed hold stage times func and shift only, because three

@@ -97,6 +97,7 @@ too. Area is the standard-cell area without macros.
    52    472f40f  final views, GDS    +22.1      0         +11.7      0          0      --          release_2_2.rst (demb_fast, working tree)
    53    fad7c24  whole sign-off      +28.3      0         +9.1       0          0      12,887      release_2_2.rst (both levels, clean checkout, --record)
    54    1efd218  release sign-off    +28.3      0         +9.1       0          0      12,887      release_2_2.rst (both levels, clean checkout, --release)
+   55    a05d1d9  whole sign-off      +28.3      0         +9.1       0          0      12,887      release_2_2_1.rst (both levels, clean checkout, --record)
    ====  =======  ==================  =========  ========  =========  =========  =====  ==========  ==================================================
 
 Runs 39 to 47 are the 1.25 GHz grade, level demb_fast, except runs
@@ -122,7 +123,8 @@ routing and slack checks, whose figures it gives. Run 52 built level
 demb_fast in the working tree by make, with the flow's extracted
 figures. Runs 53 and 54 are release 2.2, both levels from a clean
 checkout; their rows give level demb_fast, and level demb's figures
-are run 37's.
+are run 37's. Runs 55 and 56 are release 2.2.1, which adds own checks
+and changes neither layout; their rows give level demb_fast as well.
 
 Runs 29 to 38 are release 2.0. Runs 29 and 30 give the flow's own
 extracted figures; runs 31 to 33 were made in separate trial clones of

@@ -26,10 +26,10 @@ column and strip in green. Level `demb_fast` has the same floorplan.
 The table gives each target against the measured figures of both
 grades. Where the targets differ, the one of `demb_fast` follows the
 slash. Level `demb` is release 2.0 byte for byte, so its figures are
-those of run 37, and runs 53 and 54 rebuilt the same final DEF. The
-figures of `demb_fast` come from run 54 (run 53 read the same). The static drop limit
-is the specification's 2.4% on every net, and the lower drop targets
-are the project's own. Power and drop rest on typical-only macro views
+those of run 37, and runs 53 to 55 rebuilt the same final DEF. The
+figures of `demb_fast` come from run 54 (runs 53 and 55 read the same).
+The static drop limit is the specification's 2.4% on every net, and the
+lower drop targets are the project's own. Power and drop rest on typical-only macro views
 and are estimates.
 
 | Figure | Target | `demb`, run 37 | `demb_fast`, run 54 |
@@ -55,15 +55,15 @@ and are estimates.
 
 ## Status
 
-Release 2.2 is commit 1efd218, and both levels are signed off.
-`make signoff` from a clean checkout of fad7c24 (run 53) ended
+Release 2.2.1 is the commit that records run 55, and both levels are
+signed off. It adds own checks and documents and changes neither
+layout. `make signoff` from a clean checkout of a05d1d9 (run 55) ended
 `SIGNOFF PASS demb` and `SIGNOFF PASS demb_fast`, and every own check
 of both levels passed. Its `--release` repeat from a clean checkout of
-1efd218 (run 54) ended the same, with the same final DEFs. CI passed
-in 10.2 min at 1efd218. `signoff/pending`
-is empty. Level `demb` keeps release 2.0's final DEF byte for byte
-(sha256 c5287518...). The release history, how each grade was closed
-and the spare cells are in `doc/releases.rst`.
+the release commit is run 56. `signoff/pending` is empty. Both final
+DEFs are release 2.2's (1efd218, runs 53 and 54), and level `demb`'s is
+release 2.0's (sha256 c5287518...). The release history, how each grade
+was closed and the spare cells are in `doc/releases.rst`.
 
 ## Open items
 
@@ -101,8 +101,6 @@ records:
   for it, and ideal-driver input hold rests on the flow's extraction.
 - Sign-off's rtl check compares the twiddle products on random cycles
   only.
-- Run 37's own checks judged a byte-identical rebuild of the
-  signed-off layout, because another checkout rewrote its stamps.
 - The DSP path resolves about 9 of 12 input bits, and the always-on
   region is placed at about a third of its area because of the
   coefficient macro column.
@@ -131,9 +129,9 @@ they are missing and runs `make ci`. After the command, `make signoff`
 runs the project's own checks of what it does not measure (floorplan,
 pins, clock insertion and skew, SLVT share, coefficient read, hold
 cells, scan-input hold, the netlist simulations, the views read back,
-the base layers and the fast grade's drop per net), several of them
-also on a copy made to fail. The integration
-notes are in `doc/integration.rst`.
+the LEF against release 2.0's abstract, the base layers and the drop
+per net), most also on a copy made to fail. The integration notes are
+in `doc/integration.rst`.
 
 | Folder | Contents |
 |---|---|
