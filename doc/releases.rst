@@ -29,7 +29,7 @@ of each.
    2.0      b970afe        demb              all-layer revision           37, 38                  Release 2.0 Revision
    2.1      23bf78a        demb, demb_fast   1.25 GHz grade               48, 49                  Release 2.1 (Fast Grade and Release)
    2.2      1efd218        demb, demb_fast   fast grade's grid margin     53, 54                  Release 2.2 (Grid Margin of Fast Grade)
-   2.2.1    (section 4.2)  demb, demb_fast   hand-off checks, documents   55, 56                  Release 2.2.1 (Hand-off Checks)
+   2.2.1    6521568        demb, demb_fast   hand-off checks, documents   55, 56                  Release 2.2.1 (Hand-off Checks)
    =======  =============  ================  ===========================  ======================  ====================================
 
 Each release is rebuilt by ``make signoff`` from a clean checkout of
@@ -507,7 +507,14 @@ in mV. The bump currents come from the flow's own grid solve, which now
 runs on the open layout tool because the layout tool's own drop
 analysis read VDD_DSP 36% and VDD_AO 44% above sign-off on the same
 inputs. The run record Release 2.2.1 (Hand-off Checks) gives the
-details and the release run.
+details.
+
+The release commit records run 55 and is 6521568. ``make signoff
+SIGNOFF_FLAGS=--release TOOL_THREADS=8`` from a clean checkout of it
+(run 56, 69 min) ended ``SIGNOFF PASS demb`` and ``SIGNOFF PASS
+demb_fast`` with 29 checks each, marked release and the record check
+among them, with the same final DEFs, and every own check passed again
+with the same figures. CI passed in 9.5 min at 6521568.
 
 5. Release runs
 ===============

@@ -98,6 +98,7 @@ too. Area is the standard-cell area without macros.
    53    fad7c24  whole sign-off      +28.3      0         +9.1       0          0      12,887      release_2_2.rst (both levels, clean checkout, --record)
    54    1efd218  release sign-off    +28.3      0         +9.1       0          0      12,887      release_2_2.rst (both levels, clean checkout, --release)
    55    a05d1d9  whole sign-off      +28.3      0         +9.1       0          0      12,887      release_2_2_1.rst (both levels, clean checkout, --record)
+   56    6521568  release sign-off    +28.3      0         +9.1       0          0      12,887      release_2_2_1.rst (both levels, clean checkout, --release)
    ====  =======  ==================  =========  ========  =========  =========  =====  ==========  ==================================================
 
 Runs 39 to 47 are the 1.25 GHz grade, level demb_fast, except runs

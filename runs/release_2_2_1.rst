@@ -135,6 +135,17 @@ did not change. Every own check of both levels passed, the two new
 ones among them, with the figures of run 53, and every failing copy
 failed.
 
+The release commit 6521568 records run 55. Run 56 is ``make signoff
+SIGNOFF_FLAGS=--release TOOL_THREADS=8`` from a clean checkout of it
+(69 min), with the lines below. The final DEFs, the own checks' figures
+and the failing copies are those of run 55. CI (``.ci/run`` with an
+empty home folder) passed in 9.5 min at 6521568.
+
+.. code-block:: text
+
+   SIGNOFF PASS demb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS demb_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 7. Not checked
 ==============
 

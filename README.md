@@ -55,12 +55,13 @@ and are estimates.
 
 ## Status
 
-Release 2.2.1 is the commit that records run 55, and both levels are
-signed off. It adds own checks and documents and changes neither
-layout. `make signoff` from a clean checkout of a05d1d9 (run 55) ended
-`SIGNOFF PASS demb` and `SIGNOFF PASS demb_fast`, and every own check
-of both levels passed. Its `--release` repeat from a clean checkout of
-the release commit is run 56. `signoff/pending` is empty. Both final
+Release 2.2.1 is commit 6521568, and both levels are signed off. It
+adds own checks and documents and changes neither layout. `make
+signoff` from a clean checkout of a05d1d9 (run 55) ended `SIGNOFF PASS
+demb` and `SIGNOFF PASS demb_fast`, and every own check of both levels
+passed. Its `--release` repeat from a clean checkout of 6521568 (run
+56) ended the same. CI passed in 9.5 min at 6521568. `signoff/pending`
+is empty. Both final
 DEFs are release 2.2's (1efd218, runs 53 and 54), and level `demb`'s is
 release 2.0's (sha256 c5287518...). The release history, how each grade
 was closed and the spare cells are in `doc/releases.rst`.
