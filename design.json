@@ -18,7 +18,7 @@
       "+test=workload",
       "+test=backpressure",
       "+test=gaps",
-      "+test=idle_end +also=delay64",
+      "+test=idle_end +also=delay64,tone64",
       "+test=coef_race +also=set_status",
       "+test=packets",
       "+test=bypass",

@@ -18,7 +18,7 @@
       "+test=workload +wfm_period_ns=1.0",
       "+test=backpressure +wfm_period_ns=1.007",
       "+test=gaps +wfm_period_ns=1.007",
-      "+test=idle_end +also=delay64 +wfm_period_ns=1.007",
+      "+test=idle_end +also=delay64,tone64 +wfm_period_ns=1.007",
       "+test=coef_race +also=set_status +wfm_period_ns=1.007",
       "+test=packets +wfm_period_ns=1.007",
       "+test=bypass +wfm_period_ns=1.007",

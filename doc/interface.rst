@@ -11,8 +11,9 @@ Cacique-DEMB Interface Specification
 ========
 
 The block's ports are listed below. Budgets are the outside's share of
-the cycle, counted from the mean clock arrival at the port registers,
-with a BUFx2_ASAP7_75t_R driver and a 10 fF load.
+the cycle, counted from the mean clock arrival over every register of
+the port's clock (macros and clock gates left out), with a
+BUFx2_ASAP7_75t_R driver and a 10 fF load.
 
 .. table:: Ports
 

@@ -101,10 +101,13 @@ operators below are used throughout.
    half(v)         sat16(floor((v + t) / 2)), with t = bit 1 of v, so that v / 2
                    is rounded with ties to even; only half(32767 - (-32768))
                    saturates
+   halfd(v, d)     sat16(floor((v + t) / 2)), with t = (bit 1 of v) xor d, so
+                   that a tie is rounded to even for d = 0 and to odd for
+                   d = 1; only halfd(32767 - (-32768), 0) saturates
    neg16(v)        sat16(-v)
    rnd14(v)        floor((v + 8192) / 16384)
-   rnd13(v)        floor((v + 4095 + t) / 8192), with t = bit 13 of v, so that
-                   v / 8192 is rounded with ties to even
+   rnd14e(v)       floor((v + 8191 + t) / 16384), with t = bit 14 of v, so
+                   that v / 16384 is rounded with ties to even
    ==============  ===========================================================
 
 Twiddle factors are stored as W(e) = (wr, wi) with
@@ -175,9 +178,32 @@ n + L, n + 2L and n + 3L of the block:
    position n + 2L gets y2 times W_M^n and position n + 3L gets y3
    times W_M^(3n).
 
-The last stage forms half(x(2m) + x(2m + 1)) at position 2m and
-half(x(2m) - x(2m + 1)) at position 2m + 1. The result at position p
-is bin bitrev9(p) of the DFT, divided by 512.
+The last stage forms halfd(x(2m) + x(2m + 1), d) at position 2m and
+halfd(x(2m) - x(2m + 1), d) at position 2m + 1, when sample 2m + 1
+arrives. Each of the four parts takes its own dither bit d from the
+state s(2m + 1) of the dither sequence:
+
+.. table:: Dither bits of the last stage
+
+   ================================  ================
+   Part                              Bit of s(2m + 1)
+   ================================  ================
+   real part of the sum              0
+   imaginary part of the sum         1
+   real part of the difference       2
+   imaginary part of the difference  3
+   ================================  ================
+
+The dither sequence is a 9-bit state s(p), indexed by the frame
+position p of the stage's input sample and restarted at position 0 of
+every frame, flush frames included. It starts at s(0) = 0x015 and
+follows the polynomial x^9 + x^5 + 1:
+
+   s(p + 1) = ((s(p) << 1) & 0x1FF) | (bit 8 of s(p) xor bit 4 of s(p)).
+
+Its first states are 0x015, 0x02B, 0x056, 0x0AD, 0x15A, 0x0B4, 0x169
+and 0x0D3. The result at position p is bin bitrev9(p) of the DFT,
+divided by 512.
 
 2.5 Separator
 -------------
@@ -186,10 +212,16 @@ The forward FFT writes positions 2m and 2m + 1, which hold bins k and
 k + 256 with k = bitrev8(m), as one 64-bit word at address k of a
 separator bank (bin k in bits 31:0). Two word reads at k and 256 - k
 give the four bins needed for bins k and 256 - k. For bin k = 0 .. 256,
-with Zk = Z(k) and Zn = Z((512 - k) mod 512):
+with Zk = Z(k) and Zn = Z((512 - k) mod 512), the separator passes the
+exact sums
 
-   A = (half(Zk.re + Zn.re), half(Zk.im - Zn.im)),
-   B = (half(Zk.im + Zn.im), half(Zn.re - Zk.re)).
+   A = (Zk.re + Zn.re, Zk.im - Zn.im),
+   B = (Zk.im + Zn.im, Zn.re - Zk.re).
+
+A and B are twice the spectra of legs A and B. They are not rounded,
+and each part is a 17-bit two's complement number, so none saturates.
+For bins 0 and 256, Zn is Zk, which gives A = (2 Zk.re, 0) and
+B = (2 Zk.im, 0).
 
 The two banks form a ping-pong pair: the FFT writes one while the mode
 matrix reads the other. Flush frames are not written.
@@ -201,10 +233,13 @@ For bin k the coefficient set holds four complex coefficients m00,
 m01, m10 and m11 of 16 bits, with 8192 as 1.0. The differential and
 common-mode spectra are
 
-   D = (rnd13(Re(m00 A + m01 B)), rnd13(Im(m00 A + m01 B))),
-   C = (rnd13(Re(m10 A + m11 B)), rnd13(Im(m10 A + m11 B))),
+   D = (rnd14e(Re(m00 A + m01 B)), rnd14e(Im(m00 A + m01 B))),
+   C = (rnd14e(Re(m10 A + m11 B)), rnd14e(Im(m10 A + m11 B))),
 
-each part computed at full precision and then passed through sat16.
+each part computed at full precision from the 17-bit parts of A and B
+and then passed through sat16. The division by 16384 covers the scale
+of the coefficients and the factor 2 of the separator's sums, so each
+part is rounded once.
 For bins 0 and 256 the imaginary parts of the coefficients are taken
 as zero, so their eight real products share one cycle.
 
@@ -265,19 +300,10 @@ same results within the rounding of the transforms.
 
 The forward transform scales by 1/2 in every stage to avoid overflow
 in its 16-bit datapath, and the inverse transform does not scale. The
-halves of the forward transform and the separator, and rnd13 in the
-mode matrix, round ties to even, so they add no bias. Any bias of the
-forward halves would collect at frame position 0 of the transformed
-frame, and a coefficient response moves it by its own delay, so a tap
-at +64 samples would move it to position 64, the first kept position.
-
-When the coefficient parts of a mode-matrix sum are all multiples of
-4096, at least one of them odd (a gain of one half, as in the usual
-common mode C = (A + B) / 2), half of the sums are ties. Rounding them
-up would add 0.25 code on average to that part of the bin. In the
-delay sets below only the even bins of m10 and m11 tie, and rounding
-up gives common-mode means of +56 and +53 codes at position 256 of the
-two records (``python3 model/selfcheck.py --fault rnd13_up``).
+separator does not round. The halves of the forward transform and
+rnd14e in the mode matrix round ties to even, except in the last
+forward stage, where the dither sequence sends each tie to even or to
+odd by frame position. None of these roundings adds a bias.
 
 The twiddle products keep rnd14 with ties rounded up. Of the twiddles
 that the transforms use, only W(0) and W(128) have both parts divisible
@@ -285,41 +311,119 @@ by 16, and their products are exact. The first stage's products are of
 even samples, so on wideband data at most about one product in 1024
 ties and the bias is negligible.
 
+An error that is alike in most bins of a frame adds up at and next to
+frame position 0 of the transformed frame, and a coefficient response
+moves it by its own delay. A tap at +64 samples moves it to position
+64, the first kept position of every segment after the first. A tap at
+-64 samples moves it next to position 448, so it shows at positions
+446 and 447, the last kept ones. On a record of tones most bins hold
+values of a few codes, and the error of a rounding with ties to even
+then follows the value of each bin instead of averaging out. For this
+reason the separator passes exact sums, the mode matrix rounds each
+part once, and the last forward stage is dithered. The other forward
+stages keep ties to even, because each later stage halves their error.
+
+When the coefficient parts of a sum are multiples of 4096 (gains of 1
+and one half, as in the usual D = A - B and C = (A + B) / 2), many sums
+are ties. In the delay sets below this holds for the even bins, where
+about half of the differential sums and a quarter of the common-mode
+sums tie. Rounding them up would give means of about +64 differential
+and +32 common-mode codes at position 256.
+
 Results are compared with exact linear filtering of the legs by the
 response that the coefficient set describes, with the legs scaled by 8
 (section 2.3) and 8192 as 1.0. The reference model's self-check
-(``python3 model/selfcheck.py``) does so on two records of 25,344
-pairs of uniform noise (-1024 to 1023). One runs through a set that
-delays both legs by 64 samples, with m00 = -m01 = exp(-j pi k / 4) and
-m10 = m11 = exp(-j pi k / 4) / 2, and the other through its mirror at
--64 samples. A position mean is the mean error at one kept frame
-position over the segments of a record. The rms error is 3 to 4 input
-LSB, so the DSP path resolves about 9 of the 12 input bits.
+(``python3 model/selfcheck.py``) runs two kinds of record through a set
+that delays both legs by 64 samples, with m00 = -m01 = exp(-j pi k / 4)
+and m10 = m11 = exp(-j pi k / 4) / 2, and through its mirror at -64
+samples:
 
-The table below gives the worse figure of the two records in output
-codes, first with the self-check's own seeds and then the worst over
-seed offsets 0 to 199 (``python3 model/selfcheck.py --seed-offset N``),
-with the limit at which the self-check fails.
+- noise, one record of 25,344 pairs of uniform noise (-1024 to 1023)
+  through each set,
+- tones, 16 records of 7,680 pairs through each set, with
+  A(n) = round(900 sin(2 pi fa n)) and B(n) = round(900 cos(2 pi fb n)),
+  and fa and fb drawn from 0 to 0.5 for each record.
+
+A position mean is the mean error at one kept frame position over the
+segments of a noise record. A position rms is the rms error at one
+kept frame position over all segments of the tone records. On noise
+the rms error is 2.4 input LSB in the differential and 3.2 in the
+common mode.
+
+On tones the error depends on the frame position. The table below
+gives the position rms in output codes over the 320 tone records of
+seed offsets 0 to 19 through each set, as the worse of the two sets.
+The common-mode rise in both ranges comes from the ties of rnd14e in
+the even bins.
+
+.. table:: Position rms on tones
+
+   ===================  ===================  ============  ===========
+   Positions, +64 set   Positions, -64 set   Differential  Common mode
+   ===================  ===================  ============  ===========
+   64 to 75             436 to 447           21.3          16.8
+   316 to 326           186 to 196           20.7          16.2
+   others, median       others, median       18.9          12.5
+   others, highest      others, highest      20.5          14.8
+   ===================  ===================  ============  ===========
+
+The worst position of one seed's 16 records lies at 64 to 75 or 436 to
+447 at about half of the seed offsets. The self-check's tone check
+fails when the separator halves its sums before the mode matrix's
+rounding and the last stage rounds ties to even (``--fault sep_half``,
+46.0 codes rms at position 64), and when only the last stage's dither
+is removed (``--fault undithered``, 27.0 codes rms at position 437).
+
+The table below gives the worse figure of the two sets in output codes,
+first with the self-check's own seeds and then the worst over seed
+offsets 0 to 199 (``python3 model/selfcheck.py --seed-offset N``), with
+the limit at which the self-check fails.
 
 .. table:: Error against exact filtering
 
-   =============================  ==========  ============  =====
-   Figure                         Own seeds   Worst of 200  Limit
-   =============================  ==========  ============  =====
-   differential rms               22.3        22.6          24
-   differential largest error     111         124           144
-   differential position mean     11          12.6          16
-   common-mode rms                14.7        14.9          16
-   common-mode largest error      61          88            128
-   common-mode position mean      6           8.5           12
-   =============================  ==========  ============  =====
+   =======  ===================================  ==========  ============  =====
+   Records  Figure                               Own seeds   Worst of 200  Limit
+   =======  ===================================  ==========  ============  =====
+   noise    differential rms                     19.1        19.1          20
+   noise    differential largest error           88          100           112
+   noise    differential position mean           7           12            14
+   noise    common-mode rms                      12.7        12.8          14
+   noise    common-mode largest error            59          66            72
+   noise    common-mode position mean            6           7             9
+   tones    differential worst position rms      22.0        24.5          26
+   tones    differential largest error           86          113           128
+   tones    common-mode worst position rms       16.6        21.4          23
+   tones    common-mode largest error            66          93            104
+   =======  ===================================  ==========  ============  =====
+
+The test case tone64 runs one tone record, with fa = 1/20 and
+fb = 0.13, through the +64 set. In its segment 8 every real part that
+the last forward stage halves is 3 modulo 4. With ties to even, all 512
+of these halves would round up, and result 3008 would be off by 304
+codes in the differential. The table below gives the case's error in
+output codes.
+
+.. table:: Error of case tone64
+
+   ===================================  =============  ===========
+   Results                              Differential   Common mode
+   ===================================  =============  ===========
+   position 64, segments 1 to 20, rms   23.1           19.7
+   position 64, segments 1 to 20, max   53             53
+   other positions, rms                 19.1           12.8
+   other positions, max                 69             56
+   ===================================  =============  ===========
 
 Records of a few pairs have a nearly flat spectrum, which rounds
-coherently. Through the fixture set of the test cases, a record of two
-pairs reached up to 228 codes of differential error at 7 of the seed
-offsets 0 to 39, above the limit of 144, so the fixture check fails at
-those offsets, with ties of rnd13 rounded either way. The self-check's
-own seed keeps that record within the limit.
+coherently. The self-check runs the fixture set of the test cases over
+records of 2 to 5,000 pairs, with limits of 144 and 96 codes on the
+largest differential and common-mode error. At seed offsets 0 to 39
+the record of two pairs exceeds 144 codes at 4 offsets (5, 12, 32 and
+37), with up to 186 codes, so the fixture check fails there. Over
+offsets 0 to 199 it fails at 24 offsets, always on that record and for
+its differential error, at 2 of them also for its common-mode error
+(up to 102 codes). The other records stay within 93 and 62 codes, and
+at the self-check's own seed the record of two pairs reaches 42 codes.
 
 3. Memories
 ===========

@@ -69,8 +69,26 @@ def rnd14(v):
 
 
 # Ties to even
-def rnd13(v):
-    return (v + 4095 + ((v >> 13) & 1)) >> 13
+def rnd14e(v):
+    return (v + 8191 + ((v >> 14) & 1)) >> 14
+
+
+# Ties to even where dither is 0 and to odd where it is 1
+def halfd(v, dither):
+    return sat16((v + (((v >> 1) & 1) ^ dither)) >> 1)
+
+
+# Dither sequence, x^9 + x^5 + 1, by frame position
+def dither_sequence():
+    state = 0x015
+    sequence = []
+    for _ in range(FFT_POINTS):
+        sequence.append(state)
+        state = ((state << 1) & 0x1FF) | (((state >> 8) ^ (state >> 4)) & 1)
+    return np.array(sequence, dtype=np.int64)
+
+
+DITHER = dither_sequence()
 
 
 def bit_reverse(value, bits):
@@ -157,13 +175,14 @@ def forward_fft(re, im):
         re = np.stack((y0r, y1r, y2r, y3r), axis=2).reshape(frames, FFT_POINTS)
         im = np.stack((y0i, y1i, y2i, y3i), axis=2).reshape(frames, FFT_POINTS)
 
-    # Last radix-2 stage
+    # Last radix-2 stage, dithered at the position of x(2m + 1)
+    dither = DITHER[1::2]
     xr = re.reshape(frames, -1, 2)
     xi = im.reshape(frames, -1, 2)
-    re = np.stack((half(xr[:, :, 0] + xr[:, :, 1]),
-                   half(xr[:, :, 0] - xr[:, :, 1])), axis=2)
-    im = np.stack((half(xi[:, :, 0] + xi[:, :, 1]),
-                   half(xi[:, :, 0] - xi[:, :, 1])), axis=2)
+    re = np.stack((halfd(xr[:, :, 0] + xr[:, :, 1], dither & 1),
+                   halfd(xr[:, :, 0] - xr[:, :, 1], (dither >> 2) & 1)), axis=2)
+    im = np.stack((halfd(xi[:, :, 0] + xi[:, :, 1], (dither >> 1) & 1),
+                   halfd(xi[:, :, 0] - xi[:, :, 1], (dither >> 3) & 1)), axis=2)
     return re.reshape(frames, FFT_POINTS), im.reshape(frames, FFT_POINTS)
 
 
@@ -286,8 +305,9 @@ def separate(fwd_re, fwd_im):
     zk_im = fwd_im[:, BITREV9[bins]]
     zn_re = fwd_re[:, BITREV9[mirror]]
     zn_im = fwd_im[:, BITREV9[mirror]]
-    leg_a = (half(zk_re + zn_re), half(zk_im - zn_im))
-    leg_b = (half(zk_im + zn_im), half(zn_re - zk_re))
+    # Exact sums of 17 bits, twice each leg's spectrum
+    leg_a = (zk_re + zn_re, zk_im - zn_im)
+    leg_b = (zk_im + zn_im, zn_re - zk_re)
     return leg_a, leg_b
 
 
@@ -316,7 +336,7 @@ def mode_matrix(leg_a, leg_b, coefficients):
         second_im = parts[:, 2 * second + 1]
         real = first_re * ar - first_im * ai + second_re * br - second_im * bi
         imag = first_re * ai + first_im * ar + second_re * bi + second_im * br
-        return sat16(rnd13(real)), sat16(rnd13(imag))
+        return sat16(rnd14e(real)), sat16(rnd14e(imag))
 
     differential = combine(0, 1)
     common = combine(2, 3)

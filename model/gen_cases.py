@@ -292,6 +292,18 @@ def case_delay64():
     return beats, True
 
 
+def case_tone64():
+    # Two tones leave most bins of a frame near zero, so a rounding that
+    # follows the bin values adds up at frame position 0, and the delay
+    # set moves it to position 64.
+    beats = load(0, delay_coefficients(64))
+    leg_a = [math.floor(900 * math.sin(2 * math.pi * n / 20) + 0.5) for n in range(7680)]
+    leg_b = [math.floor(900 * math.cos(2 * math.pi * 0.13 * n) + 0.5) for n in range(7680)]
+    beats.append(model.record_beat(7680, 0, 60))
+    beats += sample_beats(leg_a, leg_b)
+    return beats, True
+
+
 CASES = {
     "workload": case_workload,
     "basic": case_basic,
@@ -304,6 +316,7 @@ CASES = {
     "set_status": case_set_status,
     "set_bypass": case_set_bypass,
     "delay64": case_delay64,
+    "tone64": case_tone64,
 }
 
 

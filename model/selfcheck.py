@@ -14,23 +14,33 @@ import gen_cases
 
 # Tolerances in output codes (one input LSB is 8 codes of the
 # differential and 4 of the common mode). Every limit clears the worst
-# figure over seed offsets 0 to 199.
+# figure over seed offsets 0 to 199, except on the fixture's record of
+# two pairs.
 SPECTRUM_MAX_ERROR = 4
 ROUND_TRIP_MAX_ERROR = 80
 ROUND_TRIP_RMS_ERROR = 12.5
 FRAME_RMS_ERROR = 20.0
 MODE_MAX_ERROR = (144, 96)
-MODE_RMS_ERROR = (26.0, 17.0)
+MODE_RMS_ERROR = (21.0, 14.0)
 
 # Precision against exact filtering, in output codes of the differential
 # and common mode
-FILTER_MAX_ERROR = (144, 128)
-FILTER_RMS_ERROR = (24.0, 16.0)
-FILTER_POSITION_MEAN = (16.0, 12.0)
+FILTER_MAX_ERROR = (112, 72)
+FILTER_RMS_ERROR = (20.0, 14.0)
+FILTER_POSITION_MEAN = (14.0, 9.0)
 DELAY_RECORD = 25344
 
+# Tone records through the delay sets, in output codes of the
+# differential and common mode
+TONE_RECORDS = 16
+TONE_RECORD = 7680
+TONE_AMPLITUDE = 900
+TONE_POSITION_RMS = (26.0, 23.0)
+TONE_MAX_ERROR = (128, 104)
+
 # Record lengths at segment boundaries. A lone pair is left out because
-# its flat spectrum rounds coherently, by up to 62 input LSB.
+# its flat spectrum rounds coherently, by up to 62 input LSB. Two pairs
+# round the same way less often and pass at the own seed.
 EDGE_LENGTHS = (2, 64, 320, 321, 383, 384, 385, 704, 705, 768, 5000)
 
 
@@ -187,18 +197,25 @@ def delayed(leg, delay):
     return shifted
 
 
+# Legs packed times 8, m00 = -m01 = 1.0, m10 = m11 = 0.5
+def delay_reference(leg_a, leg_b, delay):
+    return (8 * delayed(leg_a, delay) - 8 * delayed(leg_b, delay),
+            4 * delayed(leg_a, delay) + 4 * delayed(leg_b, delay))
+
+
+def frame_positions(count):
+    results = np.arange(count)
+    return (results + 64) % model.SEGMENT_STEP + model.KEPT_START
+
+
 def check_delay(checker, delay, seed):
     leg_a, leg_b = (np.array(leg) for leg in gen_cases.uniform_record(seed, DELAY_RECORD))
     beats = model.dsp_results(leg_a, leg_b, gen_cases.delay_coefficients(delay))
     differential, common = split_beats(beats)
+    reference = delay_reference(leg_a, leg_b, delay)
 
-    # Legs packed times 8, m00 = -m01 = 1.0, m10 = m11 = 0.5
-    reference = (8 * delayed(leg_a, delay) - 8 * delayed(leg_b, delay),
-                 4 * delayed(leg_a, delay) + 4 * delayed(leg_b, delay))
-
-    # Frame position of each result, means taken over segments
-    results = np.arange(len(beats))
-    position = (results + 64) % model.SEGMENT_STEP + model.KEPT_START
+    # Means taken over segments
+    position = frame_positions(len(beats))
     segments = np.bincount(position, minlength=model.FFT_POINTS)
     kept = segments > 0
 
@@ -216,6 +233,45 @@ def check_delay(checker, delay, seed):
         detail.append(f"{label} max {worst:.0f} rms {rms:.1f} mean {mean[biased]:+.0f} "
                       f"at position {np.flatnonzero(kept)[biased]}")
     checker.expect(f"delay {delay:+d} against filtering", passed, ", ".join(detail))
+
+
+def tone_legs(generator):
+    time = np.arange(TONE_RECORD)
+    frequency_a, frequency_b = generator.uniform(0.0, 0.5, 2)
+    leg_a = np.floor(TONE_AMPLITUDE * np.sin(2 * np.pi * frequency_a * time) + 0.5)
+    leg_b = np.floor(TONE_AMPLITUDE * np.cos(2 * np.pi * frequency_b * time) + 0.5)
+    return leg_a.astype(np.int64), leg_b.astype(np.int64)
+
+
+# Tones leave most bins near zero, where any rounding that follows the
+# value of the bin adds up at frame position 0 and the set moves it by
+# its delay. Errors are pooled by frame position over all records.
+def check_tones(checker, delay, seed):
+    generator = np.random.default_rng(seed)
+    coefficients = gen_cases.delay_coefficients(delay)
+    position = frame_positions(TONE_RECORD)
+    squares = np.zeros((2, model.FFT_POINTS))
+    worst = [0, 0]
+    for _ in range(TONE_RECORDS):
+        leg_a, leg_b = tone_legs(generator)
+        results = split_beats(model.dsp_results(leg_a, leg_b, coefficients))
+        for mode, (result, exact) in enumerate(zip(results, delay_reference(leg_a, leg_b, delay))):
+            error = result - exact
+            squares[mode] += np.bincount(position, weights=np.square(error, dtype=float),
+                                         minlength=model.FFT_POINTS)
+            worst[mode] = max(worst[mode], int(np.abs(error).max()))
+
+    segments = np.bincount(position, minlength=model.FFT_POINTS) * TONE_RECORDS
+    kept = np.flatnonzero(segments)
+    detail = []
+    passed = True
+    limits = zip(("dm", "cm"), squares, worst, TONE_POSITION_RMS, TONE_MAX_ERROR)
+    for label, square, largest, rms_limit, limit in limits:
+        rms = np.sqrt(square[kept] / segments[kept])
+        top = rms.argmax()
+        passed = passed and rms[top] <= rms_limit and largest <= limit
+        detail.append(f"{label} rms {rms[top]:.1f} at position {kept[top]} max {largest}")
+    checker.expect(f"tones {delay:+d} by position", passed, ", ".join(detail))
 
 
 # --------------------------------------------------------------------
@@ -243,7 +299,11 @@ def check_packets(checker):
                    " ".join(f"{word:08x}" for word in words))
 
 
-FAULTS = ("twiddle", "bypass", "half_up", "rnd13_up")
+FAULTS = ("twiddle", "bypass", "half_up", "rnd14e_up", "undithered", "sep_half")
+
+
+def undither():
+    model.halfd = lambda v, dither: model.half(v)
 
 
 def inject(fault):
@@ -254,8 +314,24 @@ def inject(fault):
             model.result_beat((a - b) * 8, (a + b) * 8) for a, b in zip(leg_a, leg_b)]
     elif fault == "half_up":
         model.half = lambda v: model.sat16((v + 1) >> 1)
-    elif fault == "rnd13_up":
-        model.rnd13 = lambda v: (v + 4096) >> 13
+        undither()
+    elif fault == "rnd14e_up":
+        model.rnd14e = lambda v: (v + 8192) >> 14
+    elif fault == "undithered":
+        undither()
+    elif fault == "sep_half":
+        # Separator halves with ties to even, the matrix divides by 8192
+        # with ties to even, and the last forward stage is not dithered
+        exact_separate = model.separate
+
+        def separate(fwd_re, fwd_im):
+            leg_a, leg_b = exact_separate(fwd_re, fwd_im)
+            return (tuple(model.half(part) for part in leg_a),
+                    tuple(model.half(part) for part in leg_b))
+
+        model.separate = separate
+        model.rnd14e = lambda v: (v + 4095 + ((v >> 13) & 1)) >> 13
+        undither()
 
 
 def main():
@@ -275,6 +351,8 @@ def main():
     check_fixture(checker, 22 + offset)
     check_delay(checker, 64, 31 + offset)
     check_delay(checker, -64, 32 + offset)
+    check_tones(checker, 64, 41 + offset)
+    check_tones(checker, -64, 42 + offset)
     check_packets(checker)
     print(f"{checker.failures} failed")
     return 1 if checker.failures else 0

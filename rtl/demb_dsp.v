@@ -100,7 +100,7 @@ module demb_dsp #(
     wire         sep_read_second;
     wire         sep_load;
     wire [1:0]   sep_load_mode;
-    wire [63:0]  sep_spectra;
+    wire [67:0]  sep_spectra;
     wire         mixed_valid;
     wire         mixed_start;
     wire [63:0]  mixed_data;

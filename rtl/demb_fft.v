@@ -410,7 +410,8 @@ module demb_fft #(
         .DEPTH   (1),
         .INVERSE (INVERSE),
         .ROTATE  (0),
-        .START   ((512 - AHEAD_STAGE1) % 512)
+        .START   ((512 - AHEAD_STAGE1) % 512),
+        .DITHER  (1 - INVERSE)
     ) u_stage1 (
         .clk       (clk),
         .rst       (rst),

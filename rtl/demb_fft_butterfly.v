@@ -7,7 +7,8 @@ module demb_fft_butterfly #(
     parameter DEPTH   = 1,
     parameter INVERSE = 0,
     parameter ROTATE  = 0,
-    parameter START   = 0
+    parameter START   = 0,
+    parameter DITHER  = 0
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -37,28 +38,51 @@ module demb_fft_butterfly #(
 
     // Forward stages halve with ties to even, so that the rounding adds
     // no bias. Ties rounded up differ from that only in the low bit,
-    // which is cleared after a tie (an odd sum). Only a difference of
-    // 32767 and -32768 can reach 32768, which is limited to 32767.
+    // which is cleared after a tie (an odd sum). In a dithered stage a
+    // tie rounds up where bit 1 of the sum differs from the dither bit,
+    // so it goes to even or to odd by frame position, because ties to
+    // even alone follow the data of a tone and gather at one frame
+    // position. Only a difference of 32767 and -32768 can reach 32768,
+    // which is limited to 32767.
     function [15:0] combine;
         input [15:0] a;
         input [15:0] b;
         input        subtract;
+        input        dither;
+        reg          sum_bit1;
         reg   [17:0] total;
         begin
-            if (subtract)
-                total = {{2{a[15]}}, a} - {{2{b[15]}}, b};
-            else
-                total = {{2{a[15]}}, a} + {{2{b[15]}}, b};
-            if (INVERSE == 0) begin
-                total = total + 18'd1;
+            if (INVERSE == 0 && DITHER != 0) begin
+                if (subtract)
+                    sum_bit1 = a[1] ^ b[1] ^ (~a[0] & b[0]);
+                else
+                    sum_bit1 = a[1] ^ b[1] ^ (a[0] & b[0]);
+                if (subtract)
+                    total = {{2{a[15]}}, a} - {{2{b[15]}}, b} + {17'd0, sum_bit1 ^ dither};
+                else
+                    total = {{2{a[15]}}, a} + {{2{b[15]}}, b} + {17'd0, sum_bit1 ^ dither};
+                if (total[17:16] == 2'b01)
+                    combine = 16'h7fff;
+                else
+                    combine = total[16:1];
+            end else if (INVERSE == 0) begin
+                if (subtract)
+                    total = {{2{a[15]}}, a} - {{2{b[15]}}, b} + 18'd1;
+                else
+                    total = {{2{a[15]}}, a} + {{2{b[15]}}, b} + 18'd1;
                 if (total[17:16] == 2'b01)
                     combine = 16'h7fff;
                 else
                     combine = {total[16:2], total[1] & total[0]};
-            end else if (total[16] != total[15]) begin
-                combine = total[16] ? 16'h8000 : 16'h7fff;
             end else begin
-                combine = total[15:0];
+                if (subtract)
+                    total = {{2{a[15]}}, a} - {{2{b[15]}}, b};
+                else
+                    total = {{2{a[15]}}, a} + {{2{b[15]}}, b};
+                if (total[16] != total[15])
+                    combine = total[16] ? 16'h8000 : 16'h7fff;
+                else
+                    combine = total[15:0];
             end
         end
     endfunction
@@ -83,6 +107,45 @@ module demb_fft_butterfly #(
             position <= position + 9'd1;
     end
 
+    // dither sequence, x^9 + x^5 + 1, restarted at frame position 0
+    localparam [8:0] SEED = 9'h015;
+
+    function [8:0] dither_step;
+        input [8:0] state;
+        begin
+            dither_step = {state[7:0], state[8] ^ state[4]};
+        end
+    endfunction
+
+    function [8:0] dither_at;
+        input integer steps;
+        integer k;
+        begin
+            dither_at = SEED;
+            for (k = 0; k < steps; k = k + 1)
+                dither_at = dither_step(dither_at);
+        end
+    endfunction
+
+    wire [3:0] dither;
+
+    generate
+        if (INVERSE == 0 && DITHER != 0) begin : g_dither
+            reg [8:0] sequence_state;
+
+            always @(posedge clk) begin
+                if (rst)
+                    sequence_state <= dither_at(START);
+                else if (in_valid)
+                    sequence_state <= (position == 9'd511) ? SEED : dither_step(sequence_state);
+            end
+
+            assign dither = sequence_state[3:0];
+        end else begin : g_no_dither
+            assign dither = 4'd0;
+        end
+    endgenerate
+
     wire       rotating = (ROTATE != 0) && (((position >> QUARTER_BIT) & 9'd3) == 9'd3);
     wire       pairing = position[PHASE_BIT];
 
@@ -98,10 +161,10 @@ module demb_fft_butterfly #(
             sample = {negate(in_data[15:0]), in_data[31:16]};
     end
 
-    wire [31:0] sum = {combine(delay_out[31:16], sample[31:16], 1'b0),
-                       combine(delay_out[15:0], sample[15:0], 1'b0)};
-    wire [31:0] difference = {combine(delay_out[31:16], sample[31:16], 1'b1),
-                              combine(delay_out[15:0], sample[15:0], 1'b1)};
+    wire [31:0] sum = {combine(delay_out[31:16], sample[31:16], 1'b0, dither[1]),
+                       combine(delay_out[15:0], sample[15:0], 1'b0, dither[0])};
+    wire [31:0] difference = {combine(delay_out[31:16], sample[31:16], 1'b1, dither[3]),
+                              combine(delay_out[15:0], sample[15:0], 1'b1, dither[2])};
 
     assign delay_in = pairing ? difference : sample;
 

@@ -17,7 +17,7 @@ module demb_mode_matrix (
     output reg          sep_read_second,
     output reg          sep_load,
     output reg  [1:0]   sep_load_mode,
-    input  wire [63:0]  spectra,
+    input  wire [67:0]  spectra,
 
     output wire [1:0]   coef_enable,
     output wire [7:0]   coef_address,
@@ -238,17 +238,17 @@ module demb_mode_matrix (
     wire [63:0] p_coefficients = p_upper ? coefficients[127:64] : coefficients[63:0];
     wire [63:0] q_coefficients = q_upper ? coefficients[127:64] : coefficients[63:0];
 
-    wire [15:0] sample0 = spectra[15:0];
-    wire [15:0] sample1 = spectra[31:16];
-    wire [15:0] sample2 = spectra[47:32];
-    wire [15:0] sample3 = spectra[63:48];
+    wire [16:0] sample0 = spectra[16:0];
+    wire [16:0] sample1 = spectra[33:17];
+    wire [16:0] sample2 = spectra[50:34];
+    wire [16:0] sample3 = spectra[67:51];
 
-    wire [63:0] p_samples = {sample3, sample2, sample1, sample0};
-    wire [63:0] q_samples = swap ? {sample3, sample2, sample1, sample0}
+    wire [67:0] p_samples = {sample3, sample2, sample1, sample0};
+    wire [67:0] q_samples = swap ? {sample3, sample2, sample1, sample0}
                                  : {sample2, sample3, sample0, sample1};
 
     // first multiply stage
-    wire [23:0] upper [0:7];
+    wire [24:0] upper [0:7];
     wire [23:0] lower [0:7];
 
     genvar i;
@@ -258,7 +258,7 @@ module demb_mode_matrix (
             demb_mm_product u_p (
                 .clk         (clk),
                 .coefficient (p_coefficients[16*i+15:16*i]),
-                .sample      (p_samples[16*i+15:16*i]),
+                .sample      (p_samples[17*i+16:17*i]),
                 .upper       (upper[i]),
                 .lower       (lower[i])
             );
@@ -266,7 +266,7 @@ module demb_mode_matrix (
             demb_mm_product u_q (
                 .clk         (clk),
                 .coefficient (q_coefficients[16*i+15:16*i]),
-                .sample      (q_samples[16*i+15:16*i]),
+                .sample      (q_samples[17*i+16:17*i]),
                 .upper       (upper[i+4]),
                 .lower       (lower[i+4])
             );
@@ -292,18 +292,18 @@ module demb_mode_matrix (
     end
 
     // second multiply stage and pair sums
-    wire [32:0] product [0:7];
+    wire [33:0] product [0:7];
 
     generate
         for (i = 0; i < 8; i = i + 1) begin : g_product
-            assign product[i] = {upper[i][23], upper[i], 8'd0} + {{9{lower[i][23]}}, lower[i]};
+            assign product[i] = {upper[i][24], upper[i], 8'd0} + {{10{lower[i][23]}}, lower[i]};
         end
     endgenerate
 
-    reg [32:0] sum_p_even;
-    reg [32:0] sum_p_odd;
-    reg [32:0] sum_q_even;
-    reg [32:0] sum_q_odd;
+    reg [33:0] sum_p_even;
+    reg [33:0] sum_p_odd;
+    reg [33:0] sum_q_even;
+    reg [33:0] sum_q_odd;
 
     always @(posedge clk) begin
         sum_p_even <= product[0] + product[2];
@@ -332,34 +332,34 @@ module demb_mode_matrix (
 
     // rounding
     wire        single = (pass3 == PASS_DC);
-    wire [33:0] p_even = {sum_p_even[32], sum_p_even};
-    wire [33:0] p_odd  = {sum_p_odd[32], sum_p_odd};
-    wire [33:0] q_even = {sum_q_even[32], sum_q_even};
-    wire [33:0] q_odd  = {sum_q_odd[32], sum_q_odd};
+    wire [34:0] p_even = {sum_p_even[33], sum_p_even};
+    wire [34:0] p_odd  = {sum_p_odd[33], sum_p_odd};
+    wire [34:0] q_even = {sum_q_even[33], sum_q_even};
+    wire [34:0] q_odd  = {sum_q_odd[33], sum_q_odd};
 
-    wire [33:0] real_total  = p_even - (single ? 34'd0 : p_odd) + 34'd4096;
-    wire [33:0] imag_total  = q_even + (single ? 34'd0 : q_odd) + 34'd4096;
-    wire [33:0] p_odd_total = p_odd + 34'd4096;
-    wire [33:0] q_odd_total = q_odd + 34'd4096;
+    wire [34:0] real_total  = p_even - (single ? 35'd0 : p_odd) + 35'd8192;
+    wire [34:0] imag_total  = q_even + (single ? 35'd0 : q_odd) + 35'd8192;
+    wire [34:0] p_odd_total = p_odd + 35'd8192;
+    wire [34:0] q_odd_total = q_odd + 35'd8192;
 
     reg [20:0] rounded0;
     reg [20:0] rounded1;
     reg [20:0] rounded2;
     reg [20:0] rounded3;
 
-    // Ties round to even, which a coefficient of 4096 (a gain of one
-    // half) meets in every second product. A tie leaves the low 13 bits
-    // of the rounded-up total at 0, and its low bit is then cleared.
-    wire real_tie  = ~|real_total[12:0];
-    wire imag_tie  = ~|imag_total[12:0];
-    wire p_odd_tie = ~|p_odd_total[12:0];
-    wire q_odd_tie = ~|q_odd_total[12:0];
+    // The samples are twice the leg spectra, so the totals are divided
+    // by 16384. Ties round to even: a tie leaves the low 14 bits of the
+    // rounded-up total at 0, and the low bit of the result is cleared.
+    wire real_tie  = ~|real_total[13:0];
+    wire imag_tie  = ~|imag_total[13:0];
+    wire p_odd_tie = ~|p_odd_total[13:0];
+    wire q_odd_tie = ~|q_odd_total[13:0];
 
     always @(posedge clk) begin
-        rounded0 <= {real_total[33:14], real_total[13] & ~real_tie};
-        rounded1 <= {imag_total[33:14], imag_total[13] & ~imag_tie};
-        rounded2 <= {p_odd_total[33:14], p_odd_total[13] & ~p_odd_tie};
-        rounded3 <= {q_odd_total[33:14], q_odd_total[13] & ~q_odd_tie};
+        rounded0 <= {real_total[34:15], real_total[14] & ~real_tie};
+        rounded1 <= {imag_total[34:15], imag_total[14] & ~imag_tie};
+        rounded2 <= {p_odd_total[34:15], p_odd_total[14] & ~p_odd_tie};
+        rounded3 <= {q_odd_total[34:15], q_odd_total[14] & ~q_odd_tie};
     end
 
     reg pass_valid4;

@@ -25,7 +25,7 @@ module demb_separator (
     input  wire        read_second,
     input  wire        load,
     input  wire [1:0]  load_mode,
-    output reg  [63:0] spectra
+    output reg  [67:0] spectra
 );
 
     localparam MODE_HIGH = 2'd1;
@@ -134,30 +134,26 @@ module demb_separator (
     wire [15:0] mirror_re = high ? first_word[47:32]  : second_word[47:32];
     wire [15:0] mirror_im = high ? first_word[63:48]  : second_word[63:48];
 
-    wire [17:0] bin_re_wide    = {{2{bin_re[15]}}, bin_re};
-    wire [17:0] bin_im_wide    = {{2{bin_im[15]}}, bin_im};
-    wire [17:0] mirror_re_wide = {{2{mirror_re[15]}}, mirror_re};
-    wire [17:0] mirror_im_wide = {{2{mirror_im[15]}}, mirror_im};
+    wire [16:0] bin_re_wide    = {bin_re[15], bin_re};
+    wire [16:0] bin_im_wide    = {bin_im[15], bin_im};
+    wire [16:0] mirror_re_wide = {mirror_re[15], mirror_re};
+    wire [16:0] mirror_im_wide = {mirror_im[15], mirror_im};
 
-    wire [17:0] a_re_sum = bin_re_wide + mirror_re_wide + 18'd1;
-    wire [17:0] a_im_sum = bin_im_wide - mirror_im_wide + 18'd1;
-    wire [17:0] b_re_sum = bin_im_wide + mirror_im_wide + 18'd1;
-    wire [17:0] b_im_sum = mirror_re_wide - bin_re_wide + 18'd1;
-
-    // Halves round ties to even: after a tie (an odd sum) the low bit
-    // of the rounded-up half is cleared. A difference of 32767 and
-    // -32768 halves to 32768, so it is limited to 32767.
-    wire [15:0] a_re_half = {a_re_sum[16:2], a_re_sum[1] & a_re_sum[0]};
-    wire [15:0] b_re_half = {b_re_sum[16:2], b_re_sum[1] & b_re_sum[0]};
-    wire [15:0] a_im_half = (a_im_sum[17:16] == 2'b01) ? 16'h7fff : {a_im_sum[16:2], a_im_sum[1] & a_im_sum[0]};
-    wire [15:0] b_im_half = (b_im_sum[17:16] == 2'b01) ? 16'h7fff : {b_im_sum[16:2], b_im_sum[1] & b_im_sum[0]};
+    // The sums are passed unrounded, twice the leg spectra. The mode
+    // matrix takes the factor 1/2 into its own rounding, because a
+    // rounding here follows the spectrum of a tone and collects at one
+    // frame position.
+    wire [16:0] a_re_sum = bin_re_wide + mirror_re_wide;
+    wire [16:0] a_im_sum = bin_im_wide - mirror_im_wide;
+    wire [16:0] b_re_sum = bin_im_wide + mirror_im_wide;
+    wire [16:0] b_im_sum = mirror_re_wide - bin_re_wide;
 
     always @(posedge clk) begin
         if (load) begin
             if (load_mode == MODE_DC)
-                spectra <= {second_word[63:48], second_word[31:16], second_word[47:32], second_word[15:0]};
+                spectra <= {second_word[63:48], 1'b0, second_word[31:16], 1'b0, second_word[47:32], 1'b0, second_word[15:0], 1'b0};
             else
-                spectra <= {b_im_half, b_re_half, a_im_half, a_re_half};
+                spectra <= {b_im_sum, b_re_sum, a_im_sum, a_re_sum};
         end
     end
 

@@ -465,9 +465,23 @@ module demb_tb;
         return sat16((value + ((value >>> 1) & 1)) >>> 1);
     endfunction
 
+    // ties to even where dither is 0, to odd where it is 1
+    function automatic int halfd(input longint value, input bit dither);
+        return sat16((value + (((value >>> 1) & 1) ^ dither)) >>> 1);
+    endfunction
+
+    // dither state at a frame position, x^9 + x^5 + 1 from 0x015
+    function automatic bit [8:0] dither_state(input int position);
+        bit [8:0] state;
+        state = 9'h015;
+        for (int p = 0; p < position; p++)
+            state = {state[7:0], state[8] ^ state[4]};
+        return state;
+    endfunction
+
     // ties to even
-    function automatic int rnd13(input longint value);
-        return sat16((value + 4095 + ((value >>> 13) & 1)) >>> 13);
+    function automatic int rnd14e(input longint value);
+        return sat16((value + 8191 + ((value >>> 14) & 1)) >>> 14);
     endfunction
 
     function automatic longint twiddle_re(input int exponent);
@@ -501,6 +515,7 @@ module demb_tb;
         int a_re [0:3];
         int a_im [0:3];
         int swap;
+        bit [8:0] dither;
 
         for (int n = 0; n < 8; n++) begin
             x_re[n] = PERIODIC_LEG_A[n] * 8;
@@ -535,11 +550,13 @@ module demb_tb;
             rotate(z_re[n+6], z_im[n+6], 192 * n, 1'b0);
         end
 
+        // last stage, dithered at the position of x(2m + 1)
         for (int m = 0; m < 4; m++) begin
-            spectrum_re[2*m]   = half(z_re[2*m] + z_re[2*m+1]);
-            spectrum_im[2*m]   = half(z_im[2*m] + z_im[2*m+1]);
-            spectrum_re[2*m+1] = half(z_re[2*m] - z_re[2*m+1]);
-            spectrum_im[2*m+1] = half(z_im[2*m] - z_im[2*m+1]);
+            dither = dither_state(2*m + 1);
+            spectrum_re[2*m]   = halfd(z_re[2*m] + z_re[2*m+1], dither[0]);
+            spectrum_im[2*m]   = halfd(z_im[2*m] + z_im[2*m+1], dither[1]);
+            spectrum_re[2*m+1] = halfd(z_re[2*m] - z_re[2*m+1], dither[2]);
+            spectrum_im[2*m+1] = halfd(z_im[2*m] - z_im[2*m+1], dither[3]);
         end
     endtask
 
@@ -562,10 +579,10 @@ module demb_tb;
         for (int i = 0; i < PERIODIC_BINS; i++) begin
             k = BIN_POSITION[i];
             mirror = MIRROR_POSITION[i];
-            a_re = half(spectrum_re[k] + spectrum_re[mirror]);
-            a_im = half(spectrum_im[k] - spectrum_im[mirror]);
-            b_re = half(spectrum_im[k] + spectrum_im[mirror]);
-            b_im = half(spectrum_re[mirror] - spectrum_re[k]);
+            a_re = spectrum_re[k] + spectrum_re[mirror];
+            a_im = spectrum_im[k] - spectrum_im[mirror];
+            b_re = spectrum_im[k] + spectrum_im[mirror];
+            b_im = spectrum_re[mirror] - spectrum_re[k];
 
             for (int part = 0; part < 8; part++)
                 weight[part] = periodic_coefficient[i][part];
@@ -576,10 +593,10 @@ module demb_tb;
                 weight[7] = 0;
             end
 
-            d_re = rnd13(weight[0] * a_re - weight[1] * a_im + weight[2] * b_re - weight[3] * b_im);
-            d_im = rnd13(weight[0] * a_im + weight[1] * a_re + weight[2] * b_im + weight[3] * b_re);
-            c_re = rnd13(weight[4] * a_re - weight[5] * a_im + weight[6] * b_re - weight[7] * b_im);
-            c_im = rnd13(weight[4] * a_im + weight[5] * a_re + weight[6] * b_im + weight[7] * b_re);
+            d_re = rnd14e(weight[0] * a_re - weight[1] * a_im + weight[2] * b_re - weight[3] * b_im);
+            d_im = rnd14e(weight[0] * a_im + weight[1] * a_re + weight[2] * b_im + weight[3] * b_re);
+            c_re = rnd14e(weight[4] * a_re - weight[5] * a_im + weight[6] * b_re - weight[7] * b_im);
+            c_im = rnd14e(weight[4] * a_im + weight[5] * a_re + weight[6] * b_im + weight[7] * b_re);
 
             packed_re[k] = sat16(d_re - c_im);
             packed_im[k] = sat16(d_im + c_re);
@@ -1301,9 +1318,9 @@ module demb_tb;
     endtask
 
     // The set is loaded with the DSP off, and the record waits for power
-    task automatic run_delay64();
+    task automatic run_delay_case(input string name);
         latency_checks = 1'b1;
-        add_case("delay64", 1'b1);
+        add_case(name, 1'b1);
         power_up();
         wait_done();
     endtask
@@ -1460,7 +1477,8 @@ module demb_tb;
             "backpressure": run_backpressure();
             "gaps":         run_gaps();
             "idle_end":     run_idle_end();
-            "delay64":      run_delay64();
+            "delay64":      run_delay_case("delay64");
+            "tone64":       run_delay_case("tone64");
             "coef_race":    run_coef_race();
             "packets":      run_packets();
             "bypass":       run_bypass();
@@ -1493,6 +1511,24 @@ module demb_tb;
         progress_cycle = eng_cycle;
     endtask
 
+    // +also takes one test or a comma-separated list, run in order
+    task automatic run_also();
+        string name;
+        name = "";
+        for (int i = 0; i <= also_name.len(); i++) begin
+            if (i == also_name.len() || also_name[i] == ",") begin
+                if (name == "")
+                    fail({"empty test name in +also=", also_name});
+                prepare_also();
+                run_test(name);
+                test_name = {test_name, "+", name};
+                name = "";
+            end else begin
+                name = {name, also_name.substr(i, i)};
+            end
+        end
+    endtask
+
     initial begin
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
@@ -1502,11 +1538,8 @@ module demb_tb;
         first_reset();
 
         run_test(test_name);
-        if (also_name != "") begin
-            prepare_also();
-            run_test(also_name);
-            test_name = {test_name, "+", also_name};
-        end
+        if (also_name != "")
+            run_also();
 
         $display("run %s: %0d beats in, %0d results and %0d statuses out, %0d clk_eng cycles",
                  test_name, beats_sent, results_received, statuses_received, eng_cycle);
