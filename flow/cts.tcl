@@ -132,9 +132,17 @@ foreach inst [$block getInsts] {
 }
 puts "clock: $gate_count clock gates on SLVT"
 
+# A level may ease the slew that the tree's leaves aim at, because each
+# of the output FIFO's 128 storage words spans about 70 um behind its
+# clock gate, and at the stock aim the tree put about four buffers
+# behind each of those gates
+set load_ratio_option {}
+if {[info exists clock_leaf_load_ratio]} {
+    set load_ratio_option [list -load_ratio $clock_leaf_load_ratio]
+}
 unset_dont_use $clock_buffers
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_skew $clock_tree_skew -no_inverters
+    -max_skew $clock_tree_skew -no_inverters {*}$load_ratio_option
 set_dont_use $repair_dont_use
 report_cts
 
@@ -659,11 +667,14 @@ balance_always_on
 # has only gate leaves near it, the column's top only far ones), the
 # cluster gets a buffer of its own beside the leaf's driver, which keeps
 # the long wire off the leaf, and the leaf and the size are chosen
-# together.
+# together. A level may add slower sizes.
 set spare_leaf_choices  16
 set spare_clock_offset  10
 set spare_leaf_shift    2
 set spare_buffer_sizes  {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+if {[info exists spare_tap_sizes]} {
+    set spare_buffer_sizes $spare_tap_sizes
+}
 
 proc nearest_leaves {iterm leaves count} {
     lassign [iterm_location $iterm] x y
@@ -960,6 +971,176 @@ if {$wfm_skew_after > max($wfm_skew_final, $wfm_skew_before)} {
 }
 
 # --------------------------------------------------------------------
+# Port registers against the mean
+# --------------------------------------------------------------------
+
+# Port budgets and port skew count from the mean arrival of every
+# clk_eng register. The decoder's input registers came out about 12 ps
+# after that mean, and a configuration register at a scan output 25 ps,
+# so hold repair padded the input paths and took their setup margin.
+# Each leaf driver of port registers that stand off the mean is resized
+# or hung one or two nets higher, whichever brings its port registers
+# nearest the mean without taking any of its registers outside the
+# tree's spread.
+set port_register_offset 4.0
+set port_buffer_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+                       BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set port_gate_sizes   {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL
+                       ICGx5_ASAP7_75t_SL}
+
+# Clock pins of the registers behind the input ports and ahead of the
+# output ports. The scan ports' paths are traced through the arcs that
+# the functional case analysis turns off.
+proc port_register_pins {} {
+    set pins {}
+    foreach port [get_ports {in_valid in_data[*] pwr_req scan_in[*]}] {
+        foreach pin [get_fanout -from $port -endpoints_only -flat -trace_arcs all] {
+            set clock_pin [get_pins -quiet [get_full_name [get_property $pin instance]]/CLK]
+            if {$clock_pin ne ""} {
+                dict set pins [get_full_name $clock_pin] 1
+            }
+        }
+    }
+    foreach port [get_ports {in_ready pwr_ack scan_out[*]}] {
+        foreach pin [get_fanin -to $port -startpoints_only -flat -trace_arcs all] {
+            if {![get_property $pin is_port] && [get_property $pin direction] eq "input"} {
+                dict set pins [get_full_name $pin] 1
+            }
+        }
+    }
+    set clocked {}
+    foreach name [dict keys $pins] {
+        if {[sink_arrival $name clk_eng slow] ne ""} {
+            lappend clocked $name
+        }
+    }
+    return $clocked
+}
+
+proc clock_iterm {name} {
+    set inst [[ord::get_db_block] findInst [file dirname $name]]
+    return [$inst findITerm [file tail $name]]
+}
+
+# Largest distance of a group's port registers from the aim, or 1e9
+# when any register on the driver's net leaves the tree's spread
+proc group_offset {port_pins all_pins aim earliest latest} {
+    estimate_parasitics -placement
+    foreach name $all_pins {
+        set arrival [sink_arrival $name clk_eng slow]
+        if {$arrival ne "" && ($arrival > $latest || $arrival < $earliest)} {
+            return 1e9
+        }
+    }
+    set worst 0.0
+    foreach name $port_pins {
+        set arrival [sink_arrival $name clk_eng slow]
+        if {$arrival ne "" && abs($arrival - $aim) > abs($worst)} {
+            set worst [expr {$arrival - $aim}]
+        }
+    }
+    return $worst
+}
+
+proc balance_port_registers {} {
+    estimate_parasitics -placement
+    set_propagated_clock [all_clocks]
+    set arrivals {}
+    foreach pin [get_pins [all_registers -rise_clock clk_eng -edge_triggered -clock_pins]] {
+        set cell [get_property $pin instance]
+        if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+            continue
+        }
+        set arrival [sink_arrival [get_full_name $pin] clk_eng slow]
+        if {$arrival ne ""} {
+            lappend arrivals $arrival
+        }
+    }
+    set aim    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set latest   [tcl::mathfunc::max {*}$arrivals]
+
+    # The registers behind a clock gate are moved first through the
+    # gate, then each leaf driver on its own
+    set port_pins [port_register_pins]
+    foreach through_gates {1 0} {
+        balance_port_groups [port_groups $port_pins $through_gates] $aim $earliest $latest
+    }
+    estimate_parasitics -placement
+}
+
+# Port register clock pins by the cell that moves them: their leaf
+# driver, or the clock gate above the buffers that lead to it
+proc port_groups {port_pins through_gates} {
+    set groups {}
+    foreach name $port_pins {
+        set driver [[[clock_iterm $name] getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        set mover $inst
+        while {$through_gates && [string match BUF* [[$inst getMaster] getName]]} {
+            set above [[[$inst findITerm A] getNet] getFirstOutput]
+            if {$above eq "NULL"} {
+                break
+            }
+            set inst [$above getInst]
+            if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ne $::dsp_root_gate} {
+                set mover $inst
+            }
+        }
+        dict lappend groups [$mover getName] $name
+    }
+    return $groups
+}
+
+proc balance_port_groups {groups aim earliest latest} {
+    dict for {driver_name port_pins} $groups {
+        set driver [[ord::get_db_block] findInst $driver_name]
+        set master [$driver getMaster]
+        set gate   [string match ICG* [$master getName]]
+        set output [$driver findITerm [expr {$gate ? "GCLK" : "Y"}]]
+        set tap    [$driver findITerm [expr {$gate ? "CLK" : "A"}]]
+        set all_pins [lmap iterm [gated_sinks [$output getNet]] { iterm_name $iterm }]
+        set start [group_offset $port_pins $all_pins $aim $earliest $latest]
+        if {abs($start) <= $::port_register_offset} {
+            continue
+        }
+
+        set home [$tap getNet]
+        set nets {}
+        foreach net [tree_ancestors $home] {
+            if {[llength $nets] == 3} {
+                break
+            }
+            if {$net eq $home || ![trunk_net $net]} {
+                lappend nets $net
+            }
+        }
+        set sizes [expr {$gate ? $::port_gate_sizes : $::port_buffer_sizes}]
+        set best [list $start $home $master]
+        foreach net $nets {
+            $tap disconnect
+            $tap connect $net
+            foreach size $sizes {
+                $driver swapMaster [[ord::get_db] findMaster $size]
+                set offset [group_offset $port_pins $all_pins $aim $earliest $latest]
+                if {abs($offset) < abs([lindex $best 0])} {
+                    set best [list $offset $net [$driver getMaster]]
+                }
+            }
+        }
+        lassign $best offset net best_master
+        $tap disconnect
+        $tap connect $net
+        $driver swapMaster $best_master
+        puts [format "clock: port registers of %s %+.1f to %+.1f ps from the mean %.1f ps, %s on %s" \
+            $driver_name $start $offset $aim [$best_master getName] [$net getName]]
+    }
+}
+
+# --------------------------------------------------------------------
 # Scan chains by clock leaf
 # --------------------------------------------------------------------
 
@@ -973,8 +1154,8 @@ source [file join $flow_dir scan_reorder.tcl]
 # spare clock buffers). They are released afterwards, since the supply
 # connection refuses to touch a dont_touch cell.
 #
-# Port budgets count from the mean clock arrival at the port registers,
-# which the SDC takes when it is read. Read before the parasitics, it
+# Port budgets count from the mean clock arrival over the clock's
+# registers, which the SDC takes when it is read. Read before the parasitics, it
 # took a register 7 ps off sign-off's at the fast corner, and hold at
 # the scan inputs came out that much worse at sign-off.
 estimate_parasitics -placement
@@ -1000,6 +1181,7 @@ detailed_placement
 estimate_parasitics -placement
 rehang_taps 1
 balance_always_on
+balance_port_registers
 estimate_parasitics -placement
 read_sdc $sdc
 set_propagated_clock [all_clocks]

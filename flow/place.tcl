@@ -69,6 +69,36 @@ foreach {pattern sites} $placement_padding {
 hold_clamps
 global_placement -timing_driven -routability_driven -density $place_density
 release_clamps
+
+# Placement puts the FIFO's read side beside the storage that it reads,
+# up to 150 um west of the clk_wfm pin, and the tree's wire out to it
+# took clk_wfm insertion past its limit at both levels (137 and 157 ps
+# against 130 and 127.4 ps). Each clk_wfm register and gate further west
+# than the level's reach is moved east to that distance from the pin
+# before the chains are stitched, and placement repair then mends their
+# data paths.
+if {[info exists wfm_register_reach]} {
+    set pin_box [[$block findBTerm clk_wfm] getBBox]
+    set west_limit [expr {[$pin_box xMin] - int($wfm_register_reach * [$block getDefUnits])}]
+    set moved 0
+    set wfm_loads {}
+    foreach pin [get_pins [all_registers -clock clk_wfm -clock_pins]] {
+        dict set wfm_loads [get_full_name [get_property $pin instance]] 1
+    }
+    foreach iterm [[$block findNet clk_wfm] getITerms] {
+        dict set wfm_loads [[$iterm getInst] getName] 1
+    }
+    foreach name [dict keys $wfm_loads] {
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] x y
+        if {$x < $west_limit} {
+            $inst setLocation $west_limit $y
+            incr moved
+        }
+    }
+    puts [format "place: %d clk_wfm registers and gates moved to within %.0f um of the pin" $moved $wfm_register_reach]
+}
+
 source [file join $flow_dir scan_stitch.tcl]
 source [file join $flow_dir spares.tcl]
 puts "clamps: [hold_clamps] cells held as drawn"

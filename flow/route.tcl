@@ -104,9 +104,11 @@ global_route -start_incremental
 set_dont_touch [get_cells $macro_clock_buffer_cells]
 hold_clamps
 hold_port_buffers
-repair_design
+repair_design -case_ports
+set scan_enable_held [hold_scan_enable]
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+release_scan_enable $scan_enable_held
 release_clamps
 release_port_buffers
 unset_dont_touch [get_cells $macro_clock_buffer_cells]

@@ -234,3 +234,48 @@ proc release_port_buffers {} {
         $net setDoNotTouch 0
     }
 }
+
+# --------------------------------------------------------------------
+# Scan enable tree during timing repair
+# --------------------------------------------------------------------
+
+# scan_en is constant in func, so timing repair finds no path through
+# its buffer tree and shrinks its drivers for area. One was left as an
+# INVx1 on 15 scan enable pins (438 ps of slew at sign-off against 320
+# ps). The route stage holds the tree's buffers and inverters while its
+# timing repair runs, after design repair has sized them.
+proc scan_enable_cells {} {
+    set cells {}
+    set queue [list [[ord::get_db_block] findNet scan_en]]
+    while {[llength $queue] > 0} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            lappend cells $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $cells
+}
+
+proc hold_scan_enable {} {
+    set cells [scan_enable_cells]
+    foreach cell $cells {
+        $cell setDoNotTouch 1
+    }
+    return $cells
+}
+
+proc release_scan_enable {cells} {
+    foreach cell $cells {
+        $cell setDoNotTouch 0
+    }
+}

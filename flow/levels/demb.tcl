@@ -21,8 +21,11 @@ set mode_constraints {
 set synthesis_flavours {RVT LVT}
 set repair_dont_use    {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 
+# The mode matrix's 16 by 17 products left one M3 edge of theirs over
+# capacity at global route, so they get a site of padding on each side,
+# as at the fast grade
 set place_density      0.62
-set placement_padding  {}
+set placement_padding  {u_dsp.u_mm.* 1}
 
 # Placed timing at SS must be within 5% of the 888 ps period
 set placed_wns_limit   -44.4
@@ -55,6 +58,16 @@ set hold_margin        -0.001
 set routed_hold_margin 12
 
 # --------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------
+
+# Spare clusters may take a low- or regular-Vt BUFx2 of their own. With
+# SLVT sizes alone one cluster stayed 14 ps before the mean on placement
+# estimates and 22 ps after routing, which took clk_eng skew to 51.5 ps.
+set spare_tap_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx2_ASAP7_75t_L
+                     BUFx2_ASAP7_75t_R}
+
+# --------------------------------------------------------------------
 # clk_wfm tree
 # --------------------------------------------------------------------
 
@@ -64,6 +77,7 @@ set routed_hold_margin 12
 # wires, so the step only keeps the skew under the level's limit.
 set wfm_skew_bound 3.0
 set wfm_mean_moves 1
+set wfm_register_reach 60.0
 set wfm_gate_sizes {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL
                     ICGx5_ASAP7_75t_SL}
 
