@@ -33,7 +33,10 @@ come from the review of a plan that ran the same stage at level
 ``demb``, which was not adopted (release 2.2.1). Items R-73 to R-77
 come from the review of the release 3.0 plan (rounding ties to even,
 power at sustained de-embedding, power intent on the flat netlist, both
-levels laid out again), and R-78 and R-79 from its runs.
+levels laid out again), and R-78 and R-79 from its runs. Items R-80 to
+R-85 come from the review of the release 3.1 plan (the separator's
+sums passed unrounded, the fast grade's port registers and clk_wfm
+tree), and R-86 to R-89 from its runs.
 
 2. Findings
 ===========
@@ -834,8 +837,120 @@ The findings and their fixes are listed below.
        um2), setup (+8.2 ps) and port skew (22.4 ps) goals (run 58).
      - serious
      - One site is kept, and global route after the tree has no
-       overflow on the new placement. With it the FIFO read side lies
-       further from the clk_wfm pin, and clk_wfm insertion, setup and
-       port skew stay open (Cacique-DEMB Release History, section 8).
+       overflow on the new placement. clk_wfm insertion, setup and port
+       skew stayed open in release 3.0, and release 3.1 takes them at
+       their causes (R-81, R-85).
      - Flow fault on overflow at global route, sign-off goals (runs 60,
        61 and 63).
+   * - R-80
+     - The plan removes the separator's rounding alone. On the tone
+       record of case tone64 through the +64 set, frame position 64
+       then still reads 70.3 codes rms and up to 304 codes, against
+       about 19 codes rms elsewhere. In segment 8 every real part that
+       the last forward stage halves is 3 modulo 4, so with ties to
+       even every one of those halves rounds up, and the error gathers
+       at frame position 0 as the separator's did.
+     - serious
+     - The last forward stage sends each tie to even or to odd by a
+       dither sequence over the frame positions (specification, section
+       2.4). The other stages keep ties to even, because every later
+       stage halves their error. Position 64 of the case then reads 23.1
+       codes rms and at most 53.
+     - Case tone64; self-check tone check with ``--fault sep_half`` and
+       ``--fault undithered``.
+   * - R-81
+     - The plan reads the fast grade's setup miss as hold cells on the
+       input paths. With a minimum input delay of 355 ps, hold at the
+       decoder's input registers would have about 320 ps of slack, so
+       moving their clock to the mean only takes about 12 ps from
+       ``in_valid`` to ``u_dec.spare_beat[27]``.
+     - serious
+     - None to the plan. The minimum input delay of every timed port is
+       0 from the mean arrival (Cacique-DEMB Integration Notes, section
+       7), so a register
+       clocked 12 ps after the mean needs about 20 ps of input path at
+       FF. Run 63's worst path carries a hold cell (HB2xp67, 45 ps) at
+       ``spare_beat[27]``, whose register was clocked 12 ps late. The
+       tree step brings the port registers to within a few ps of the
+       mean, and the failing path's figures are judged by sign-off.
+     - Sign-off's setup and port skew goals at both levels.
+   * - R-82
+     - The mode matrix's multipliers grow from 16 by 16 to 16 by 17
+       bits, one more partial product row, on stages that already carry
+       the fast grade's tightest paths.
+     - moderate
+     - The sample is split into a signed 9-bit upper part and an
+       unsigned lower byte, each product in its own stage as before.
+       Placed slack at SS is judged by the placement gate.
+     - Placement gate and sign-off's setup goal at both levels.
+   * - R-83
+     - No cell or area budget is given. The fast grade has 771 cells
+       and 111 um2 of room under its goals, and a new placement alone
+       has added about 500 cells before.
+     - moderate
+     - Synthesis was compared for three forms of the change. The split
+       with a 9-bit upper part added 115 um2 and 865 cells at the fast
+       grade, the one with a 9-bit lower part 216 um2, and the dither
+       of one stage alone nothing. The goals stay, and the layouts are
+       judged by them.
+     - Sign-off's goals at both levels.
+   * - R-84
+     - The plan gives the separator's sums as -65536 to 65534. The
+       imaginary differences reach 65535 (32767 - (-32768)).
+     - minor
+     - The specification gives each part as a 17-bit two's complement
+       number.
+     - Specification, section 2.5.
+   * - R-85
+     - The plan does not say whether the port register and clk_wfm
+       steps reach level ``demb``, whose clk_wfm limits are 127.4 and
+       3.5 ps, and a placement region for the FIFO's read side would
+       change the floorplan.
+     - minor
+     - Both steps run at both levels, since level ``demb``'s first
+       placement of the new netlist put its clk_wfm insertion at 156.6
+       ps. The read side is moved by the placement stage, not fenced,
+       so the floorplan stays as it is.
+     - Own clock check and floorplan check at both levels.
+   * - R-86
+     - The new netlist's placement spread each of the output FIFO's 128
+       storage words over about 70 um (half the perimeter of its box,
+       median), against 33 um before, and the tree builder put 544
+       buffers behind the FIFO's word gates against 140. The fast
+       grade placed 75,119 cells against its goal of 75,000 (run 65).
+     - serious
+     - At the fast grade the tree's leaves aim at 62.5 ps of slew at SS
+       (load ratio 1.0), which sign-off's 60 ps at typical clears. The
+       tree then has 900 buffers in place of 1,233. Drawing each word's
+       registers towards its centre overflowed global route (2,928 and
+       41 edges) and is not used.
+     - Sign-off's placed-cell and cell-area goals and clock slew check
+       at level ``demb_fast`` (runs 69 to 74).
+   * - R-87
+     - The route stage's timing repair sizes cells for area on paths
+       that met, and the scan enable tree is constant in func, so it
+       carries no timed path. A CKINVDCx16 of that tree became an INVx1
+       driving 15 scan enable pins, at 438 ps of slew against 320 ps
+       at level ``demb`` (run 70).
+     - serious
+     - The route stage repairs design rules with the case ports, then
+       holds the scan enable tree's buffers and inverters while its
+       timing repair runs.
+     - Sign-off's electrical check at both levels.
+   * - R-88
+     - A spare cluster's own clock buffer, chosen from SLVT sizes only,
+       left it 14.4 ps before the mean on placement estimates and 22 ps
+       after routing, and level ``demb``'s clk_eng skew read 51.5 ps
+       against 50 ps (run 70).
+     - moderate
+     - Level ``demb``'s spare taps may also be low- or regular-Vt BUFx2.
+       That cluster then came within 0.4 ps of the mean.
+     - Own clock check at level ``demb``.
+   * - R-89
+     - With the 16 by 17 products, one M3 edge at level ``demb``'s mode
+       matrix stood over capacity at global route (run 71), where the
+       fast grade already had a site of padding.
+     - moderate
+     - Level ``demb`` gives the mode matrix a site of padding on each
+       side too.
+     - Flow fault on overflow at global route at both levels.
