@@ -11,8 +11,7 @@ Cacique-DEMB Release History
 ===========
 
 Cacique-DEMB is handed off as one hard block, ``demb``, in two grades
-built from the same RTL. Release 3.0 is the current one. Level
-``demb_fast`` is not signed off in it (section 8). Level ``demb`` runs clk_eng at 888 ps and
+built from the same RTL. Release 3.1 is the current one. Level ``demb`` runs clk_eng at 888 ps and
 clk_wfm at 1111 ps (1.125 GHz), and level ``demb_fast`` runs them at
 800 and 1000 ps (1.25 GHz). The releases are listed below with their
 commits, the sign-off runs that made their figures and the run record
@@ -31,7 +30,8 @@ of each.
    2.1      23bf78a        demb, demb_fast   1.25 GHz grade               48, 49                  Release 2.1 (Fast Grade and Release)
    2.2      1efd218        demb, demb_fast   fast grade's grid margin     53, 54                  Release 2.2 (Grid Margin of Fast Grade)
    2.2.1    6521568        demb, demb_fast   hand-off checks, documents   55, 56                  Release 2.2.1 (Hand-off Checks)
-   3.0      (section 5)    demb, demb_fast   rounding, new layouts        63                      Release 3.0 (Rounding and New Layouts)
+   3.0      79f3b1a        demb, demb_fast   rounding, new layouts        63                      Release 3.0 (Rounding and New Layouts)
+   3.1      (section 6)    demb, demb_fast   tone rounding, fast closure  74                      Release 3.1 (Tone Rounding and Fast-Grade Closure)
    =======  =============  ================  ===========================  ======================  ====================================
 
 Each release is rebuilt by ``make signoff`` from a clean checkout of
@@ -570,7 +570,66 @@ causes.
 Power in release 2.2.1 was taken over the whole workload run, and in
 release 3.0 over the sustained window.
 
-6. Release runs
+6. Release 3.1
+==============
+
+Release 3.1 changes the arithmetic at two roundings and lays out both
+levels again. On a record of tones through a set with a tap at +64
+samples, the separator's halves and the forward FFT's last stage,
+rounding ties to even, followed the values of the tone's small bins,
+and their error gathered at frame position 64 (89 codes rms and up to
+300 codes on case ``tone64``, against about 21 elsewhere). The
+separator now passes its exact 17-bit sums, the mode matrix rounds each
+part once (rnd14e), and the last forward stage sends each tie to even or
+to odd by a dither sequence over the frame positions. Position 64 of
+the case now reads 23.1 codes rms (specification, section 2.10).
+
+The layouts take the fast grade's three misses of release 3.0 at their
+cause. The tree stage brings the registers on port paths to the mean
+arrival over every register of the clock, and the placement stage moves
+the clk_wfm registers to within 60 um of their pin. The fast grade's
+leaves aim at an eased slew, because the new placement spread the
+FIFO's storage words and the tree had put 1,233 buffers behind their
+gates. The route stage holds the scan enable tree through timing
+repair, and level ``demb`` takes slower spare taps and a site of
+padding at the mode matrix. The design review items R-80 to R-89 cover
+the plan and its runs.
+
+``make signoff SIGNOFF_FLAGS=--record TOOL_THREADS=7`` from a clean
+checkout of commit 984a0ee (run 74, 124 min) rebuilt the
+final DEFs of the working-tree run 73 byte for byte and ended with the
+lines below.
+
+.. code-block:: text
+
+   SIGNOFF PASS demb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS demb_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every own check of level ``demb`` passed, and each failing copy failed.
+At level ``demb_fast`` every own check passed but the four-state
+power-cycle simulation on the final netlist and its copy with the DSP
+clock left on. Both stalled at the first DSP record, with no result
+out, and were stopped after 43 minutes. Level ``demb`` ran the same simulation in 716 s, and release
+3.0's fast netlist in 549 s. The item stands in ``signoff/pending``. The figures of both levels are in the README,
+and the run record Release 3.1 (Tone Rounding and Fast-Grade Closure)
+gives the runs and their causes.
+
+.. table:: Release 3.0 against release 3.1
+
+   ==============================  ================  ================  ================  ================
+   Figure                          demb, run 63      demb, run 74      fast, run 63      fast, run 74
+   ==============================  ================  ================  ================  ================
+   Power (mW)                      107.06            107.29            118.10            118.07
+   Drop VDD_DSP / VSS / VDD_AO     1.41/1.71/0.52%   1.41/1.71/0.47%   1.61/1.77/0.55%   1.46/1.81/0.81%
+   Setup slack (ps)                +39.1             +27.6             +17.2             +24.3
+   Port skew (ps)                  19.7              9.3               25.2              12.1
+   clk_eng skew, own check (ps)    49.1              42.1              39.2              31.0
+   clk_wfm insertion (ps)          125.4             102.8             137.3             82.6
+   Placed cells                    70,245            71,196            74,229            74,718
+   Cell area (um2)                 12,480            12,583            12,889            12,976
+   ==============================  ================  ================  ================  ================
+
+7. Release runs
 ===============
 
 CI runs ``make ci`` with an empty home folder: the model's self-check
@@ -613,7 +672,7 @@ are targets of their own (``check-clocks-negative``,
 ``check-slvt-negative``, ``check-coef-read-negative``).
 
 The release runs up to release 2.2.1 used ``TOOL_THREADS=8``, and
-release 3.0's used 7, as did every run that made its layouts. Run 36,
+releases 3.0 and 3.1 used 7, as did every run that made their layouts. Run 36,
 built partly with 4 and 6 threads, gave sign-off figures equal to run
 37's.
 ``SIGNOFF_FLAGS=--record`` renews the recorded sign-off figures, and
@@ -621,7 +680,7 @@ built partly with 4 and 6 threads, gave sign-off figures equal to run
 whole block, flat, one per clock grade, so no flat-timing script across
 levels is needed.
 
-7. Spare cells
+8. Spare cells
 ==============
 
 The spares stand in 37 clusters of regular-Vt cells, each with its own
@@ -636,65 +695,62 @@ two AOI22 and two inverters.
 
 Unused spares keep their inputs tied low and their outputs open, and
 the 74 flops are clocked sinks of the tree on no scan chain. All 843
-are free in release 3.0. The spare map below marks them in red on
+are free in release 3.1. The spare map below marks them in red on
 level ``demb``'s final layout (``make picture``), and the places of
 every cell of each level are recorded in ``signoff/demb_base.digest``
 and ``signoff/demb_fast_base.digest`` for the next metal-only change.
 
 .. figure:: ../runs/img/spares.png
 
-   Spare cells on level ``demb``'s final layout of release 3.0 (run 63)
+   Spare cells on level ``demb``'s final layout of release 3.1 (run 74)
 
-8. Open items and known weaknesses
+9. Open items and known weaknesses
 ==================================
 
-Level ``demb_fast`` misses three targets, listed in
-``signoff/pending``, and is not signed off in release 3.0. The items
-below are what remains, each with its cause.
+Level ``demb`` is signed off in release 3.1. Level ``demb_fast`` ends
+``SIGNOFF PASS`` but is not signed off, because its power-cycle
+simulation on the final netlist does not finish (section 9.1). The items below are what remains, each with its
+cause.
 
-8.1 Unmet targets
+9.1 Unmet targets
 -----------------
 
-1. The fast grade's setup slack is +17.2 ps against its +20 ps goal,
-   from ``in_data``'s valid to the decoder's ``spare_beat`` registers,
-   and its port skew is 25.2 ps against 20 ps, in shift at
-   ``u_dec.cfg_word[91]`` (12.3 ps in func). Both come from the
-   decoder's port registers, clocked about 12 ps after the mean of the
-   port registers, so the hold cells on their input paths take the
-   setup margin (run 63). No layout of release 3.0 aimed at that
-   arrival.
-2. The fast grade's clk_wfm insertion is 137.3 ps against the level's
-   own 130 ps. The FIFO read side lies up to 180 um west of the clk_wfm
-   pin on the east edge. A port buffer at the pin (run 61) and a
-   repeater on the wire (run 62) each gained under 1 ps. Two sites of
-   padding at the mode matrix met it (129.1 ps, run 58) but missed the
-   cell count, cell area, setup and port skew goals.
-3. The requirements name about 54,000 placed cells. Level ``demb``
-   synthesizes to 64,075 cells and places 70,245, 1.3 times that
-   figure, and the fast grade synthesizes to 67,392 and places 74,229.
-   Only the 512-point transform reaches the throughput goal, and the
-   design stays within the specification's limit of 108,000 cells (run
-   record First Synthesis: Cell Count and FFT Length, section 2).
+1. The four-state power-cycle simulation of level ``demb_fast``'s final
+   netlist stalls at the first DSP record and was stopped after 43
+   minutes, as was its copy with the DSP clock left on (run 74). In a
+   copy of the bench with a cycle monitor the clk_eng cycle count
+   stopped near 2,000 while the simulator kept running. Sign-off's gate
+   simulation and equivalence check pass on the same netlist, and the
+   rail-loss simulation of the level passes. The cause was not found.
+2. The requirements name about 54,000 placed cells. Level ``demb``
+   synthesizes to 64,878 cells and places 71,196, 1.3 times that
+   figure, and the fast grade synthesizes to 68,268 and places 74,718
+   (run 74). Only the 512-point transform reaches the throughput goal,
+   and the design stays within the specification's limit of 108,000
+   cells (run record First Synthesis: Cell Count and FFT Length,
+   section 2).
 
-8.2 Open items
+9.2 Open items
 --------------
 
-1. Level ``demb``'s clk_eng skew is 49.1 ps against 50 ps and its port
-   skew 19.7 ps against 20 ps (run 63).
-2. Sign-off's DRC samples a fifth of the die, so most rail-stack straps
+1. Sign-off's DRC samples a fifth of the die, so most rail-stack straps
    of the grid margin rest on the grid builder's own via rules (run
    record Release 2.2 (Grid Margin of Fast Grade), section 8). Windows
-   of release 3.0's layouts were not listed.
-3. The flow's own grid solve reads within 3% of sign-off, and that
+   of release 3.1's layouts were not listed.
+2. The flow's own grid solve reads within 3% of sign-off, and that
    remainder was not traced. Run on the layout tool's own drop
    analysis it read VDD_DSP 36% and VDD_AO 44% above sign-off on the
    same inputs (Implementation Tools, section 5).
-4. Ties to even double the variance of each forward half, and the round
-   trip's rms rose from 8.8 to 11.4 codes. Through the fixture set a
-   record of two pairs exceeds the model's error limit at 7 of the
-   seed offsets 0 to 39 (specification, section 2.10).
+3. Through the fixture set a record of two pairs exceeds the model's
+   error limit at 4 of the seed offsets 0 to 39, with up to 186 codes
+   (specification, section 2.10).
+4. Level ``demb``'s power is 107.29 mW against its goal of 107.55 mW,
+   and the fast grade's cell area 12,976 um2 against 13,000 um2 (run
+   74). Small changes of the flow moved the fast grade's repairs by up
+   to 860 cells and 67 um2 (runs 70 to 72), so a later layout may miss
+   either.
 
-8.3 Known weaknesses
+9.3 Known weaknesses
 --------------------
 
 The runs and their analysis found the weaknesses below.
@@ -705,8 +761,8 @@ The runs and their analysis found the weaknesses below.
    so its own result is judged once more only by the final check.
 2. Both grades' timing models rest on typical-only macro views, so
    their read-back is an estimate.
-3. Four mutants survive in run 63 (28 of 30 caught, and 18 of 20 in
-   control logic), the same as in run 37: a stuck power-sequencer state
+3. Four mutants survive in run 74 (28 of 30 caught, and 18 of 20 in
+   control logic), the same as in runs 37 and 63: a stuck power-sequencer state
    bit that keeps the DSP clock running while off, an inverted write
    clock of a delay macro, an inverted segmenter half toggle, and the
    decoder's reject flag reset to 1. None can be seen at the ports, by
@@ -720,8 +776,8 @@ The runs and their analysis found the weaknesses below.
    expected words only.
 5. The routed hold stage times func and shift only, because three
    modes in one session timed bypass at FF with the slow libraries.
-   Sign-off reads bypass hold at +8.0 ps at level ``demb`` and +5.8 ps
-   at the fast grade (run 63).
+   Sign-off reads bypass hold at +10.0 ps at level ``demb`` and
+   +9.4 ps at the fast grade (run 74).
 6. The always-on spare flops are hung on the tree by the flow, not
    balanced by the tree builder, and spare clusters get a clock buffer
    of their own for it.
@@ -730,7 +786,7 @@ The runs and their analysis found the weaknesses below.
    which cleared the one case seen, but it cannot steer a net off a
    failing access point.
 8. The port arcs of the timing models moved with each new tree, so
-   views of an earlier release are not valid for release 3.0. The
+   views of an earlier release are not valid for release 3.1. The
    ideal-driver input hold rests on the flow's extraction, since
    sign-off times ports only with the specification's driver.
 9. Sign-off's rtl check rests part of its compare points (the twiddle
@@ -741,3 +797,10 @@ The runs and their analysis found the weaknesses below.
 11. Level ``demb``'s power goal rests on one layout's ratio of window to
     whole-run power (1.0291, run 57), not on a reading of release 1.3
     at the window.
+12. The port register step of the tree stage judges on placement
+    estimates, and routing moves those registers by a few ps. Sign-off
+    reads the port skew on the routed layout only.
+13. The new netlist's placement spread each of the FIFO's storage words
+    over about twice the area of earlier placements of the same FIFO.
+    Why it did was not traced, and the fast grade's eased leaf slew
+    takes up the extra clock buffers that it caused.

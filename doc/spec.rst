@@ -504,7 +504,7 @@ In scan shift both clocks run at 10 ns.
 The block is built in two grades from the same RTL, each a sign-off
 level of its own with the top module ``demb``. The grades are listed
 below. Level ``demb_fast`` was added in release 2.1. Both levels are
-laid out from the RTL of release 3.0, and both take the grid margin of
+laid out from the RTL of release 3.1, and both take the grid margin of
 section 9.1.
 
 .. table:: Grades
@@ -813,8 +813,8 @@ of the same core (run 16). Below the band of one point the floorplan
 check keeps the frozen outline and the freeze figure as its rule and
 reports the current figure beside them. A figure above 55% still fails
 it. Cells are never added to raise the figure. With the spares left
-out, the placed layouts of release 3.0 measure 52.41% at level ``demb``
-(run 59) and 53.21% at level ``demb_fast`` (run 63).
+out, the placed layouts of release 3.1 measure 52.76% at level
+``demb`` and 53.54% at level ``demb_fast`` (run 74).
 
 7.2 Regions
 -----------
@@ -832,11 +832,18 @@ In the first placements (run 6) the always-on region was placed at
 about a third of its area and the DSP region near 69%.
 
 Global placement aims at a density of 0.62 at level ``demb`` and 0.58
-at level ``demb_fast``, where the mode matrix's cells also get one site
-of padding on each side. Without both, one M2 edge over the denser
-multipliers of the 1.25 GHz grade stood a track over the router's
-capacity after the tree. Two sites of padding made placement repair
-rebuild 4,269 gates against 401 with one (run 58).
+at level ``demb_fast``, and the mode matrix's cells get one site of
+padding on each side at both levels. Without them, one edge over the
+multipliers stood over the router's capacity after the tree (M2 at the
+1.25 GHz grade, M3 at level ``demb`` with the 16 by 17 products of
+release 3.1). Two sites of padding made placement repair rebuild 4,269
+gates against 401 with one (run 58).
+
+Global placement puts the output FIFO's read side beside the storage
+that it reads, up to 150 um west of the clk_wfm pin. Before the scan
+chains are stitched, every clk_wfm register and clock gate further
+west than 60 um from the pin is moved east to that distance, and
+placement repair then mends its data paths (section 8).
 
 The nine DSP macros stand upright along the north edge in data-flow
 order (overlap buffer, forward 256 and 128 delays, separator banks,
@@ -902,16 +909,36 @@ and each cluster is hung afterwards on the ungated leaf, among the 16
 nearest, that brings its flops nearest the always-on registers' mean
 without moving that leaf's own registers by more than 2 ps. A cluster
 that no leaf brings within 10 ps gets a BUFx2 to BUFx4f of its own
-beside a leaf's driver. The DSP and clk_wfm spares stay sinks of the
-tree builder.
+beside a leaf's driver, at level ``demb`` also a low- or regular-Vt
+BUFx2, which brought one cluster from 14.4 ps before the mean to
+within 0.4 ps. The DSP and clk_wfm spares stay sinks of the tree
+builder.
+
+Port budgets and port skew count from the mean arrival over every
+register of the clock. After the always-on branch is balanced, the
+registers on port paths are found (the scan ports traced through the
+arcs that func turns off) and grouped first by the clock gate above
+them and then by their leaf driver. Where a group's port registers
+stand more than 4 ps from the mean on placement estimates, that gate or
+driver is sized, or hung one or two nets higher, whichever brings them
+nearest the mean while every register behind it stays within the
+tree's spread.
+
+At level ``demb_fast`` the tree's leaves aim at 62.5 ps of slew at SS
+(load ratio 1.0) in place of the stock 37.5 ps. Each of the output
+FIFO's 128 storage words is placed over about 70 um behind its clock
+gate, and at the stock aim the tree put about four buffers behind each
+of those gates (1,233 buffers against 900). Sign-off's clock slew at
+typical stays under its 60 ps (46.6 ps, run 74).
 
 The tree builder balances clk_wfm to its deepest path, the FIFO read
 gate with two buffer levels behind it, and puts its root beside the
-FIFO read side. At level ``demb_fast`` that side lies up to 180 um west
-of the clk_wfm pin, so a port buffer (``wfm_port_buffer`` of the level
-settings, a BUFx16f_ASAP7_75t_SL 2 um west of the pin) drives the wire
-to the tree, and the port's BUFx2_ASAP7_75t_R driver sees only the
-pin's stub. At level ``demb`` the port's driver takes the wire.
+FIFO read side, which the placement stage keeps within 60 um of the
+clk_wfm pin (section 7.2). At level ``demb_fast`` a port buffer
+(``wfm_port_buffer`` of the level settings, a BUFx16f_ASAP7_75t_SL 2 um
+west of the pin) drives the wire to the tree, and the port's
+BUFx2_ASAP7_75t_R driver sees only the pin's stub. At level ``demb``
+the port's driver takes the wire.
 
 After the tree one clk_wfm buffer at a time is taken out or sized, or
 the FIFO read gate is sized (ICGx1 to ICGx5), alone or with the buffer
@@ -950,25 +977,21 @@ level ``demb_fast`` are given in section 10.
    clk_wfm insertion and skew          at most 127.4 ps and 3.5 ps
    ==================================  ===========================
 
-The clk_wfm trees of the last final layouts read as below at SS in the
-own clock check on the routed and extracted layout.
+The clk_wfm trees of the final layouts read as below at SS in the own
+clock check on the routed and extracted layout.
 
 .. table:: clk_wfm trees at SS
 
    ===========  =======  ===  =========  ========  ======================
    Level        Release  Run  Insertion  Skew      Targets
    ===========  =======  ===  =========  ========  ======================
-   demb         3.0      59   125.4 ps   1.5 ps    127.4 ps and 3.5 ps
-   demb_fast    3.0      63   137.3 ps   5.3 ps    130 ps and 10 ps
+   demb         3.1      74   102.8 ps   2.5 ps    127.4 ps and 3.5 ps
+   demb_fast    3.1      74   82.6 ps    7.9 ps    130 ps and 10 ps
    ===========  =======  ===  =========  ========  ======================
 
-Level ``demb_fast`` misses its insertion target by 7.3 ps, and the miss
-stands on the pending list (``signoff/pending``). Its trim after
-routing stopped at 135.1 ps on the flow's extracted wires, from
-139.2 ps (run 61). The port buffer gained under 1 ps (138.1 ps without
-it, run 60), and two sites of padding at the mode matrix met the target
-(129.1 ps, run 58) but missed the grade's cell count, cell area, setup
-and port skew goals.
+Before the read side was moved, the new netlist's placement read 156.6
+ps of insertion at level ``demb`` on placement estimates (run 64), and
+release 3.0's fast grade 137.3 ps (run 63).
 
 Each macro clock pin gets a buffer beside it, which is hung on the
 register tree's net whose arrival brings the pin nearest the mean
@@ -1052,38 +1075,39 @@ Power and drop are taken at sustained de-embedding: sign-off counts the
 activity of the testbench's workload run from segment 8 to segment 56
 of its record, the window of the throughput figure (FIGURE
 ``sustained_start_ns`` and ``sustained_end_ns``), and leaves out reset,
-power-up, the coefficient packet and the drain. On one layout of this
-RTL the window read 107.00 mW against 103.97 mW over the whole run
-(run 57). Each macro is counted at its own Liberty power plus the
-estimate of 3 mW (256x128), 2 mW (256x64) or 1.5 mW (1R1W), so the
+power-up, the coefficient packet and the drain. On one layout of the
+RTL of release 3.0 the window read 107.00 mW against 103.97 mW over the
+whole run (run 57). Each macro is counted at its own Liberty power plus
+the estimate of 3 mW (256x128), 2 mW (256x64) or 1.5 mW (1R1W), so the
 macro figures are estimates. Each bump joins every M9 strap of its net
 under its 16 um pad, and sign-off feeds each supply at points that tile
 those straps.
 
-The drop of the final layouts of release 3.0 at sign-off is given
-below. The workload power is 107.06 mW at level ``demb`` (run 59), of
-which 71.84 mW is macro power, and 118.10 mW at level ``demb_fast``
-(run 63), of which 77.23 mW is macro power.
+The drop of the final layouts of release 3.1 at sign-off (run 74) is
+given below. The workload power is 107.29 mW at level ``demb``, of
+which 71.84 mW is macro power, and 118.07 mW at level ``demb_fast``, of
+which 77.23 mW is macro power.
 
-.. table:: Static drop of the last final layouts at the workload's power
+.. table:: Static drop of the final layouts of release 3.1 at the workload's power
 
    ===========  ===  =======  =======  =====  ==========================================================
    Level        Run  Net      Drop     mV     Worst point (um)
    ===========  ===  =======  =======  =====  ==========================================================
-   demb         59   VDD_DSP  1.41%    8.91   u_dsp.u_fwd.u_delay128 macro (100.5, 142.8)
-   demb         59   VSS      1.71%    10.8   read-clock buffer of u_dsp.u_inv.u_delay256 (214.7, 155.5)
-   demb         59   VDD_AO   0.52%    3.25   coefficient address gate u_coef._0865_ (54.4, 154.2)
-   demb_fast    63   VDD_DSP  1.61%    10.1   read-clock buffer of u_dsp.u_fwd.u_delay128 (93.9, 154.7)
-   demb_fast    63   VSS      1.77%    11.2   u_dsp.u_inv.u_delay128 macro (227.0, 142.8)
-   demb_fast    63   VDD_AO   0.55%    3.46   set 0 clock gate u_coef.u_gate0.u_icg (54.2, 156.3)
+   demb         74   VDD_DSP  1.41%    8.91   u_dsp.u_fwd.u_delay128 macro (100.5, 142.8)
+   demb         74   VSS      1.71%    10.8   read-clock buffer of u_dsp.u_inv.u_delay256 (214.7, 155.5)
+   demb         74   VDD_AO   0.47%    2.99   clk_eng tree buffer clkbuf_5_1__f_clk_eng (49.7, 105.6)
+   demb_fast    74   VDD_DSP  1.46%    9.21   u_dsp.u_fwd.u_delay128 macro (100.5, 142.8)
+   demb_fast    74   VSS      1.81%    11.4   read-clock buffer of u_dsp.u_inv.u_delay256 (214.7, 155.5)
+   demb_fast    74   VDD_AO   0.81%    5.13   spare clock buffer clkbuf_spare_ao_15 (47.4, 87.8)
    ===========  ===  =======  =======  =====  ==========================================================
 
 Level ``demb`` is held to 2.26% on VSS by its own check and to the
 specification's 2.4% on the other nets. Level ``demb_fast`` is held to
 2.0% on VDD_DSP and VSS and to 1.2% on VDD_AO (section 10). The worst
-points lie at the FFTs' register files and at cells in the top rows
-beside the macros. On the worst VSS path of level ``demb`` the flow's
-own solve puts 7.3 mV of its 11.4 mV in M5 and 2.7 mV in M1.
+points of VDD_DSP and VSS lie at the FFTs' register files and at cells
+in the top rows beside the macros, and those of VDD_AO at clock buffers
+in the always-on column. On the worst VSS path of level ``demb`` the
+flow's own solve puts 7.2 mV of its 11.4 mV in M5 and 2.7 mV in M1.
 
 Sign-off gives the drop at each pin but not the current of each bump.
 The bump currents below come from a solve of the same grid with
@@ -1094,54 +1118,53 @@ up to its share of the workload power. The current of each bump is
 listed below, west to east in each row. VSS bump D3, beside four DSP
 macros, carries the most at both levels.
 
-.. table:: Bump currents of the last final layouts at the workload's power (mA)
+.. table:: Bump currents of the final layouts of release 3.1 at the workload's power (mA)
 
    ===  ======================================  ======================================
-   Row  ``demb``, run 59, west to east          ``demb_fast``, run 63, west to east
+   Row  ``demb``, run 74, west to east          ``demb_fast``, run 74, west to east
    ===  ======================================  ======================================
-   A    3.27  3.82  3.09  5.16  0.81  2.12      3.88  4.35  3.02  5.34  0.68  2.43
-   B    8.77  8.43  11.99 14.12 9.72  6.57      9.67  9.41  13.24 16.07 11.40 7.67
-   C    18.22 16.98 18.75 20.15 21.61 17.91     19.39 18.36 20.33 22.51 24.48 19.85
-   D    16.09 28.31 32.11 24.16 25.10 22.60     17.31 31.03 35.12 26.61 27.88 24.87
+   A    3.49  3.78  2.80  4.86  0.85  2.20      3.73  4.12  3.12  5.34  0.79  2.49
+   B    8.99  8.37  11.74 14.03 10.07 6.75      9.66  9.31  13.52 16.22 11.63 7.79
+   C    18.30 16.85 18.47 20.28 22.12 18.19     19.47 18.28 20.18 22.38 24.40 19.86
+   D    16.08 28.25 32.04 24.19 25.21 22.68     17.32 31.01 35.02 26.54 27.79 24.86
    ===  ======================================  ======================================
 
 The nets of the bumps are, west to east, VDD_AO and VSS in turn in row
 A, VSS and VDD_DSP in turn in rows B and D, and VDD_AO, VSS, VDD_DSP,
-VSS, VDD_DSP and VSS in row C. Each net's bumps carry 144.5 mA
-(VDD_DSP), 169.9 mA (VSS) and 25.4 mA (VDD_AO) at level ``demb``, and
-160.5, 187.5 and 27.0 mA at level ``demb_fast``.
+VSS, VDD_DSP and VSS in row C. Each net's bumps carry 144.9 mA
+(VDD_DSP), 170.3 mA (VSS) and 25.4 mA (VDD_AO) at level ``demb``, and
+160.3, 187.4 and 27.1 mA at level ``demb_fast``.
 
 The maps below give the worst drop in each 1.5 um square, from
 sign-off's pin voltages, blue at none and red at the 15.1 mV limit,
 with the scale in mV under each map. Squares where the net has no pin
 are grey. Each macro's current enters the analysis at one point, so
 the macros show as grey blocks. ``make level-pictures`` draws them from
-the sign-off output of run 59 at level ``demb`` and of run 63 at level
-``demb_fast``.
+the sign-off output of run 74 at both levels.
 
 .. figure:: ../runs/img/ir_demb_VDD_DSP.png
 
-   VDD_DSP drop, level ``demb``, run 59
+   VDD_DSP drop, level ``demb``, release 3.1, run 74
 
 .. figure:: ../runs/img/ir_demb_VSS.png
 
-   VSS drop, level ``demb``, run 59
+   VSS drop, level ``demb``, release 3.1, run 74
 
 .. figure:: ../runs/img/ir_demb_VDD_AO.png
 
-   VDD_AO drop, level ``demb``, run 59
+   VDD_AO drop, level ``demb``, release 3.1, run 74
 
 .. figure:: ../runs/img/ir_demb_fast_VDD_DSP.png
 
-   VDD_DSP drop, level ``demb_fast``, run 63
+   VDD_DSP drop, level ``demb_fast``, release 3.1, run 74
 
 .. figure:: ../runs/img/ir_demb_fast_VSS.png
 
-   VSS drop, level ``demb_fast``, run 63
+   VSS drop, level ``demb_fast``, release 3.1, run 74
 
 .. figure:: ../runs/img/ir_demb_fast_VDD_AO.png
 
-   VDD_AO drop, level ``demb_fast``, run 63
+   VDD_AO drop, level ``demb_fast``, release 3.1, run 74
 
 Release 1.0's drop (run 12, 113.3 mW) and the drop along each worst path
 by layer are in the run record Power Grid Rework for IR Drop.
@@ -1254,25 +1277,13 @@ power estimates.
    pins, outline, bump map, spare set                  as release 2.0
    ==================================================  ===========================
 
-The layout of release 3.0 meets every target above in run 63 but the
-three below, each of which stands on the pending list with its figure
-and cause.
-
-.. table:: Open targets of the 1.25 GHz grade, run 63
-
-   =========================  ========  ========  ==================================================
-   Figure                     Target    Measured  Worst point
-   =========================  ========  ========  ==================================================
-   setup                      +20 ps    +17.2 ps  in_valid to ``u_dec.spare_beat[27]``, bypass, SS
-   port skew at clk_eng       20 ps     25.2 ps   ``u_dec.cfg_word[91]``, shift, SS (12.3 ps in func)
-   clk_wfm insertion, SS      130 ps    137.3 ps  spare flop ``spare_ao_10_flopb`` (section 8)
-   =========================  ========  ========  ==================================================
-
-The first two share one cause. The decoder's port registers are clocked
-late against the mean arrival of the port registers, from which the
-port budgets count (about 12 ps in func and bypass), so the hold cells
-on their input paths take the setup margin. The clk_wfm miss comes from
-the distance of the FIFO read side from the pin (section 8).
+The layouts of release 3.1 meet every target above (run 74). Release
+3.0's fast grade had missed setup (+17.2 ps), port skew (25.2 ps) and
+clk_wfm insertion (137.3 ps). Its decoder's port registers were clocked
+about 12 ps after the mean arrival, so hold cells on their input paths
+took the setup margin, and its FIFO read side lay up to 180 um west of
+the clk_wfm pin. Section 8 gives the tree and placement steps that now
+take both causes.
 
 11. Test
 ========
@@ -1373,8 +1384,8 @@ the four clusters at the tracker hold that change twice over.
 
 The set has 22 always-on clusters (528 cells, 44 flops) and 15 DSP
 clusters (315 cells, 30 flops), 843 cells in all. That is 1.2% of the
-70,245 placed cells of level ``demb`` (run 59) and 1.1% of the 74,229
-of level ``demb_fast`` (run 63), both of release 3.0. Spares count in
+71,196 placed cells of level ``demb`` and 1.1% of the 74,718 of level
+``demb_fast``, both of release 3.1 (run 74). Spares count in
 the placed cells, the cell area and the power, and apart in the size
 figures. The floorplan check leaves them out of the utilization figure,
 as it leaves out the layout's other added cells.
@@ -1416,9 +1427,10 @@ so that either grade can take a metal-only change.
 ``make check-base-digest`` compares a rebuilt layout with the digest of
 its level and fails on any difference, and
 ``make check-base-digest-negative`` shows that it fails on a copy with
-one cell moved. The digests hold the layouts of release 3.0, with
-563,374 cells at level ``demb`` (run 59) and 553,063 at level
-``demb_fast`` (run 61), and the layouts of run 63 match both. Once a
+one cell moved. The digests hold the layouts of release 3.1, with
+561,118 cells at level ``demb`` and 551,145 at level ``demb_fast``,
+written from run 73 (the layouts of commit c31bd13), and the layouts of
+run 74 match both. Once a
 metal-only change is planned, the base's RTL and layout inputs stay as
 released, so that make rebuilds these base layers, and the change is a
 script on the base database.

@@ -39,8 +39,9 @@ TONE_POSITION_RMS = (26.0, 23.0)
 TONE_MAX_ERROR = (128, 104)
 
 # Record lengths at segment boundaries. A lone pair is left out because
-# its flat spectrum rounds coherently, by up to 62 input LSB. Two pairs
-# round the same way less often and pass at the own seed.
+# its flat spectrum rounds coherently, by up to 23 input LSB over seeds
+# 0 to 239. Two pairs round the same way less often and pass at the own
+# seed.
 EDGE_LENGTHS = (2, 64, 320, 321, 383, 384, 385, 704, 705, 768, 5000)
 
 

@@ -106,6 +106,17 @@ too. Area is the standard-cell area without macros.
    61    a61333c  sign-off subset     +17.2      0         +5.8       0          0      --          release_3_0.rst (fast, clk_wfm port buffer, timing only)
    62    trial    clock tree          --         --        --         --         --     --          release_3_0.rst (fast, clk_wfm repeater, not adopted)
    63    ac98119  whole sign-off      +17.2      0         +5.8       0          0      12,889      release_3_0.rst (both levels, clean checkout, --record)
+   64    trial    clock tree          +19.1      0         --         --         --     --          release_3_1.rst (first RTL forms; demb clk_wfm 156.6 ps)
+   65    trial    sign-off subset     +25.7      0         +9.9       0          0      12,996      release_3_1.rst (fast: port skew 26.1 ps, 75,119 cells)
+   66    trial    synthesis           -220.9     --        --         --         --     10,755      release_3_1.rst (four forms of the RTL change, fast)
+   67    trial    clock tree          --         --        --         --         --     --          release_3_1.rst (clk_wfm move, storage words drawn together)
+   68    trial    global route        --         --        --         2,928      --     --          release_3_1.rst (words drawn halfway, both levels)
+   69    trial    global route        +12.1      0         +3.2       0          --     --          release_3_1.rst (fast: leaf slew aims, words a quarter way)
+   70    trial    sign-off subset     +24.3      0         +9.4       0          0      12,976      release_3_1.rst (fast closed; demb slew and skew missed)
+   71    trial    global route        --         --        --         1          --     13,043      release_3_1.rst (scan enable held in two stages)
+   72    trial    sign-off subset     +27.6      0         +9.5       0          0      12,583      release_3_1.rst (demb closed; fast 75,003 cells)
+   73    c31bd13  sign-off subset     +24.3      0         +9.4       0          0      12,976      release_3_1.rst (both levels; DEFs of runs 70 and 72)
+   74    984a0ee  whole sign-off      +24.3      0         +9.4       0          0      12,976      release_3_1.rst (both levels, clean checkout, --record)
    ====  =======  ==================  =========  ========  =========  =========  =====  ==========  ==================================================
 
 Runs 39 to 47 are the 1.25 GHz grade, level demb_fast, except runs

@@ -16,73 +16,78 @@ the raw legs. Two grades are built from the same RTL: level `demb` at
 
 ![Final layout](doc/layout.png)
 
-The final layout of level `demb` (run 63, drawn from its DEF by
+The final layout of level `demb` (run 74, drawn from its DEF by
 `make picture`) shows standard-cell density in grey, the macros in
 orange, the fenced DSP region in blue, and the always-on column and
 strip in green. Level `demb_fast` has the same floorplan.
 
 ## Targets and results
 
-The table gives each target against the figures of release 3.0, both
-levels from run 63. Where the targets differ, the one of `demb_fast`
-follows the slash. Power and static drop are taken over sustained
-de-embedding (segments 8 to 56 of the workload record), and the drop
-limit is the specification's 2.4%, the requirements' 3% at 1.25 times
-that power. Lower drop targets are the project's own. Power and drop
-rest on typical-only macro views and are estimates.
+The table gives each target against the figures of release 3.1, both
+levels from run 74 (commit 984a0ee). Where the targets differ, the one
+of `demb_fast` follows the slash. Power and static drop are taken over
+sustained de-embedding (segments 8 to 56 of the workload record), and
+the drop limit is the specification's 2.4%, the requirements' 3% at
+1.25 times that power. Lower drop targets are the project's own. Power
+and drop rest on typical-only macro views and are estimates.
 
 | Figure | Target | `demb` | `demb_fast` |
 |---|---|---|---|
-| Setup slack, worst mode (SS) | at least +20 ps | +39.1 ps | **+17.2 ps** (open) |
-| Hold slack, worst mode (FF) | at least +3 ps | +8.0 ps | +5.8 ps |
-| Power, sustained (SS) | at most 107.55 / 120 mW | 107.06 mW | 118.10 mW |
-| Placed cells | at most 73,091 / 75,000 | 70,245 | 74,229 |
-| Cell area | at most 12,728 / 13,000 um2 | 12,480 um2 | 12,889 um2 |
-| Utilization, spares left out | at most 54% | 52.41% | 53.21% |
-| Port skew at clk_eng | at most 20 ps | 19.7 ps | **25.2 ps** (open) |
-| clk_eng insertion, skew (SS) | at most 310, 50 ps | 284.2, 49.1 ps | 287.5, 39.2 ps |
-| clk_wfm insertion, skew (SS) | at most 127.4, 3.5 / 130, 10 ps | 125.4, 1.5 ps | **137.3** (open), 5.3 ps |
-| Static drop, VDD_DSP | at most 2.4 / 2.0% | 1.41% | 1.61% |
-| Static drop, VSS | at most 2.26 / 2.0% | 1.71% | 1.77% |
-| Static drop, VDD_AO | at most 2.4 / 1.2% | 0.52% | 0.55% |
-| Hold cells | at most 2,000 | 913 | 821 |
-| Scan-input hold, ideal driver, SS / FF | at least +3 ps | +60.9 / +12.9 ps | +58.3 / +21.0 ps |
-| SLVT share of cells | at most 35% | 2.06% | 1.98% |
-| Coefficient read | at most 5 cells | 3 cells | 4 cells |
+| Setup slack, worst mode (SS) | at least +20 ps | +27.6 ps | +24.3 ps |
+| Hold slack, worst mode (FF) | at least +3 ps | +9.5 ps | +9.4 ps |
+| Power, sustained (SS) | at most 107.55 / 120 mW | 107.29 mW | 118.07 mW |
+| Placed cells | at most 73,091 / 75,000 | 71,196 | 74,718 |
+| Cell area | at most 12,728 / 13,000 um2 | 12,583 um2 | 12,976 um2 |
+| Utilization, spares left out | at most 54% | 52.76% | 53.54% |
+| Port skew at clk_eng | at most 20 ps | 9.3 ps | 12.1 ps |
+| clk_eng insertion, skew (SS) | at most 310, 50 ps | 290.8, 42.1 ps | 292.0, 31.0 ps |
+| clk_wfm insertion, skew (SS) | at most 127.4, 3.5 / 130, 10 ps | 102.8, 2.5 ps | 82.6, 7.9 ps |
+| Static drop, VDD_DSP | at most 2.4 / 2.0% | 1.41% | 1.46% |
+| Static drop, VSS | at most 2.26 / 2.0% | 1.71% | 1.81% |
+| Static drop, VDD_AO | at most 2.4 / 1.2% | 0.47% | 0.81% |
+| Hold cells | at most 2,000 | 935 | 883 |
+| Scan-input hold, ideal driver, SS / FF | at least +3 ps | +48.9 / +11.6 ps | +38.3 / +15.4 ps |
+| SLVT share of cells | at most 35% | 1.97% | 2.00% |
+| Coefficient read | at most 5 cells | 3 cells | 3 cells |
 | Throughput, samples per 1,000 cycles | at least 750 | 750 | 750 |
 | DRC, LVS | no class beyond a stock block's | pass, pass | pass, pass |
 
 ## Status
 
-Release 3.0 rounds ties to even in the forward FFT, the separator and
-the mode matrix, takes power and drop over sustained de-embedding,
-writes the hand-off UPF against the flat netlist and gates placement
-on its slack, and lays out both levels again. `make signoff
+Release 3.1 passes the separator's exact sums to the mode matrix,
+which rounds each part once, and dithers the ties of the forward FFT's
+last stage, so a tone's rounding no longer gathers at one frame
+position. Both levels are laid out again, and the fast grade's three
+misses of release 3.0 are taken at their cause: the port registers are
+clocked at the mean arrival from which the port budgets count, and the
+FIFO's read side is placed within 60 um of the clk_wfm pin. `make signoff
 SIGNOFF_FLAGS=--record TOOL_THREADS=7` from a clean checkout of
-ac98119 (run 63) ended `SIGNOFF PASS demb`, with every own check
-passing, and `SIGNOFF OPEN demb_fast`. Level `demb_fast` is not signed
-off: its setup and port skew goals and its own clk_wfm insertion
-target are missed and stand in `signoff/pending`, and its own clock
-check fails. CI passed in 10.5 min at f07ce76. The release history
-and how each grade was closed are in `doc/releases.rst`.
+984a0ee (run 74) ended `SIGNOFF PASS demb` and `SIGNOFF PASS
+demb_fast`, and every own check of level `demb` passed. Level
+`demb_fast` is not signed off: its four-state power-cycle simulation on
+the final netlist, and that check's failing copy, stalled at the first
+DSP record and were stopped after 43 minutes. The item stands in
+`signoff/pending`, and its cause was not found. Every other own check
+of the level passed. CI passed in 13.8 min at 984a0ee, and later
+commits change documents and one comment. The release history and how
+each grade was closed are in `doc/releases.rst`. No ECO or metal-only change
+applies to release 3.1, and the scripts of the release 1.3 change stand
+at its commit (79d7204).
 
 ## Open items
 
-`doc/releases.rst`, section 8, gives the whole list with its records:
+`doc/releases.rst`, section 9, gives the whole list with its records:
 
-- The fast grade misses three targets, all in `signoff/pending`. Its
-  decoder's port registers are clocked about 12 ps after the port
-  registers' mean, so setup is +17.2 ps against +20 and port skew 25.2
-  ps against 20. Its FIFO read side lies up to 180 um west of the
-  clk_wfm pin, and clk_wfm insertion is 137.3 ps against 130. Three
-  layouts (runs 58, 60 and 61) each missed some of these.
+- Level `demb_fast`'s power-cycle simulation on the final netlist does
+  not finish (`signoff/pending`), so that level is not signed off.
 - The requirements name about 54,000 placed cells. Level `demb` places
-  70,245, because only the 512-point transform reaches the throughput
+  71,196, because only the 512-point transform reaches the throughput
   goal, and stays within the specification's 108,000-cell limit.
-- Level `demb`'s clk_eng skew is 49.1 ps against 50 and its port skew
-  19.7 ps against 20.
-- Ties to even doubled the variance of each forward half, and a
-  two-pair record can exceed the model's error limit at some seeds.
+- Level `demb`'s power is 107.29 mW against its 107.55 mW goal and the
+  fast grade's cell area 12,976 um2 against 13,000. Small flow changes
+  moved the fast grade's repairs by up to 67 um2.
+- A record of two pairs through the fixture set can exceed the model's
+  error limit at some seeds.
 - Sign-off's DRC samples a fifth of the die, so most rail-stack straps
   rely on the grid builder's own rules.
 - Both grades' timing models rest on typical-only macro views, so
@@ -93,6 +98,7 @@ and how each grade was closed are in `doc/releases.rst`.
   FF read the slow libraries in a three-mode session.
 - Sign-off's rtl check compares the twiddle products on random cycles
   only.
+- No `--release` repeat of run 74 was made.
 
 ## Building and testing
 
