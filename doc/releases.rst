@@ -719,9 +719,12 @@ cause.
    netlist stalls at the first DSP record and was stopped after 43
    minutes, as was its copy with the DSP clock left on (run 74). In a
    copy of the bench with a cycle monitor the clk_eng cycle count
-   stopped near 2,000 while the simulator kept running. Sign-off's gate
+   stopped near 2,350 while the simulator kept running, and it stopped
+   there again in a second run. With a waveform dump started at 2,080
+   ns the same copy ran on past that point, so the simulator's own
+   scheduling is suspected, but this was not settled. Sign-off's gate
    simulation and equivalence check pass on the same netlist, and the
-   rail-loss simulation of the level passes. The cause was not found.
+   rail-loss simulation of the level passes.
 2. The requirements name about 54,000 placed cells. Level ``demb``
    synthesizes to 64,878 cells and places 71,196, 1.3 times that
    figure, and the fast grade synthesizes to 68,268 and places 74,718

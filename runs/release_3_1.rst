@@ -184,10 +184,13 @@ Every own check of level ``demb`` passed. At level ``demb_fast`` the
 four-state power-cycle simulation on the final netlist and its copy with
 the DSP clock left on stalled at the first DSP record, with no result
 out, and were stopped after 43 minutes. In a copy of the bench with a
-cycle monitor, 1,969 of the record's 3,859 input beats were taken when
-the clk_eng cycle count stopped near 2,000, while the simulator kept
-running. Level
-``demb`` ran the same simulation in 716 s and release 3.0's fast
+cycle monitor, 1,969 of the record's 3,859 input beats had been taken
+by clk_eng cycle 2,000, and the count stopped near 2,350 (2,086 ns)
+while the simulator kept running. It stopped there again in a second
+run. With a waveform dump started at 2,080 ns the same copy ran on to
+cycle 2,800, where it was stopped, so the simulator's own scheduling
+is suspected. This was not settled. Level ``demb`` ran the same
+simulation in 716 s and release 3.0's fast
 netlist in 549 s, and the level's rail-loss simulation, sign-off's
 gate simulation and its equivalence check pass on the same netlist.
 The cause was not found, and the item stands in the pending list.
