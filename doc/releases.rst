@@ -716,12 +716,12 @@ cause.
 -----------------
 
 1. The four-state power-cycle simulation of level ``demb_fast``'s final
-   netlist stalls at the first DSP record and was stopped after 43
-   minutes, as was its copy with the DSP clock left on (run 74). In a
-   copy of the bench with a cycle monitor the clk_eng cycle count
-   stopped near 2,350 while the simulator kept running, and it stopped
-   there again in a second run. With a waveform dump started at 2,080
-   ns the same copy ran on past that point, so the simulator's own
+   netlist had no result of its first DSP record after 43 minutes and
+   was stopped, as was its copy with the DSP clock left on (run 74). In
+   a copy of the bench with a cycle monitor the simulator slowed from
+   about clk_eng cycle 2,300 to about ten cycles a minute and was still
+   advancing 16 minutes later. A copy with a waveform dump from 2,080 ns
+   ran on to cycle 2,800 within minutes, so the simulator's own
    scheduling is suspected, but this was not settled. Sign-off's gate
    simulation and equivalence check pass on the same netlist, and the
    rail-loss simulation of the level passes.

@@ -185,11 +185,11 @@ four-state power-cycle simulation on the final netlist and its copy with
 the DSP clock left on stalled at the first DSP record, with no result
 out, and were stopped after 43 minutes. In a copy of the bench with a
 cycle monitor, 1,969 of the record's 3,859 input beats had been taken
-by clk_eng cycle 2,000, and the count stopped near 2,350 (2,086 ns)
-while the simulator kept running. It stopped there again in a second
-run. With a waveform dump started at 2,080 ns the same copy ran on to
-cycle 2,800, where it was stopped, so the simulator's own scheduling
-is suspected. This was not settled. Level ``demb`` ran the same
+by clk_eng cycle 2,000, and from about cycle 2,300 (2,042 ns) the
+simulator slowed to about ten cycles a minute, still advancing 16
+minutes later. A copy with a waveform dump from 2,080 ns ran on to
+cycle 2,800 within minutes, so the simulator's own scheduling is
+suspected. This was not settled. Level ``demb`` ran the same
 simulation in 716 s and release 3.0's fast
 netlist in 549 s, and the level's rail-loss simulation, sign-off's
 gate simulation and its equivalence check pass on the same netlist.

@@ -65,8 +65,8 @@ SIGNOFF_FLAGS=--record TOOL_THREADS=7` from a clean checkout of
 984a0ee (run 74) ended `SIGNOFF PASS demb` and `SIGNOFF PASS
 demb_fast`, and every own check of level `demb` passed. Level
 `demb_fast` is not signed off: its four-state power-cycle simulation on
-the final netlist, and that check's failing copy, stalled at the first
-DSP record and were stopped after 43 minutes. The item stands in
+the final netlist, and that check's failing copy, had no result of the
+first DSP record after 43 minutes and were stopped. The item stands in
 `signoff/pending`, and its cause was not found. Every other own check
 of the level passed. CI passed in 13.8 min at 984a0ee, and later
 commits change documents and one comment. The release history and how
@@ -79,7 +79,8 @@ at its commit (79d7204).
 `doc/releases.rst`, section 9, gives the whole list with its records:
 
 - Level `demb_fast`'s power-cycle simulation on the final netlist does
-  not finish (`signoff/pending`), so that level is not signed off.
+  not finish in 43 minutes (`signoff/pending`), so that level is not
+  signed off. The simulator slows to a crawl at one point of the run.
 - The requirements name about 54,000 placed cells. Level `demb` places
   71,196, because only the 512-point transform reaches the throughput
   goal, and stays within the specification's 108,000-cell limit.
