@@ -161,8 +161,9 @@ whatever set its header names.
 
 With ``out_ready`` high, the status beat of a DSP record leaves within
 4,000 clk_eng cycles, and that of a bypass record within 200, of the
-later of the record's last sample beat (its header where L = 0) and
-the last status beat of a record of the other path.
+latest of the record's last sample beat (its header where L = 0), the
+end of its header's wait and the last status beat of a record of the
+other path.
 
 4. Power handshake
 ==================
