@@ -310,9 +310,16 @@ module power_tb;
             if (i >= 13 ? !controls_armed : !outputs_armed)
                 continue;
             port_reported[i] = 1'b1;
-            report_unknown(i == 15 ? "in_ready" : i == 14 ? "pwr_ack" : i == 13 ? "out_valid"
-                           : i == 12 ? $sformatf("out_data %h", out_data) : $sformatf("scan_out[%0d]", i),
-                           edge_name);
+            if (i == 15)
+                report_unknown("in_ready", edge_name);
+            else if (i == 14)
+                report_unknown("pwr_ack", edge_name);
+            else if (i == 13)
+                report_unknown("out_valid", edge_name);
+            else if (i == 12)
+                report_unknown($sformatf("out_data %h", out_data), edge_name);
+            else
+                report_unknown($sformatf("scan_out[%0d]", i), edge_name);
         end
         if (flops_armed && $isunknown(ao_state & ao_mask & ~flop_reported)) begin
             for (int i = 0; i < AO_FLOPS; i++) begin
