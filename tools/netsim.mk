@@ -17,6 +17,13 @@ NETSIM_TOOL   := tests/netsim/netlist_domains.py
 
 NETSIM_RUN = $(SIM) -f tests/netsim/cells.f -nospecify --seed $(NETSIM_SEED)
 
+# Simulator of the power benches. At level demb_fast poppy slowed on
+# them to about ten clk_eng cycles a minute, at cycles that changed with
+# its thread count and with an open waveform dump (README.rst, section
+# 7), so Icarus Verilog stands in there. Its runs need no seed.
+NETSIM_POWER_SIM_demb_fast := icarus
+NETSIM_POWER_SIM ?= $(or $(NETSIM_POWER_SIM_$(LEVEL)),poppy)
+
 # Cases of the level under test
 NETSIM_CASES ?= tests/cases
 
@@ -45,14 +52,26 @@ $(NETSIM_DIR)/domains.svh: $(NETSIM_SOURCE) $(NETSIM_LAYOUT) $(NETSIM_TOOL)
 	@mkdir -p $(@D)
 	python3 $(NETSIM_TOOL) nets $(NETSIM_SOURCE) $(NETSIM_LAYOUT) $@
 
+# Icarus reads the kit's models from its own list, made from cells.f
+$(NETSIM_DIR)/cells.icarus: tests/netsim/cells.f
+	@mkdir -p $(@D)
+	sed -E -e '/^(\/\/|--timescale)/d' -e 's/^-v /-l /' -e 's|\$$\{FLOW_HOME\}|$(FLOW_HOME)|' $< > $@
+
 # --------------------------------------------------------------------
 # Benches
 # --------------------------------------------------------------------
 
+# One run of a bench: $(1) log name, $(2) netlist, $(3) bench, $(4) top,
+# $(5) plusargs. The power bench runs in NETSIM_POWER_SIM.
+netsim_poppy  = $(NETSIM_RUN) +incdir+$(NETSIM_DIR) $(2) $(3) --top $(4) $(5)
+netsim_icarus = { iverilog -g2012 -gno-specify -o $(NETSIM_DIR)/$(1).vvp -s $(4) -I $(NETSIM_DIR) \
+                    -c $(NETSIM_DIR)/cells.icarus $(2) $(3) && vvp -n $(NETSIM_DIR)/$(1).vvp $(5); }
+netsim_sim    = $(if $(and $(filter power_tb,$(4)),$(filter icarus,$(NETSIM_POWER_SIM))),$(netsim_icarus),$(netsim_poppy))
+
 # $(1) log name, $(2) netlist, $(3) bench, $(4) top, $(5) plusargs
 define netsim_bench
 	@start=$$(date +%s); \
-	$(NETSIM_RUN) +incdir+$(NETSIM_DIR) $(2) $(3) --top $(4) $(5) > $(NETSIM_DIR)/$(1).log 2>&1; \
+	$(call netsim_sim,$(1),$(2),$(3),$(4),$(5)) > $(NETSIM_DIR)/$(1).log 2>&1; \
 	status=$$?; \
 	grep -E "^(NETSIM|reset |chain |power |rail |record |always-on flops|pwr_ack)" $(NETSIM_DIR)/$(1).log | head -40; \
 	echo "$(1): exit $$status, $$(( $$(date +%s) - start )) s"; \
@@ -63,7 +82,7 @@ endef
 # $(1) log name, $(2) netlist, $(3) bench, $(4) top, $(5) plusargs, $(6) failure
 define netsim_fault
 	@start=$$(date +%s); \
-	$(NETSIM_RUN) +incdir+$(NETSIM_DIR) $(2) $(3) --top $(4) $(5) > $(NETSIM_DIR)/$(1).log 2>&1; \
+	$(call netsim_sim,$(1),$(2),$(3),$(4),$(5)) > $(NETSIM_DIR)/$(1).log 2>&1; \
 	status=$$?; \
 	grep -m 4 "^NETSIM FAIL" $(NETSIM_DIR)/$(1).log; \
 	echo "$(1): exit $$status, $$(( $$(date +%s) - start )) s"; \
@@ -77,10 +96,10 @@ netsim-scan: $(NETSIM_DIR)/demb.v
 netsim-reset: $(NETSIM_DIR)/demb.v
 	$(call netsim_bench,reset,$<,tests/netsim/reset_tb.sv,reset_tb,)
 
-netsim-power: $(NETSIM_DIR)/demb.v $(NETSIM_DIR)/domains.svh
+netsim-power: $(NETSIM_DIR)/demb.v $(NETSIM_DIR)/domains.svh $(NETSIM_DIR)/cells.icarus
 	$(call netsim_bench,power_cycle,$<,tests/netsim/power_tb.sv,power_tb,+test=cycle +cases=$(NETSIM_CASES))
 
-netsim-loss: $(NETSIM_DIR)/demb.v $(NETSIM_DIR)/domains.svh
+netsim-loss: $(NETSIM_DIR)/demb.v $(NETSIM_DIR)/domains.svh $(NETSIM_DIR)/cells.icarus
 	$(call netsim_bench,power_loss,$<,tests/netsim/power_tb.sv,power_tb,+test=loss +cases=$(NETSIM_CASES))
 
 # --------------------------------------------------------------------
@@ -113,10 +132,10 @@ netsim-fault-scan: $(NETSIM_DIR)/cut_link.v
 netsim-fault-reset: $(NETSIM_DIR)/cut_reset.v
 	$(call netsim_fault,fault_reset,$<,tests/netsim/reset_tb.sv,reset_tb,,pwr_ack unknown)
 
-netsim-fault-power: $(NETSIM_DIR)/open_clamp.v $(NETSIM_DIR)/domains.svh
+netsim-fault-power: $(NETSIM_DIR)/open_clamp.v $(NETSIM_DIR)/domains.svh $(NETSIM_DIR)/cells.icarus
 	$(call netsim_fault,fault_power,$<,tests/netsim/power_tb.sv,power_tb,+test=cycle +first_fault +cases=$(NETSIM_CASES),always-on flop)
 
-netsim-fault-clock: $(NETSIM_DIR)/clock_on.v $(NETSIM_DIR)/domains.svh
+netsim-fault-clock: $(NETSIM_DIR)/clock_on.v $(NETSIM_DIR)/domains.svh $(NETSIM_DIR)/cells.icarus
 	$(call netsim_fault,fault_clock,$<,tests/netsim/power_tb.sv,power_tb,+test=cycle +first_fault +cases=$(NETSIM_CASES),DSP clock rose in off cycle)
 
 netsim-faults: netsim-fault-scan netsim-fault-reset netsim-fault-power netsim-fault-clock
