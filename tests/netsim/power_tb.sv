@@ -555,11 +555,15 @@ module power_tb;
             rail_hold = 10.0;
         reset_both();
 
-        case (test_name)
-            "cycle": run_cycle();
-            "loss":  run_loss();
-            default: fail({"unknown test ", test_name});
-        endcase
+        // A case statement on a string takes its first item in the open
+        // simulator that runs this bench at the fast grade, so the test is
+        // chosen by if-else.
+        if (test_name == "cycle")
+            run_cycle();
+        else if (test_name == "loss")
+            run_loss();
+        else
+            fail({"unknown test ", test_name});
 
         $display("power %s: %0d edge checks, %0d clk_eng cycles, %0d statuses with power_lost, %0d unknown",
                  test_name, edge_checks, eng_cycle, lost_statuses, unknown_faults);
