@@ -3,9 +3,9 @@
 .. Rounding at tones and fast-grade closure of release 3.1
 .. ====================================================================
 
-=================================================
+==================================================
 Release 3.1 (Tone Rounding and Fast-Grade Closure)
-=================================================
+==================================================
 
 1. Starting point
 =================
@@ -143,6 +143,44 @@ against 50 ps in the same run. Its earliest sink was the spare flop
 SLVT buffers alone. The spare taps may now be low- or regular-Vt
 BUFx2, and that tap came within 0.4 ps of the mean (run 71).
 
+3.5 Power bench at the fast grade
+---------------------------------
+
+In run 74 the power-cycle simulation of the fast grade's final netlist
+and its copy with the DSP clock left on had no result of the first DSP
+record after 43 minutes. The same bench passed at level ``demb`` in
+716 s, and the level's rail loss in 1,234 s. A copy of the bench that
+prints the clk_eng cycle every 50 cycles was then run on run 74's fast
+netlist in several ways (Implementation Tools, section 7). The
+simulator slowed to about ten cycles a minute at cycle 2,300 with one
+thread, at cycle 4,100 in its repeatable mode, and at varying cycles
+with a waveform dump opened at 0 or 1,000 ns, and it ran the whole
+bench in 7.5 min with the whole design dumped from 1,990 to 2,140 ns.
+The netlist and the stimulus were the same each time, so the slowing
+lies in the simulator's scheduling, not in the design's activity. Its
+cause inside the simulator was not found.
+
+An open simulator now runs the power bench at the fast grade (the power
+cycle, the rail loss and both fault copies), and the other benches and
+level ``demb`` keep the previous one. On run 74's netlists it passed
+the power cycle and the rail loss at both levels, with the previous
+simulator's counts at level ``demb`` but for one cycle at some steps,
+and failed both fault copies of the fast grade as required.
+
+.. code-block:: text
+
+   power cycle: 67751 edge checks, 18836 clk_eng cycles, 0 statuses with power_lost, 0 unknown
+   power loss: 58485 edge checks, 16260 clk_eng cycles, 2 statuses with power_lost, 0 unknown
+   NETSIM FAIL power cycle: DSP clock rose in off cycle 1, ... (clk_eng cycle 7688)
+   NETSIM FAIL power cycle: always-on flop u_coef.imag_select1$_SDFFE_PP0P_ unknown at clk_eng fall, ...
+
+The cross-check found a fault of the open simulator: a case statement on
+a string takes its first item whatever the string holds, so
+``+test=loss`` ran the power cycle and reported ``NETSIM PASS power
+loss``. The bench now chooses its test by if-else, and an unknown test
+name fails. A conditional expression of mixed string types was refused
+and is written as if-else too.
+
 4. Runs
 =======
 
@@ -167,6 +205,8 @@ files gives the same DEF.
    72    held in the route stage only, demb padding           demb: setup +27.6 ps, port skew 9.3 ps, skew 41.8 ps; fast: 75,003 cells
    73    slower spare taps at level demb only (c31bd13)       DEFs of runs 72 (demb) and 70 (fast); power 107.29 and 118.07 mW
    74    record run of 984a0ee                                SIGNOFF PASS at both levels; fast power-cycle netsim stalled
+   75    record run of f42998a, power bench in the open       SIGNOFF PASS at both levels, every own check passed; DEFs of run 74
+         simulator at the fast grade
    ====  ===================================================  ==========================================================================
 
 Sign-off's figures of both levels in run 74 are in the README and in
@@ -193,14 +233,34 @@ suspected. This was not settled. Level ``demb`` ran the same
 simulation in 716 s and release 3.0's fast
 netlist in 549 s, and the level's rail-loss simulation, sign-off's
 gate simulation and its equivalence check pass on the same netlist.
-The cause was not found, and the item stands in the pending list.
+Section 3.5 gives what followed.
+
+Run 75 is ``make signoff SIGNOFF_FLAGS=--record TOOL_THREADS=7`` from a
+clean checkout of f42998a, with the power bench in the open simulator
+at the fast grade. It took 110 min and rebuilt the final DEFs of
+run 74 byte for byte (demb b5e41d49..., demb_fast e52e5a2c...), so
+sign-off's figures are those of run 74.
+
+.. code-block:: text
+
+   SIGNOFF PASS demb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS demb_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   power_cycle: exit 0, 2286 s                   (level demb_fast, open simulator)
+   power_loss: exit 0, 2024 s                    (level demb_fast, open simulator)
+   fault_clock: exit 1, 921 s                    (level demb_fast, fault found)
+   fault_power: exit 1, 926 s                    (level demb_fast, fault found)
+
+Every own check of both levels passed, each failing copy failed, and
+make reported no failed step. The pending row of the fast power-cycle
+simulation is removed. CI passed in 10.6 min at 4646596, whose code
+and scripts are those of run 75.
 
 5. Not checked
 ==============
 
-- The cause of the stalled power-cycle simulation of level
-  ``demb_fast`` was not found.
-- No ``--release`` repeat of run 74 was made.
+- The cause inside the previous simulator of its slowing on the fast
+  grade's power bench was not found.
+- No ``--release`` repeat of run 75 was made.
 - The port arcs of the new timing models were not tabulated against
   release 3.0's, unless the integration notes give them.
 - The port register step judges on placement estimates. Sign-off
