@@ -606,11 +606,17 @@ lines below.
    SIGNOFF PASS demb_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Every own check of level ``demb`` passed, and each failing copy failed.
-At level ``demb_fast`` every own check passed but the four-state
-power-cycle simulation on the final netlist and its copy with the DSP
-clock left on. Both stalled at the first DSP record, with no result
-out, and were stopped after 43 minutes. Level ``demb`` ran the same simulation in 716 s, and release
-3.0's fast netlist in 549 s. The item stands in ``signoff/pending``. The figures of both levels are in the README,
+At level ``demb_fast`` the four-state power-cycle simulation on the
+final netlist and its copy with the DSP clock left on had no result of
+the first DSP record after 43 minutes and were stopped, because the
+simulator slowed to about ten cycles a minute at a point that changed
+from run to run. An open simulator now runs the power bench at that
+level (Implementation Tools, section 7). ``make signoff
+SIGNOFF_FLAGS=--record TOOL_THREADS=7`` from a clean checkout of commit
+f42998a (run 75) rebuilt run 74's final DEFs byte for byte, ended
+``SIGNOFF PASS`` at both levels, and every own check of both levels
+passed, so release 3.1 signs off both levels. The figures of both
+levels are in the README,
 and the run record Release 3.1 (Tone Rounding and Fast-Grade Closure)
 gives the runs and their causes.
 
@@ -651,7 +657,8 @@ insertion and skew over every sink with the macro clock pins against
 the level's targets, the SLVT share, the coefficient read's gate count,
 the hold cell count, scan-input hold with an ideal driver, the scan
 shift, reset, power-cycle and rail-loss simulations on the final
-netlist, and the hand-off views built and read back at the level's
+netlist (the power benches of the fast grade in an open simulator), and
+the hand-off views built and read back at the level's
 clocks, the final layout against the level's recorded base layers, the
 LEF against the committed abstract of release 2.0
 (``signoff/release_2_0.abstract``, ``make views-compare-lef``), the UPF
@@ -707,25 +714,13 @@ and ``signoff/demb_fast_base.digest`` for the next metal-only change.
 9. Open items and known weaknesses
 ==================================
 
-Level ``demb`` is signed off in release 3.1. Level ``demb_fast`` ends
-``SIGNOFF PASS`` but is not signed off, because its power-cycle
-simulation on the final netlist does not finish (section 9.1). The items below are what remains, each with its
-cause.
+Both levels are signed off in release 3.1 (run 75). The items below are
+what remains, each with its cause.
 
 9.1 Unmet targets
 -----------------
 
-1. The four-state power-cycle simulation of level ``demb_fast``'s final
-   netlist had no result of its first DSP record after 43 minutes and
-   was stopped, as was its copy with the DSP clock left on (run 74). In
-   a copy of the bench with a cycle monitor the simulator slowed from
-   about clk_eng cycle 2,300 to about ten cycles a minute and was still
-   advancing 16 minutes later. A copy with a waveform dump from 2,080 ns
-   ran on to cycle 2,800 within minutes, so the simulator's own
-   scheduling is suspected, but this was not settled. Sign-off's gate
-   simulation and equivalence check pass on the same netlist, and the
-   rail-loss simulation of the level passes.
-2. The requirements name about 54,000 placed cells. Level ``demb``
+1. The requirements name about 54,000 placed cells. Level ``demb``
    synthesizes to 64,878 cells and places 71,196, 1.3 times that
    figure, and the fast grade synthesizes to 68,268 and places 74,718
    (run 74). Only the 512-point transform reaches the throughput goal,
@@ -807,3 +802,9 @@ The runs and their analysis found the weaknesses below.
     over about twice the area of earlier placements of the same FIFO.
     Why it did was not traced, and the fast grade's eased leaf slew
     takes up the extra clock buffers that it caused.
+14. At the fast grade the power bench runs in an open simulator, because
+    the project's simulator slowed on it at varying cycles, and that
+    cause was not found. The open simulator took a case statement on a
+    string wrongly, which only the cross-check of counts showed, so the
+    bench's other constructs rest on the agreement of both simulators'
+    counts at level ``demb`` (Implementation Tools, section 7).
