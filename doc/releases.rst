@@ -615,7 +615,10 @@ level (Implementation Tools, section 7). ``make signoff
 SIGNOFF_FLAGS=--record TOOL_THREADS=7`` from a clean checkout of commit
 f42998a (run 75) rebuilt run 74's final DEFs byte for byte, ended
 ``SIGNOFF PASS`` at both levels, and every own check of both levels
-passed, so release 3.1 signs off both levels. The figures of both
+passed, so release 3.1 signs off both levels. Its ``--release`` repeat
+from commit f9ffdfa (run 76) ended ``SIGNOFF PASS`` at both levels with
+29 checks each, on the same final DEFs, and every own check passed
+again. The figures of both
 levels are in the README,
 and the run record Release 3.1 (Tone Rounding and Fast-Grade Closure)
 gives the runs and their causes.

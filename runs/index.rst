@@ -118,6 +118,7 @@ too. Area is the standard-cell area without macros.
    73    c31bd13  sign-off subset     +24.3      0         +9.4       0          0      12,976      release_3_1.rst (both levels; DEFs of runs 70 and 72)
    74    984a0ee  whole sign-off      +24.3      0         +9.4       0          0      12,976      release_3_1.rst (both levels, clean checkout, --record)
    75    f42998a  whole sign-off      +24.3      0         +9.4       0          0      12,976      release_3_1.rst (both levels, clean checkout, --record; fast power bench in the open simulator)
+   76    f9ffdfa  release sign-off    +24.3      0         +9.4       0          0      12,976      release_3_1.rst (both levels, clean checkout, --release)
    ====  =======  ==================  =========  ========  =========  =========  =====  ==========  ==================================================
 
 Runs 39 to 47 are the 1.25 GHz grade, level demb_fast, except runs

@@ -207,6 +207,7 @@ files gives the same DEF.
    74    record run of 984a0ee                                SIGNOFF PASS at both levels; fast power-cycle netsim stalled
    75    record run of f42998a, power bench in the open       SIGNOFF PASS at both levels, every own check passed; DEFs of run 74
          simulator at the fast grade
+   76    release run of f9ffdfa (``--release``)               SIGNOFF PASS at both levels (29 checks), every own check passed; same DEFs
    ====  ===================================================  ==========================================================================
 
 Sign-off's figures of both levels in run 74 are in the README and in
@@ -253,14 +254,21 @@ sign-off's figures are those of run 74.
 Every own check of both levels passed, each failing copy failed, and
 make reported no failed step. The pending row of the fast power-cycle
 simulation is removed. CI passed in 10.6 min at 4646596, whose code
-and scripts are those of run 75.
+and scripts are those of run 75, and in 11.9 min at f9ffdfa.
+
+Run 76 is ``make signoff SIGNOFF_FLAGS=--release TOOL_THREADS=7`` from a
+clean checkout of f9ffdfa, which adds only documents and the emptied
+pending list to run 75's commit. It took 99 min, rebuilt the same final
+DEFs, ended ``SIGNOFF PASS`` at both levels with 29 checks each (the
+record check among them), and every own check of both levels passed
+again with the figures of run 75. The fast grade's power cycle and rail
+loss took 1,754 s and 1,907 s in the open simulator.
 
 5. Not checked
 ==============
 
 - The cause inside the previous simulator of its slowing on the fast
   grade's power bench was not found.
-- No ``--release`` repeat of run 75 was made.
 - The port arcs of the new timing models were not tabulated against
   release 3.0's, unless the integration notes give them.
 - The port register step judges on placement estimates. Sign-off

@@ -64,9 +64,10 @@ FIFO's read side is placed within 60 um of the clk_wfm pin. `make signoff
 SIGNOFF_FLAGS=--record TOOL_THREADS=7` from a clean checkout of
 f42998a (run 75) ended `SIGNOFF PASS demb` and `SIGNOFF PASS
 demb_fast`, and every own check of both levels passed, so both levels
-are signed off. At the fast grade the power bench runs in an open
+are signed off, and its `--release` repeat from f9ffdfa (run 76) gave
+the same. At the fast grade the power bench runs in an open
 simulator, because the project's simulator slowed on it (`tools/README.rst`,
-section 7). CI passed in 10.6 min at 4646596, and later commits change documents and the pending list. The release history and how
+section 7). CI passed in 11.9 min at f9ffdfa, and later commits change documents only. The release history and how
 each grade was closed are in `doc/releases.rst`. No ECO or metal-only change
 applies to release 3.1, and the scripts of the release 1.3 change stand
 at its commit (79d7204).
@@ -93,7 +94,9 @@ at its commit (79d7204).
   FF read the slow libraries in a three-mode session.
 - Sign-off's rtl check compares the twiddle products on random cycles
   only.
-- No `--release` repeat of run 75 was made.
+- At the fast grade the power bench runs in an open simulator, because
+  the project's simulator slowed on it. The cause of that slowing was
+  not found (`tools/README.rst`, section 7).
 
 ## Building and testing
 
