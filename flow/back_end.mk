@@ -12,7 +12,7 @@ ROUTE_INPUT := $(if $(filter $(LEVEL),$(GRID_MARGIN_LEVELS)),4_grid,4_cts)
 
 CTS_FILES    := $(RESULTS)/3_place.odb $(RESULTS)/3_place_scan_chains.txt flow/cts.tcl flow/scan_reorder.tcl $(FLOW_COMMON)
 GRID_FILES   := $(RESULTS)/4_cts.odb flow/pdn_margin.tcl $(FLOW_COMMON)
-ROUTE_FILES  := $(RESULTS)/$(ROUTE_INPUT).odb flow/route.tcl $(FLOW_COMMON)
+ROUTE_FILES  := $(RESULTS)/$(ROUTE_INPUT).odb flow/route.tcl flow/grid_rules.tcl $(FLOW_COMMON)
 ECO_FILES    := $(RESULTS)/5_route.odb flow/eco.tcl $(FLOW_COMMON)
 HOLD_FILES   := $(RESULTS)/5_eco.odb flow/extract.tcl flow/hold.tcl tools/pnr_hooks.tcl \
                 $(call level_sdc,shift) $(FLOW_COMMON)
@@ -52,7 +52,7 @@ $(RESULTS)/4_grid.odb $(RESULTS)/4_grid.def &: $(STAMPS)/grid.sha256
 $(RESULTS)/5_route.odb $(RESULTS)/5_route.def &: $(STAMPS)/route.sha256
 	INPUT_DB=$(RESULTS)/$(ROUTE_INPUT).odb $(PNR) -exit flow/route.tcl > $(RESULTS)/5_route.log 2>&1 \
 	    || { tail -20 $(RESULTS)/5_route.log; exit 1; }
-	@grep -E "^(overflow|markers|wns|tns|hold|fence|supplies):" $(RESULTS)/5_route.log
+	@grep -E "^(overflow|grid|markers|wns|tns|hold|fence|supplies):" $(RESULTS)/5_route.log
 
 # --------------------------------------------------------------------
 # Router markers mended on the routed layout

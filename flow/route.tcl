@@ -129,6 +129,8 @@ report_slack "global route, repaired"
 # Detailed route
 # --------------------------------------------------------------------
 
+source [file join $flow_dir grid_rules.tcl]
+
 set_thread_count $route_threads
 detailed_route -output_drc [file join $report_dir markers.rpt] \
     -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top \
