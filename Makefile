@@ -26,7 +26,8 @@ export LAYOUT_THREADS := $(TOOL_THREADS)
 .DELETE_ON_ERROR:
 
 .PHONY: all level-all ci ci-level signoff signoff-level $(addprefix layout-,$(LEVELS)) floorplan place trial-route check-floorplan check-floorplan-negative check-floorplan-spares-negative picture level-pictures bump-currents early content-force \
-        check-pins check-pins-negative base-digest check-base-digest check-base-digest-negative check-drop check-drop-negative
+        check-pins check-pins-negative base-digest check-base-digest check-base-digest-negative check-drop check-drop-negative \
+        check-short-gaps check-short-gaps-negative
 .DEFAULT_GOAL := all
 
 all:
@@ -152,6 +153,21 @@ check-drop-negative:
 	    $(DROP_REPORT) $(RESULTS)/report_without_vss.json
 	! python3 scripts/check_drop.py $(RESULTS)/report_without_vss.json $(DROP_GOALS_$(LEVEL))
 
+# --------------------------------------------------------------------
+# Metal spacing at short edges
+# --------------------------------------------------------------------
+
+check-short-gaps: $(RESULTS)/6_final.gds
+	python3 scripts/check_short_gaps.py check $<
+
+# The check must fail on this copy, which holds one M3 pad 20 nm beside
+# an M3 wire
+check-short-gaps-negative: $(RESULTS)/6_final.gds
+	python3 scripts/check_short_gaps.py copy-with-gap $< $(RESULTS)/6_final_gap.gds
+	python3 scripts/check_short_gaps.py check $(RESULTS)/6_final_gap.gds > $(RESULTS)/short_gaps_negative.log; \
+	    status=$$?; grep '^MISS' $(RESULTS)/short_gaps_negative.log; \
+	    test $$status -ne 0 && grep -q '^MISS M3.S.2 1 gaps' $(RESULTS)/short_gaps_negative.log
+
 # The check must fail on this copy, whose first tracker cell stands
 # one site to the east
 check-base-digest-negative: $(RESULTS)/6_final.def
@@ -249,6 +265,10 @@ OWN_CHECKS += check-upf check-upf-negative
 OWN_CHECKS += check-drop check-drop-negative
 DROP_GOALS_demb      := VDD_DSP=2.4 VSS=2.26 VDD_AO=2.4
 DROP_GOALS_demb_fast := VDD_DSP=2.0 VSS=2.0 VDD_AO=1.2
+
+# Spacing at short metal edges, which the layout rules that sign-off
+# runs do not measure, over the whole die
+OWN_CHECKS += check-short-gaps check-short-gaps-negative
 
 # --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_FLAGS ?=
