@@ -27,7 +27,7 @@ export LAYOUT_THREADS := $(TOOL_THREADS)
 
 .PHONY: all level-all ci ci-level signoff signoff-level $(addprefix layout-,$(LEVELS)) floorplan place trial-route check-floorplan check-floorplan-negative check-floorplan-spares-negative picture level-pictures bump-currents early content-force \
         check-pins check-pins-negative base-digest check-base-digest check-base-digest-negative check-drop check-drop-negative \
-        check-short-gaps check-short-gaps-negative
+        check-short-gaps check-short-gaps-negative check-cut-enclosure check-cut-enclosure-negative
 .DEFAULT_GOAL := all
 
 all:
@@ -168,6 +168,21 @@ check-short-gaps-negative: $(RESULTS)/6_final.gds
 	    status=$$?; grep '^MISS' $(RESULTS)/short_gaps_negative.log; \
 	    test $$status -ne 0 && grep -q '^MISS M3.S.2 1 gaps' $(RESULTS)/short_gaps_negative.log
 
+# --------------------------------------------------------------------
+# Cut enclosure
+# --------------------------------------------------------------------
+
+check-cut-enclosure: $(RESULTS)/6_final.gds
+	python3 scripts/check_cut_enclosure.py check $<
+
+# The check must fail on this copy, which holds one V5 cut at the end
+# of an M5 strap of the cut's width
+check-cut-enclosure-negative: $(RESULTS)/6_final.gds
+	python3 scripts/check_cut_enclosure.py copy-with-bare-cut $< $(RESULTS)/6_final_bare_cut.gds
+	python3 scripts/check_cut_enclosure.py check $(RESULTS)/6_final_bare_cut.gds > $(RESULTS)/cut_enclosure_negative.log; \
+	    status=$$?; grep '^MISS' $(RESULTS)/cut_enclosure_negative.log; \
+	    test $$status -ne 0 && grep -q '^MISS V5.M5.EN.1 1 of' $(RESULTS)/cut_enclosure_negative.log
+
 # The check must fail on this copy, whose first tracker cell stands
 # one site to the east
 check-base-digest-negative: $(RESULTS)/6_final.def
@@ -266,9 +281,10 @@ OWN_CHECKS += check-drop check-drop-negative
 DROP_GOALS_demb      := VDD_DSP=2.4 VSS=2.26 VDD_AO=2.4
 DROP_GOALS_demb_fast := VDD_DSP=2.0 VSS=2.0 VDD_AO=1.2
 
-# Spacing at short metal edges, which the layout rules that sign-off
-# runs do not measure, over the whole die
-OWN_CHECKS += check-short-gaps check-short-gaps-negative
+# Layout rules over the whole die, where sign-off's DRC reads sample
+# windows: spacing at short metal edges, which its layout rules do not
+# measure, and cut enclosure by the metals below and above
+OWN_CHECKS += check-short-gaps check-short-gaps-negative check-cut-enclosure check-cut-enclosure-negative
 
 # --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_FLAGS ?=

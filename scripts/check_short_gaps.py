@@ -101,19 +101,19 @@ def check(gds_path):
     return 1 if failed else 0
 
 
-# A copy with one M3 pad 20 nm beside an M3 wire, in an empty corner of
-# the die, for the check's failing run
+# A copy with one M3 pad 20 nm beside an M3 wire, in the die's margin
+# north of the core, for the check's failing run
 def copy_with_gap(gds_path, out_path):
     layout = db.Layout()
     layout.read(gds_path)
     top = layout.top_cells()[0]
     m3 = layout.layer(GDS_LAYERS["M3"], 0)
-    wire = db.DBox(0.500, 0.500, 0.518, 1.000)
-    pad = db.DBox(0.538, 0.733, 0.618, 0.767)
-    corner = db.Region(db.DBox(0.400, 0.400, 0.700, 1.100).to_itype(layout.dbu))
-    present = db.Region(top.begin_shapes_rec(m3)) & corner
+    wire = db.DBox(117.500, 157.700, 117.518, 158.200)
+    pad = db.DBox(117.538, 157.933, 117.618, 157.967)
+    margin = db.Region(db.DBox(117.400, 157.600, 117.700, 158.300).to_itype(layout.dbu))
+    present = db.Region(top.begin_shapes_rec(m3)) & margin
     if not present.is_empty():
-        print(f"MISS the corner of {gds_path} holds M3 shapes")
+        print(f"MISS the margin of {gds_path} holds M3 shapes")
         return 1
     top.shapes(m3).insert(wire)
     top.shapes(m3).insert(pad)
