@@ -36,7 +36,8 @@ power at sustained de-embedding, power intent on the flat netlist, both
 levels laid out again), and R-78 and R-79 from its runs. Items R-80 to
 R-85 come from the review of the release 3.1 plan (the separator's
 sums passed unrounded, the fast grade's port registers and clk_wfm
-tree), and R-86 to R-89 from its runs.
+tree), and R-86 to R-89 from its runs. Items R-90 to R-92 were found
+in the final layout of release 3.1 and in the runs of release 3.1.1.
 
 2. Findings
 ===========
@@ -953,4 +954,39 @@ The findings and their fixes are listed below.
      - moderate
      - Level ``demb`` gives the mode matrix a site of padding on each
        side too.
+     - Flow fault on overflow at global route at both levels.
+   * - R-90
+     - Between two DSP macros the grid builder trimmed a VSS strap on
+       M5 to 24 nm, the width of its cut, and the kit's wide power via
+       rule draws no metal past a cut. The strap's top cut at
+       (106.956, 156.573) um had no enclosure on any side
+       (V5.M5.EN.1), and sign-off's DRC windows held it only at
+       ``--seed 132``.
+     - serious
+     - The route stage draws every supply strap on M4 to M7 that is
+       too narrow to enclose its cuts at the sides 11 nm past its last
+       cut at each end.
+     - Own check ``check-cut-enclosure`` over the whole die at both
+       levels, with its failing copy.
+   * - R-91
+     - The rail stacks' M3 pads are 80 by 34 nm, so their sides are
+       short edges, and the router kept 20 nm from them to wires on
+       the next track against the kit's 25 nm (M3.S.2): 2,510 gaps at
+       level ``demb`` and 2,730 at the fast grade. The flow's layout
+       deck reports no gap at a short edge.
+     - serious
+     - A routing blockage 7 nm wider than each pad, drawn after global
+       routing. Pads drawn 40 nm tall brought wire ends within 23 nm of
+       their tops (run 77).
+     - Own check ``check-short-gaps`` over the whole die at both
+       levels, with its failing copy.
+   * - R-92
+     - The same blockage drawn in the grid stage, before global
+       routing, left two gcell edges over capacity at the fast grade's
+       global route (run 78), which sits within one track of overflow
+       on M2.
+     - moderate
+     - The blockages and strap ends are drawn after global routing and
+       its repair, so the global routes stay as the grid stage gives
+       them.
      - Flow fault on overflow at global route at both levels.

@@ -11,7 +11,7 @@ Cacique-DEMB Release History
 ===========
 
 Cacique-DEMB is handed off as one hard block, ``demb``, in two grades
-built from the same RTL. Release 3.1 is the current one. Level ``demb`` runs clk_eng at 888 ps and
+built from the same RTL. Release 3.1.1 is the current one. Level ``demb`` runs clk_eng at 888 ps and
 clk_wfm at 1111 ps (1.125 GHz), and level ``demb_fast`` runs them at
 800 and 1000 ps (1.25 GHz). The releases are listed below with their
 commits, the sign-off runs that made their figures and the run record
@@ -31,7 +31,8 @@ of each.
    2.2      1efd218        demb, demb_fast   fast grade's grid margin     53, 54                  Release 2.2 (Grid Margin of Fast Grade)
    2.2.1    6521568        demb, demb_fast   hand-off checks, documents   55, 56                  Release 2.2.1 (Hand-off Checks)
    3.0      79f3b1a        demb, demb_fast   rounding, new layouts        63                      Release 3.0 (Rounding and New Layouts)
-   3.1      (section 6)    demb, demb_fast   tone rounding, fast closure  74                      Release 3.1 (Tone Rounding and Fast-Grade Closure)
+   3.1      f9ffdfa        demb, demb_fast   tone rounding, fast closure  74, 75, 76              Release 3.1 (Tone Rounding and Fast-Grade Closure)
+   3.1.1    (section 6.1)  demb, demb_fast   layout rules, whole die      80                      Release 3.1.1 (Layout Rules over the Whole Die)
    =======  =============  ================  ===========================  ======================  ====================================
 
 Each release is rebuilt by ``make signoff`` from a clean checkout of
@@ -638,6 +639,38 @@ gives the runs and their causes.
    Cell area (um2)                 12,480            12,583            12,889            12,976
    ==============================  ================  ================  ================  ================
 
+6.1 Release 3.1.1
+-----------------
+
+Release 3.1.1 mends two faults of release 3.1's final layouts that
+sign-off's DRC does not show, and routes both levels again. At level
+``demb`` a VSS strap on M5 that the grid builder had trimmed to 24 nm
+between two macros gave its top cut no enclosure (V5.M5.EN.1 at
+(106.956, 156.573) um), in a place that sign-off's 77 windows of the
+die's 384 hold only at ``--seed 132``. At both levels the rail stacks'
+34 nm tall M3 pads stood 20 nm from wires on the next track, against
+the kit's 25 nm from a short edge to a long one (M3.S.2), which the
+flow's layout deck does not measure: 2,510 gaps at level ``demb`` and
+2,730 at the fast grade.
+
+The route stage now draws, after global routing and its repair, every
+supply strap that is too narrow to enclose its cuts 11 nm past its last
+cut, and a routing blockage 7 nm wider than each stack pad on M3
+(R-90 to R-92). The RTL, netlists, floorplan, placement and clock tree
+are release 3.1's. Two own checks measure those rules on the whole die
+at each level, with failing copies (section 7), and the deck's other
+rules stay limited to sign-off's windows (section 9.2).
+
+``make signoff SIGNOFF_FLAGS=--record TOOL_THREADS=7`` from a clean
+checkout of commit 85fde63 (run 80) rebuilt the final DEFs of the
+working-tree run 79 byte for byte and ended ``SIGNOFF PASS`` at both
+levels with 28 checks each, and every own check of both levels passed,
+so release 3.1.1 signs off both levels. No ``--release`` repeat was
+made. Setup moved by +1.0 ps at level ``demb`` and by -0.3 ps at the
+fast grade, and the fast grade places 74,710 cells (figures in the
+README, runs in the run record Release 3.1.1 (Layout Rules over the
+Whole Die)).
+
 7. Release runs
 ===============
 
@@ -667,22 +700,25 @@ LEF against the committed abstract of release 2.0
 (``signoff/release_2_0.abstract``, ``make views-compare-lef``), the UPF
 loaded onto the final netlist (``make check-upf``), and the drop of
 each net against the level's own bound, read from the sign-off report
-(``make check-drop``). The placement stage itself fails when its slack
-at SS is below the level's limit.
+(``make check-drop``), and over the whole die of the final GDS the
+spacing at short metal edges (``make check-short-gaps``) and the cut
+enclosure from V3 to V7 (``make check-cut-enclosure``). The placement
+stage itself fails when its slack at SS is below the level's limit.
 
 The pin, hold-cell, scan-input and base-layer checks and the netlist
 simulations also run on copies made to fail them: a moved pin, three
 times the hold cells, the scan delay cells taken out, one cell moved,
 netlist fault copies, a timing model with a 3% slower arc, a LEF
 with one pin moved, a UPF with one element renamed and one with the
-wrong isolation signal, and a sign-off report without the VSS line. The floorplan check's failing copies run in CI,
+wrong isolation signal, a sign-off report without the VSS line, a GDS
+with one M3 pad 20 nm beside a wire, and a GDS with one bare V5 cut. The floorplan check's failing copies run in CI,
 and a 53% bound, run by hand, failed the fast grade's utilization check
 once. The failing copies of the clock, SLVT and coefficient-read checks
 are targets of their own (``check-clocks-negative``,
 ``check-slvt-negative``, ``check-coef-read-negative``).
 
 The release runs up to release 2.2.1 used ``TOOL_THREADS=8``, and
-releases 3.0 and 3.1 used 7, as did every run that made their layouts. Run 36,
+releases 3.0, 3.1 and 3.1.1 used 7, as did every run that made their layouts. Run 36,
 built partly with 4 and 6 threads, gave sign-off figures equal to run
 37's.
 ``SIGNOFF_FLAGS=--record`` renews the recorded sign-off figures, and
@@ -705,28 +741,28 @@ two AOI22 and two inverters.
 
 Unused spares keep their inputs tied low and their outputs open, and
 the 74 flops are clocked sinks of the tree on no scan chain. All 843
-are free in release 3.1. The spare map below marks them in red on
+are free in release 3.1.1. The spare map below marks them in red on
 level ``demb``'s final layout (``make picture``), and the places of
 every cell of each level are recorded in ``signoff/demb_base.digest``
 and ``signoff/demb_fast_base.digest`` for the next metal-only change.
 
 .. figure:: ../runs/img/spares.png
 
-   Spare cells on level ``demb``'s final layout of release 3.1 (run 74)
+   Spare cells on level ``demb``'s final layout of release 3.1.1 (runs 79 and 80)
 
 9. Open items and known weaknesses
 ==================================
 
-Both levels are signed off in release 3.1 (run 75). The items below are
-what remains, each with its cause.
+Both levels are signed off in release 3.1.1 (run 80). The items below
+are what remains, each with its cause.
 
 9.1 Unmet targets
 -----------------
 
 1. The requirements name about 54,000 placed cells. Level ``demb``
-   synthesizes to 64,878 cells and places 71,196, 1.3 times that
-   figure, and the fast grade synthesizes to 68,268 and places 74,718
-   (run 74). Only the 512-point transform reaches the throughput goal,
+   synthesizes to 64,878 cells and places 71,195, 1.3 times that
+   figure, and the fast grade synthesizes to 68,268 and places 74,710
+   (run 80). Only the 512-point transform reaches the throughput goal,
    and the design stays within the specification's limit of 108,000
    cells (run record First Synthesis: Cell Count and FFT Length,
    section 2).
@@ -734,10 +770,14 @@ what remains, each with its cause.
 9.2 Open items
 --------------
 
-1. Sign-off's DRC samples a fifth of the die, so most rail-stack straps
-   of the grid margin rest on the grid builder's own via rules (run
-   record Release 2.2 (Grid Margin of Fast Grade), section 8). Windows
-   of release 3.1's layouts were not listed.
+1. Sign-off's DRC runs the flow's layout deck on 77 of the die's 384
+   windows of 10 um, and the deck has no rule for spacing at short
+   metal edges or for cut enclosure by the metal above (pending rows
+   ``demb_drc_windows`` and ``demb_fast_drc_windows``, reason 'tool:').
+   The own checks ``check-short-gaps`` and ``check-cut-enclosure``
+   measure those rules over the whole die and stand in. The deck's
+   other rules are not run outside the windows (run record Release
+   3.1.1 (Layout Rules over the Whole Die)).
 2. The flow's own grid solve reads within 3% of sign-off, and that
    remainder was not traced. Run on the layout tool's own drop
    analysis it read VDD_DSP 36% and VDD_AO 44% above sign-off on the
@@ -745,9 +785,9 @@ what remains, each with its cause.
 3. Through the fixture set a record of two pairs exceeds the model's
    error limit at 4 of the seed offsets 0 to 39, with up to 186 codes
    (specification, section 2.10).
-4. Level ``demb``'s power is 107.29 mW against its goal of 107.55 mW,
+4. Level ``demb``'s power is 107.30 mW against its goal of 107.55 mW,
    and the fast grade's cell area 12,976 um2 against 13,000 um2 (run
-   74). Small changes of the flow moved the fast grade's repairs by up
+   80). Small changes of the flow moved the fast grade's repairs by up
    to 860 cells and 67 um2 (runs 70 to 72), so a later layout may miss
    either.
 
@@ -762,8 +802,8 @@ The runs and their analysis found the weaknesses below.
    so its own result is judged once more only by the final check.
 2. Both grades' timing models rest on typical-only macro views, so
    their read-back is an estimate.
-3. Four mutants survive in run 74 (28 of 30 caught, and 18 of 20 in
-   control logic), the same as in runs 37 and 63: a stuck power-sequencer state
+3. Four mutants survive in run 80 (28 of 30 caught, and 18 of 20 in
+   control logic), the same as in runs 37, 63 and 74: a stuck power-sequencer state
    bit that keeps the DSP clock running while off, an inverted write
    clock of a delay macro, an inverted segmenter half toggle, and the
    decoder's reject flag reset to 1. None can be seen at the ports, by
@@ -777,8 +817,8 @@ The runs and their analysis found the weaknesses below.
    expected words only.
 5. The routed hold stage times func and shift only, because three
    modes in one session timed bypass at FF with the slow libraries.
-   Sign-off reads bypass hold at +10.0 ps at level ``demb`` and
-   +9.4 ps at the fast grade (run 74).
+   Sign-off reads bypass hold at +11.1 ps at level ``demb`` and
+   +9.7 ps at the fast grade (run 80).
 6. The always-on spare flops are hung on the tree by the flow, not
    balanced by the tree builder, and spare clusters get a clock buffer
    of their own for it.

@@ -1065,6 +1065,16 @@ columns from M2 to M5, and M5 to M6). Cuts that those connection rules
 add elsewhere in the built grid are taken out again, so the rest of the
 grid stays as the floorplan drew it.
 
+Two more grid shapes are drawn by the route stage after global routing
+and its repair, so that the global routes stay as the grid stage gives
+them. The grid builder trims straps at the macro halos and the kit's
+wide power vias draw no metal past a cut, so a strap on M4 to M7 too
+narrow to enclose its cuts at the sides is drawn 11 nm past its last
+cut at each end (one VSS strap on M5 at level ``demb``). The rail
+stacks' M3 pads are 80 by 34 nm, and the kit asks 25 nm from an edge of
+36 nm or less to a longer one, against the router's 18 nm, so each pad
+gets a routing blockage 7 nm wider than itself on M3.
+
 9.2 Static IR drop
 ------------------
 
@@ -1384,8 +1394,8 @@ the four clusters at the tracker hold that change twice over.
 
 The set has 22 always-on clusters (528 cells, 44 flops) and 15 DSP
 clusters (315 cells, 30 flops), 843 cells in all. That is 1.2% of the
-71,196 placed cells of level ``demb`` and 1.1% of the 74,718 of level
-``demb_fast``, both of release 3.1 (run 74). Spares count in
+71,195 placed cells of level ``demb`` and 1.1% of the 74,710 of level
+``demb_fast``, both of release 3.1.1 (run 80). Spares count in
 the placed cells, the cell area and the power, and apart in the size
 figures. The floorplan check leaves them out of the utilization figure,
 as it leaves out the layout's other added cells.

@@ -119,6 +119,10 @@ too. Area is the standard-cell area without macros.
    74    984a0ee  whole sign-off      +24.3      0         +9.4       0          0      12,976      release_3_1.rst (both levels, clean checkout, --record)
    75    f42998a  whole sign-off      +24.3      0         +9.4       0          0      12,976      release_3_1.rst (both levels, clean checkout, --record; fast power bench in the open simulator)
    76    f9ffdfa  release sign-off    +24.3      0         +9.4       0          0      12,976      release_3_1.rst (both levels, clean checkout, --release)
+   77    trial    detailed route      +17.1      0         +3.3       1          81     --          release_3_1_1.rst (stack pads 40 nm tall; fast overflow, gaps at pad tops)
+   78    trial    detailed route      +17.1      0         +3.3       2          --     --          release_3_1_1.rst (pad keep-outs before global route; fast overflow)
+   79    e144223  sign-off subset     +18.1      0         +12.1      0          0      12,976      release_3_1_1.rst (keep-outs and strap ends after global route; drc at --seed 132)
+   80    85fde63  whole sign-off      +24.0      0         +9.7       0          0      12,976      release_3_1_1.rst (both levels, clean checkout, --record)
    ====  =======  ==================  =========  ========  =========  =========  =====  ==========  ==================================================
 
 Runs 39 to 47 are the 1.25 GHz grade, level demb_fast, except runs
@@ -171,6 +175,16 @@ committed; their slack is the flow's own after global-route repair. Synthesis sl
 wires by fan-out, before any repair. The DRC column of a trial route is
 the router's marker count; "fail" means the router found no access to
 the macros' pins and did not route.
+
+Runs 77 to 80 are release 3.1.1, which routes both levels of release
+3.1 again from its grid stage, and their rows give level demb_fast.
+Runs 77 to 79 were built by make in the working tree. Their slack and
+hold are the flow's after global-route repair (77 and 78) and its
+extracted figures (79), and their DRC column counts the gaps at short
+edges that the project's own check found at level demb (77) and, with
+cut enclosure, at both levels (79). In runs 77 and 78 the fast grade
+stopped at the flow's fault on overflow at global route. Run 80's
+figures are sign-off's.
 
 RTL freeze
 ==========

@@ -16,16 +16,17 @@ the raw legs. Two grades are built from the same RTL: level `demb` at
 
 ![Final layout](doc/layout.png)
 
-The final layout of level `demb` (runs 74 and 75, drawn from its DEF by
+The final layout of level `demb` (runs 79 and 80, drawn from its DEF by
 `make picture`) shows standard-cell density in grey, the macros in
 orange, the fenced DSP region in blue, and the always-on column and
 strip in green. Level `demb_fast` has the same floorplan.
 
 ## Targets and results
 
-The table gives each target against the figures of release 3.1, both
-levels from run 75 (commit f42998a), which rebuilt run 74's layouts. Where the targets differ, the one
-of `demb_fast` follows the slash. Power and static drop are taken over
+The table gives each target against the figures of release 3.1.1,
+both levels from run 80 (commit 85fde63), which rebuilt run 79's
+layouts. Where the targets differ, the one of `demb_fast` follows the
+slash. Power and static drop are taken over
 sustained de-embedding (segments 8 to 56 of the workload record), and
 the drop limit is the specification's 2.4%, the requirements' 3% at
 1.25 times that power. Lower drop targets are the project's own. Power
@@ -33,59 +34,65 @@ and drop rest on typical-only macro views and are estimates.
 
 | Figure | Target | `demb` | `demb_fast` |
 |---|---|---|---|
-| Setup slack, worst mode (SS) | at least +20 ps | +27.6 ps | +24.3 ps |
-| Hold slack, worst mode (FF) | at least +3 ps | +9.5 ps | +9.4 ps |
-| Power, sustained (SS) | at most 107.55 / 120 mW | 107.29 mW | 118.07 mW |
-| Placed cells | at most 73,091 / 75,000 | 71,196 | 74,718 |
+| Setup slack, worst mode (SS) | at least +20 ps | +28.6 ps | +24.0 ps |
+| Hold slack, worst mode (FF) | at least +3 ps | +10.0 ps | +9.7 ps |
+| Power, sustained (SS) | at most 107.55 / 120 mW | 107.30 mW | 118.07 mW |
+| Placed cells | at most 73,091 / 75,000 | 71,195 | 74,710 |
 | Cell area | at most 12,728 / 13,000 um2 | 12,583 um2 | 12,976 um2 |
 | Utilization, spares left out | at most 54% | 52.76% | 53.54% |
-| Port skew at clk_eng | at most 20 ps | 9.3 ps | 12.1 ps |
-| clk_eng insertion, skew (SS) | at most 310, 50 ps | 290.8, 42.1 ps | 292.0, 31.0 ps |
+| Port skew at clk_eng | at most 20 ps | 8.9 ps | 12.0 ps |
+| clk_eng insertion, skew (SS) | at most 310, 50 ps | 291.0, 43.5 ps | 291.8, 30.9 ps |
 | clk_wfm insertion, skew (SS) | at most 127.4, 3.5 / 130, 10 ps | 102.8, 2.5 ps | 82.6, 7.9 ps |
 | Static drop, VDD_DSP | at most 2.4 / 2.0% | 1.41% | 1.46% |
 | Static drop, VSS | at most 2.26 / 2.0% | 1.71% | 1.81% |
-| Static drop, VDD_AO | at most 2.4 / 1.2% | 0.47% | 0.81% |
-| Hold cells | at most 2,000 | 935 | 883 |
-| Scan-input hold, ideal driver, SS / FF | at least +3 ps | +48.9 / +11.6 ps | +38.3 / +15.4 ps |
+| Static drop, VDD_AO | at most 2.4 / 1.2% | 0.47% | 0.82% |
+| Hold cells | at most 2,000 | 934 | 875 |
+| Scan-input hold, ideal driver, SS / FF | at least +3 ps | +49.2 / +11.9 ps | +38.8 / +18.5 ps |
 | SLVT share of cells | at most 35% | 1.97% | 2.00% |
 | Coefficient read | at most 5 cells | 3 cells | 3 cells |
 | Throughput, samples per 1,000 cycles | at least 750 | 750 | 750 |
 | DRC, LVS | no class beyond a stock block's | pass, pass | pass, pass |
+| Short-edge gaps, cut enclosure, whole die | none | 0, 0 | 0, 0 |
 
 ## Status
 
-Release 3.1 passes the separator's exact sums to the mode matrix,
-which rounds each part once, and dithers the ties of the forward FFT's
-last stage, so a tone's rounding no longer gathers at one frame
-position. Both levels are laid out again, and the fast grade's three
-misses of release 3.0 are taken at their cause: the port registers are
-clocked at the mean arrival from which the port budgets count, and the
-FIFO's read side is placed within 60 um of the clk_wfm pin. `make signoff
-SIGNOFF_FLAGS=--record TOOL_THREADS=7` from a clean checkout of
-f42998a (run 75) ended `SIGNOFF PASS demb` and `SIGNOFF PASS
-demb_fast`, and every own check of both levels passed, so both levels
-are signed off, and its `--release` repeat from f9ffdfa (run 76) gave
-the same. At the fast grade the power bench runs in an open
-simulator, because the project's simulator slowed on it (`tools/README.rst`,
-section 7). CI passed in 11.9 min at f9ffdfa, and later commits change documents only. The release history and how
-each grade was closed are in `doc/releases.rst`. No ECO or metal-only change
-applies to release 3.1, and the scripts of the release 1.3 change stand
-at its commit (79d7204).
+Release 3.1.1 routes both levels of release 3.1 again, to mend two
+faults of its layouts that sign-off's DRC did not show. A grid strap
+trimmed to the width of its cut left a V5 cut without enclosure at
+level `demb`, and the rail stacks' M3 pads stood 20 nm from wires on
+the next track at both levels, against the kit's 25 nm from a short
+edge to a long one. `make signoff SIGNOFF_FLAGS=--record
+TOOL_THREADS=7` from a clean checkout of 85fde63 (run 80) ended
+`SIGNOFF PASS demb` and `SIGNOFF PASS demb_fast`, and every own check
+of both levels passed, two new whole-die layout checks among them, so
+both levels are signed off. Sign-off's DRC reads 77 of the die's 384
+windows, and its layout deck has no rule for those gaps, so that item
+stays open as a fault of the tool (`signoff/pending`), with the two
+own checks standing in. No
+`--release` repeat of run 80 was made. At the fast grade the power
+bench runs in an open simulator, because the project's simulator
+slowed on it (`tools/README.rst`, section 7). CI passed in 11 min at
+85fde63, and later commits change documents only. The release history
+and how each grade was closed are in `doc/releases.rst`. No ECO or
+metal-only change applies to release 3.1.1, and the scripts of the
+release 1.3 change stand at its commit (79d7204).
 
 ## Open items
 
 `doc/releases.rst`, section 9, gives the whole list with its records:
 
 - The requirements name about 54,000 placed cells. Level `demb` places
-  71,196, because only the 512-point transform reaches the throughput
+  71,195, because only the 512-point transform reaches the throughput
   goal, and stays within the specification's 108,000-cell limit.
-- Level `demb`'s power is 107.29 mW against its 107.55 mW goal and the
+- Level `demb`'s power is 107.30 mW against its 107.55 mW goal and the
   fast grade's cell area 12,976 um2 against 13,000. Small flow changes
   moved the fast grade's repairs by up to 67 um2.
 - A record of two pairs through the fixture set can exceed the model's
   error limit at some seeds.
-- Sign-off's DRC samples a fifth of the die, so most rail-stack straps
-  rely on the grid builder's own rules.
+- Sign-off's DRC reads 77 of the die's 384 windows, and its deck has no
+  rule for spacing at short edges or for cut enclosure by the upper
+  metal. Own checks measure those over the whole die, and the deck's
+  other rules run in the windows only.
 - Both grades' timing models rest on typical-only macro views, so
   their read-back is an estimate.
 - Four mutants survive. Analysis and random runs argue that none can
@@ -123,7 +130,8 @@ runs the project's own checks of what it does not measure (floorplan,
 pins, clock insertion and skew, SLVT share, coefficient read, hold
 cells, scan-input hold, the netlist simulations, the views read back,
 the UPF on the final netlist, the LEF against release 2.0's abstract,
-the base layers and the drop per net), most also on a copy made to
+the base layers, the drop per net, and the spacing at short edges and
+the cut enclosure over the whole die), most also on a copy made to
 fail. The integration notes are
 in `doc/integration.rst`.
 
